@@ -1,0 +1,8 @@
+# Simulator for the project's own tests (Poppy, four-state)
+POPPY ?= poppy
+
+# $(call sim_run,FILES,TOP,PLUSARGS)
+sim_run = $(POPPY) sim $(1) --top $(2) $(3)
+
+# $(call sim_run_random,FILES,TOP,PLUSARGS,SEED,MODULE): registers of MODULE start random
+sim_run_random = $(POPPY) sim $(1) --top $(2) --seed $(4) --two-state=random:$(4) --two-state-module $(5) $(3)
