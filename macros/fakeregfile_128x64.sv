@@ -1,0 +1,29 @@
+// Simulation model of the kit's fakeregfile_128x64, with the ports of its
+// Liberty and LEF views. Writes and reads are registered on their own clocks.
+// A read on the edge of a write to the same address returns the old word, and
+// the read data hold while ren_in is low.
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic        wclk,
+  input  logic        rclk
+);
+
+  logic [63:0] memory [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+endmodule

@@ -1,0 +1,65 @@
+// Top clock roots, the pclk2 and pclk4 divider and egress_phase. The divider
+// counts down from 0 while it runs, so both bits rise on the first pclk edge
+// after release and pclk4 rises on every other pclk2 rising edge. egress_phase
+// is high in the cycle in which the counter is 0 and the next edge starts a
+// pclk4 period, which includes the cycle just before release.
+module pcc_clk (
+  input  logic pclk,
+  input  logic rclk,
+  input  logic sclk,
+  input  logic scan_mode,
+  input  logic divider_enable,
+  output logic clock_pclk,
+  output logic clock_write,
+  output logic clock_read,
+  output logic clock_ring,
+  output logic egress_phase
+);
+
+  logic       divider_run;
+  logic [1:0] divider;
+
+  // pclk and rclk roots
+  pcc_clock_mux u_pclk_root (
+    .functional_clock (pclk),
+    .scan_clock       (sclk),
+    .scan_mode        (scan_mode),
+    .selected_clock   (clock_pclk)
+  );
+
+  pcc_clock_mux u_rclk_root (
+    .functional_clock (rclk),
+    .scan_clock       (sclk),
+    .scan_mode        (scan_mode),
+    .selected_clock   (clock_ring)
+  );
+
+  // divider, bit 0 is pclk2 and bit 1 is pclk4
+  always_ff @(posedge clock_pclk) begin
+    divider_run <= divider_enable;
+    if (!divider_run)
+      divider <= 2'b00;
+    else
+      divider <= divider - 2'b01;
+  end
+
+  always_ff @(posedge clock_pclk) begin
+    egress_phase <= divider_enable && (!divider_run || (divider == 2'b01));
+  end
+
+  // divided roots
+  pcc_clock_mux u_pclk2_root (
+    .functional_clock (divider[0]),
+    .scan_clock       (sclk),
+    .scan_mode        (scan_mode),
+    .selected_clock   (clock_write)
+  );
+
+  pcc_clock_mux u_pclk4_root (
+    .functional_clock (divider[1]),
+    .scan_clock       (sclk),
+    .scan_mode        (scan_mode),
+    .selected_clock   (clock_read)
+  );
+
+endmodule

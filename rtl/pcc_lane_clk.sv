@@ -1,0 +1,83 @@
+// Lane clock roots, pclk2 divider and one reset per domain. prst_n comes from
+// the top's reset pipeline, and the divider runs while prst_n or its copy
+// delayed by RESET_STRETCH pclk cycles is high. So the divider starts one
+// cycle after prst_n rises, on the same pclk edge as the top's dividers, and
+// stops RESET_STRETCH cycles after prst_n falls. The logic resets assert with
+// prst_n and release with the delayed copy, so the pclk2 logic sees its reset
+// on running clock edges at both ends.
+module pcc_lane_clk (
+  input  logic pclk,
+  input  logic rclk,
+  input  logic sclk,
+  input  logic scan_mode,
+  input  logic prst_n,
+  input  logic rrst_n,
+  output logic clock_probe,
+  output logic clock_pack,
+  output logic clock_ring,
+  output logic reset_probe_n,
+  output logic reset_pack_n,
+  output logic reset_ring_n
+);
+
+  // Must equal the stretch in pcc_rst, so that the lanes and the top leave
+  // reset on the same pclk edge.
+  localparam int RESET_STRETCH = 16;
+
+  logic [RESET_STRETCH-1:0] reset_delay;
+  logic                     divider_run;
+  logic                     divided_clock;
+  logic                     logic_release;
+
+  // clock roots
+  pcc_clock_mux u_probe_root (
+    .functional_clock (pclk),
+    .scan_clock       (sclk),
+    .scan_mode        (scan_mode),
+    .selected_clock   (clock_probe)
+  );
+
+  pcc_clock_mux u_pack_root (
+    .functional_clock (divided_clock),
+    .scan_clock       (sclk),
+    .scan_mode        (scan_mode),
+    .selected_clock   (clock_pack)
+  );
+
+  pcc_clock_mux u_ring_root (
+    .functional_clock (rclk),
+    .scan_clock       (sclk),
+    .scan_mode        (scan_mode),
+    .selected_clock   (clock_ring)
+  );
+
+  // reset stretch
+  always_ff @(posedge clock_probe) begin
+    reset_delay <= {reset_delay[RESET_STRETCH-2:0], prst_n};
+  end
+
+  // pclk2 divider
+  always_ff @(posedge clock_probe) begin
+    divider_run <= prst_n || reset_delay[RESET_STRETCH-1];
+    if (!divider_run)
+      divided_clock <= 1'b0;
+    else
+      divided_clock <= !divided_clock;
+  end
+
+  // domain resets
+  assign logic_release = prst_n && reset_delay[RESET_STRETCH-1];
+
+  always_ff @(posedge clock_probe) begin
+    reset_probe_n <= logic_release;
+  end
+
+  always_ff @(posedge clock_pack) begin
+    reset_pack_n <= logic_release;
+  end
+
+  always_ff @(posedge clock_ring) begin
+    reset_ring_n <= rrst_n;
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+// Stall to the array. Each lane's fill is formed and compared in registers
+// beside its FIFO, and the spine ORs the results into the stall register, so
+// stall follows a FIFO write pointer by three pclk stages. The stall rises
+// when an enabled lane asks and falls when every lane is quiet, that is
+// below the release level with its queue under QUEUE_STALL. It is high from
+// the reset synchronizer's output until the pclk logic has left reset.
+module pcc_stall
+  import pcc_pkg::*;
+(
+  input  logic                                clock_probe,
+  input  logic                                clock_write,
+  input  logic                                reset_sync_n,
+  input  logic                                reset_probe_n,
+  input  logic [LANES*(FIFO_ADDR_BITS+1)-1:0] write_pointer,
+  input  logic [LANES*(FIFO_ADDR_BITS+1)-1:0] read_pointer,
+  input  logic [LANES*QUEUE_COUNT_BITS-1:0]   queue_count,
+  input  logic [LANES-1:0]                    lane_enable,
+  input  logic [FILL_BITS-1:0]                threshold,
+  input  logic [FILL_BITS-1:0]                release_level,
+  output logic                                stall
+);
+
+  localparam int POINTER_BITS = FIFO_ADDR_BITS + 1;
+
+  logic [LANES-1:0] lane_ask;
+  logic [LANES-1:0] lane_quiet;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [QUEUE_COUNT_BITS-1:0] queue_words;
+    logic [POINTER_BITS-1:0]     fifo_words;
+    logic [FILL_BITS-1:0]        fill;
+    logic                        queue_high;
+
+    // queue count registered at the top, on the lane's own clock
+    always_ff @(posedge clock_write) begin
+      queue_words <= queue_count[lane*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS];
+    end
+
+    // fill
+    assign fifo_words = write_pointer[lane*POINTER_BITS +: POINTER_BITS] - read_pointer[lane*POINTER_BITS +: POINTER_BITS];
+
+    always_ff @(posedge clock_probe) begin
+      fill <= FILL_BITS'(fifo_words) + FILL_BITS'(queue_words);
+    end
+
+    // compare
+    assign queue_high = queue_words >= QUEUE_COUNT_BITS'(QUEUE_STALL);
+
+    always_ff @(posedge clock_probe) begin
+      lane_ask[lane] <= lane_enable[lane] && ((fill >= threshold) || queue_high);
+      lane_quiet[lane] <= (fill < release_level) && !queue_high;
+    end
+  end
+
+  // stall register
+  always_ff @(posedge clock_probe) begin
+    stall <= !(reset_sync_n && reset_probe_n) || (|lane_ask) || (stall && !(&lane_quiet));
+  end
+
+endmodule

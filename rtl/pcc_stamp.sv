@@ -1,0 +1,57 @@
+// Sample acceptance and step numbers. A sample is accepted when probe_valid
+// is high and stall has been low in some cycle since reset, so the first
+// accepted sample is one that came while stall was low. The step counter
+// numbers the accepted samples, and three registered stages carry each
+// sample's valid, the flushes and its step number to the lanes, in step with
+// the sample's own path through the lane.
+module pcc_stamp
+  import pcc_pkg::*;
+(
+  input  logic             clock_probe,
+  input  logic             reset_probe_n,
+  input  logic             probe_valid,
+  input  logic             stall,
+  input  logic [LANES-1:0] lane_enable,
+  input  logic [LANES-1:0] flush_take,
+  output logic [LANES-1:0] lane_valid,
+  output logic [LANES-1:0] lane_flush,
+  output logic [31:0]      stamp_value
+);
+
+  logic             accepting;
+  logic             accepted;
+  logic [31:0]      step;
+  logic             passed;
+  logic [31:0]      passed_step;
+  logic [LANES-1:0] flush_taken;
+  logic [LANES-1:0] flush_passed;
+
+  // acceptance and step counter
+  always_ff @(posedge clock_probe) begin
+    if (!reset_probe_n) begin
+      accepting <= 1'b0;
+      step <= '0;
+    end else begin
+      accepting <= accepting || !stall;
+      if (accepted)
+        step <= step + 32'd1;
+    end
+  end
+
+  // stage 1 at the spine
+  always_ff @(posedge clock_probe) begin
+    accepted <= probe_valid && (accepting || !stall);
+    flush_taken <= flush_take;
+  end
+
+  // stages 2 and 3 toward the lanes
+  always_ff @(posedge clock_probe) begin
+    passed <= accepted;
+    passed_step <= step;
+    flush_passed <= flush_taken;
+    lane_valid <= {LANES{passed}} & lane_enable;
+    stamp_value <= passed_step;
+    lane_flush <= flush_passed;
+  end
+
+endmodule
