@@ -37,4 +37,232 @@ module pcc_lane
   output logic [LANE_CHAINS-1:0]       scan_out
 );
 
+  localparam int MAP_BITS = 2 * GROUPS;
+  localparam int ITEM_BYTES = RUN_RECORD_BYTES + 2 * MARKER_BYTES + MAP_BYTES + TAG_BYTES + MAP_BITS;
+  localparam int SHIFT_BITS = $clog2(ITEM_BYTES);
+  localparam int LENGTH_BITS = $clog2(ITEM_BYTES + 1);
+
+  logic clock_probe;
+  logic clock_pack;
+  logic clock_ring;
+  logic reset_probe_n;
+  logic reset_pack_n;
+  logic reset_ring_n;
+
+  logic [GROUPS*SELECT_BITS-1:0] select_active;
+  logic                          select_load;
+
+  logic [LANE_NETS-1:0]          probe_nets;
+  logic [GROUPS*GROUP_BITS-1:0]  slot_groups;
+  logic                          slot_tag;
+
+  logic [GROUPS*GROUP_BITS-1:0]  sample_value;
+  logic [GROUPS-1:0]             sample_toggle;
+  logic [31:0]                   sample_stamp;
+  logic                          sample_valid;
+  logic                          sample_flush;
+  logic                          sample_tag;
+
+  logic                          item_window;
+  logic                          item_single;
+  logic                          item_forced;
+  logic                          item_mark_apply;
+  logic                          item_mark_mid;
+  logic                          item_apply;
+  logic                          item_pad;
+  logic [31:0]                   item_stamp;
+  logic [MAP_BITS-1:0]           item_toggle;
+  logic [MAP_BITS*GROUP_BITS-1:0] item_value;
+
+  logic                          pack_run;
+  logic                          pack_mark_apply;
+  logic                          pack_mark_second;
+  logic                          pack_single;
+  logic                          pack_record;
+  logic                          pack_pad;
+  logic [31:0]                   pack_count;
+  logic [31:0]                   pack_stamp;
+  logic [MAP_BITS-1:0]           pack_map;
+  logic [MAP_BITS*GROUP_BITS-1:0] pack_value;
+  logic [SHIFT_BITS-1:0]         pack_apply_shift;
+  logic [SHIFT_BITS-1:0]         pack_second_shift;
+  logic [SHIFT_BITS-1:0]         pack_record_shift;
+  logic [MAP_BITS*SHIFT_BITS-1:0] pack_value_shift;
+  logic [LENGTH_BITS-1:0]        pack_length;
+
+  logic [ITEM_BYTES*8-1:0]       compact_data;
+  logic [LENGTH_BITS-1:0]        compact_length;
+  logic                          compact_pad;
+
+  logic [1:0]                    align_count;
+  logic [WORD_BITS-1:0]          align_word0;
+  logic [WORD_BITS-1:0]          align_word1;
+
+  // clocks and resets
+  pcc_lane_clk u_clk (
+    .pclk          (pclk),
+    .rclk          (rclk),
+    .sclk          (sclk),
+    .scan_mode     (scan_mode),
+    .prst_n        (prst_n),
+    .rrst_n        (rrst_n),
+    .clock_probe   (clock_probe),
+    .clock_pack    (clock_pack),
+    .clock_ring    (clock_ring),
+    .reset_probe_n (reset_probe_n),
+    .reset_pack_n  (reset_pack_n),
+    .reset_ring_n  (reset_ring_n)
+  );
+
+  // ring node and selects
+  pcc_lane_cfg u_cfg (
+    .clock_ring     (clock_ring),
+    .reset_ring_n   (reset_ring_n),
+    .clock_probe    (clock_probe),
+    .reset_probe_n  (reset_probe_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_ready (ring_out_ready),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .select_active  (select_active),
+    .select_load    (select_load)
+  );
+
+  // input register
+  always_ff @(posedge clock_probe) begin
+    probe_nets <= probe_data;
+  end
+
+  pcc_xbar u_xbar (
+    .clock         (clock_probe),
+    .reset_n       (reset_probe_n),
+    .probe_nets    (probe_nets),
+    .select_active (select_active),
+    .select_load   (select_load),
+    .slot_groups   (slot_groups),
+    .slot_tag      (slot_tag)
+  );
+
+  pcc_change u_change (
+    .clock         (clock_probe),
+    .reset_n       (reset_probe_n),
+    .slot_groups   (slot_groups),
+    .slot_tag      (slot_tag),
+    .probe_valid   (probe_valid),
+    .probe_flush   (probe_flush),
+    .stamp_value   (stamp_value),
+    .sample_value  (sample_value),
+    .sample_toggle (sample_toggle),
+    .sample_stamp  (sample_stamp),
+    .sample_valid  (sample_valid),
+    .sample_flush  (sample_flush),
+    .sample_tag    (sample_tag)
+  );
+
+  pcc_window u_window (
+    .clock_probe     (clock_probe),
+    .reset_probe_n   (reset_probe_n),
+    .clock_pack      (clock_pack),
+    .reset_pack_n    (reset_pack_n),
+    .sample_value    (sample_value),
+    .sample_toggle   (sample_toggle),
+    .sample_stamp    (sample_stamp),
+    .sample_valid    (sample_valid),
+    .sample_flush    (sample_flush),
+    .sample_tag      (sample_tag),
+    .item_window     (item_window),
+    .item_single     (item_single),
+    .item_forced     (item_forced),
+    .item_mark_apply (item_mark_apply),
+    .item_mark_mid   (item_mark_mid),
+    .item_apply      (item_apply),
+    .item_pad        (item_pad),
+    .item_stamp      (item_stamp),
+    .item_toggle     (item_toggle),
+    .item_value      (item_value)
+  );
+
+  pcc_packer u_packer (
+    .clock             (clock_pack),
+    .reset_n           (reset_pack_n),
+    .item_window       (item_window),
+    .item_single       (item_single),
+    .item_forced       (item_forced),
+    .item_mark_apply   (item_mark_apply),
+    .item_mark_mid     (item_mark_mid),
+    .item_apply        (item_apply),
+    .item_pad          (item_pad),
+    .item_stamp        (item_stamp),
+    .item_toggle       (item_toggle),
+    .item_value        (item_value),
+    .pack_run          (pack_run),
+    .pack_mark_apply   (pack_mark_apply),
+    .pack_mark_second  (pack_mark_second),
+    .pack_single       (pack_single),
+    .pack_record       (pack_record),
+    .pack_pad          (pack_pad),
+    .pack_count        (pack_count),
+    .pack_stamp        (pack_stamp),
+    .pack_map          (pack_map),
+    .pack_value        (pack_value),
+    .pack_apply_shift  (pack_apply_shift),
+    .pack_second_shift (pack_second_shift),
+    .pack_record_shift (pack_record_shift),
+    .pack_value_shift  (pack_value_shift),
+    .pack_length       (pack_length)
+  );
+
+  pcc_compact u_compact (
+    .clock             (clock_pack),
+    .reset_n           (reset_pack_n),
+    .pack_run          (pack_run),
+    .pack_mark_apply   (pack_mark_apply),
+    .pack_mark_second  (pack_mark_second),
+    .pack_single       (pack_single),
+    .pack_record       (pack_record),
+    .pack_pad          (pack_pad),
+    .pack_count        (pack_count),
+    .pack_stamp        (pack_stamp),
+    .pack_map          (pack_map),
+    .pack_value        (pack_value),
+    .pack_apply_shift  (pack_apply_shift),
+    .pack_second_shift (pack_second_shift),
+    .pack_record_shift (pack_record_shift),
+    .pack_value_shift  (pack_value_shift),
+    .pack_length       (pack_length),
+    .compact_data      (compact_data),
+    .compact_length    (compact_length),
+    .compact_pad       (compact_pad)
+  );
+
+  pcc_align u_align (
+    .clock          (clock_pack),
+    .reset_n        (reset_pack_n),
+    .compact_data   (compact_data),
+    .compact_length (compact_length),
+    .compact_pad    (compact_pad),
+    .align_count    (align_count),
+    .align_word0    (align_word0),
+    .align_word1    (align_word1)
+  );
+
+  pcc_lane_queue u_queue (
+    .clock          (clock_pack),
+    .reset_n        (reset_pack_n),
+    .scan_en        (scan_en),
+    .align_count    (align_count),
+    .align_word0    (align_word0),
+    .align_word1    (align_word1),
+    .fifo_valid     (fifo_valid),
+    .fifo_data      (fifo_data),
+    .fifo_ready     (fifo_ready),
+    .queue_count    (queue_count),
+    .queue_overflow (queue_overflow)
+  );
+
+  // scan chains are stitched after placement
+  assign scan_out = '0;
+
 endmodule
