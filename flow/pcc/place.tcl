@@ -1,0 +1,192 @@
+# Top placement, timing driven at the slow corner, lanes and SRAMs fixed
+
+source flow/common.tcl
+source flow/scan_chains.tcl
+
+read_db $build_dir/3_pdn.odb
+read_constraints
+set_routing_layers -signal M2-M7 -clock M4-M7
+if {[lsearch -glob $::env(LIB_FILES) *pcc_lane*] < 0} {
+  puts "place: no timing view of pcc_lane, so paths into and out of the lanes are not timed"
+}
+
+# global placement
+# The band's height follows its wires, so it has more room than its cells
+# need. A target density of 0.65 lets the cells gather near their SRAMs
+# instead of spreading over all of it.
+global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1 -random_seed 1
+
+# scan chains 0 to 7 are the top's own
+stitch_scan_chains {0 1 2 3 4 5 6 7}
+
+# repair
+# scan_en is held by case analysis in this mode, and still needs its tree.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_stage 4_place
+
+# Slack per clock
+estimate_parasitics -placement
+set report [open $build_dir/4_place.summary w]
+puts $report [format "%-24s %s" design $design]
+set worst_all ""
+set tns_all 0.0
+foreach clock [all_clocks] {
+  set name [get_property $clock full_name]
+  set worst [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1]
+  if {$worst eq ""} {
+    puts $report [format "%-24s %s" worst_slack_ps.$name none]
+    continue
+  }
+  set tns 0.0
+  foreach path [find_timing_paths -path_group $name -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  set slack [get_property $worst slack]
+  puts $report [format "%-24s %.1f" worst_slack_ps.$name $slack]
+  puts $report [format "%-24s %.1f" tns_ps.$name $tns]
+  if {$worst_all eq "" || $slack < $worst_all} {
+    set worst_all $slack
+  }
+  set tns_all [expr {$tns_all + $tns}]
+}
+puts $report [format "%-24s %s" worst_slack_ps $worst_all]
+puts $report [format "%-24s %.1f" tns_ps $tns_all]
+
+# Utilization by the plan's metric: every standard cell and SRAM over the
+# core less the lanes and the plain channels on the west side of lanes 0,
+# 1 and 3.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set cell_area 0.0
+set macro_area 0.0
+set lanes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getName] eq "pcc_lane"} {
+    lappend lanes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  } elseif {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+set excluded 0.0
+foreach lane $lanes {
+  lassign $lane xlo xhi ylo yhi
+  set excluded [expr {$excluded + double($xhi - $xlo) * ($yhi - $ylo)}]
+}
+set lane_height [expr {[lindex $lanes 0 3] - [lindex $lanes 0 2]}]
+set gaps [list [expr {[lindex $lanes 0 0] - [$core xMin]}] \
+  [expr {[lindex $lanes 1 0] - [lindex $lanes 0 1]}] [expr {[lindex $lanes 3 0] - [lindex $lanes 2 1]}]]
+foreach gap $gaps {
+  set excluded [expr {$excluded + double($gap) * $lane_height}]
+}
+set top_area [expr {double([$core dx]) * [$core dy] - $excluded}]
+puts $report [format "%-24s %.1f" cell_area_um2 [expr {$cell_area / $dbu / $dbu}]]
+puts $report [format "%-24s %.1f" sram_area_um2 [expr {$macro_area / $dbu / $dbu}]]
+puts $report [format "%-24s %.1f" top_area_um2 [expr {$top_area / $dbu / $dbu}]]
+puts $report [format "%-24s %.1f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $top_area}]]
+
+# Band crossings: every net that spans a vertical cut runs east to west in
+# the band, since the lanes leave the top only vertical M7 above them. The
+# demand at each cut is set against the M4 and M6 tracks of the band there.
+set band_top [lindex $lanes 0 2]
+set tech [[ord::get_db] getTech]
+foreach layer {M4 M6} {
+  set count 0
+  foreach y [[$block findTrackGrid [$tech findLayer $layer]] getGridY] {
+    if {$y > [$core yMin] && $y < $band_top} {
+      incr count
+    }
+  }
+  set band_tracks($layer) $count
+}
+set step 1000
+set buckets [expr {[$core xMax] / $step + 1}]
+for {set i 0} {$i <= $buckets} {incr i} {
+  set change($i) 0
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set xs {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set first [expr {[lindex $xs 0] / $step + 1}]
+  set last [expr {[lindex $xs end] / $step}]
+  if {$last >= $first} {
+    incr change($first)
+    incr change([expr {$last + 1}]) -1
+  }
+}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set box [$inst getBBox]
+    lappend srams [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set sram_m4 0
+foreach y [[$block findTrackGrid [$tech findLayer M4]] getGridY] {
+  if {$y >= [lindex $srams 0 2] && $y <= [lindex $srams 0 3]} {
+    incr sram_m4
+  }
+}
+set crossing 0
+set worst_ratio 0.0
+set worst_at 0
+set worst_demand 0
+set worst_tracks 0
+for {set i 0} {$i < $buckets} {incr i} {
+  incr crossing $change($i)
+  set x [expr {$i * $step}]
+  set tracks [expr {0.75 * $band_tracks(M6) + 0.5 * $band_tracks(M4)}]
+  foreach sram $srams {
+    if {$x > [lindex $sram 0] && $x < [lindex $sram 1]} {
+      set tracks [expr {$tracks - 0.5 * $sram_m4}]
+      break
+    }
+  }
+  set ratio [expr {$crossing / $tracks}]
+  if {$ratio > $worst_ratio} {
+    set worst_ratio $ratio
+    set worst_at $x
+    set worst_demand $crossing
+    set worst_tracks $tracks
+  }
+}
+puts $report [format "%-24s %.2f" band_um [expr {double($band_top - [$core yMin]) / $dbu}]]
+puts $report [format "%-24s %d" band_tracks_m4 $band_tracks(M4)]
+puts $report [format "%-24s %d" band_tracks_m6 $band_tracks(M6)]
+puts $report [format "%-24s %.1f" band_worst_cut_x_um [expr {double($worst_at) / $dbu}]]
+puts $report [format "%-24s %d" band_worst_cut_nets $worst_demand]
+puts $report [format "%-24s %.0f" band_worst_cut_tracks $worst_tracks]
+puts $report [format "%-24s %.2f" band_worst_cut_ratio $worst_ratio]
+close $report
+
+set timing $build_dir/4_place.timing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $timing
+report_checks -path_delay max -group_path_count 1 -format end >> $timing
+report_tns >> $timing
+report_wns >> $timing
