@@ -1,0 +1,105 @@
+# Synthesis of one level with gatesyn: gatesyn tools/synth.tcl
+#
+# Inputs come from the environment, set by tools/tools.mk: SYNTH_TOP,
+# SYNTH_RTL (sources, package first), SYNTH_SDC, SYNTH_LIBS (cell Liberty, first
+# Vt first), SYNTH_MACRO_LIBS, SYNTH_BLACKBOXES, SYNTH_DONT_USE, SYNTH_THREADS,
+# SYNTH_NETLIST, SYNTH_COUNTS and SYNTH_REPORTS (a folder).
+
+proc need {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "synth.tcl: $name is not set"
+    }
+    return $::env($name)
+}
+
+proc optional {name} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return ""
+}
+
+set top [need SYNTH_TOP]
+set netlist [need SYNTH_NETLIST]
+set reports [need SYNTH_REPORTS]
+file mkdir $reports
+
+set_thread_count [need SYNTH_THREADS]
+
+# cell libraries, then macros and hardened blocks
+foreach lib [need SYNTH_LIBS] {
+    read_liberty $lib
+}
+foreach lib [optional SYNTH_MACRO_LIBS] {
+    read_liberty $lib
+}
+set_dont_use [need SYNTH_DONT_USE]
+
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# sources
+set blackboxes [optional SYNTH_BLACKBOXES]
+set rtl_options [list -top $top]
+foreach box $blackboxes {
+    lappend rtl_options -blackbox $box
+}
+read_rtl {*}$rtl_options {*}[need SYNTH_RTL]
+
+# Registers keep their names and polarity, and none are joined or dropped as
+# constant, so that the RTL check at sign-off can pair every register.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set sdc_options {}
+if {[optional SYNTH_SDC_DIR] ne ""} {
+    lappend sdc_options -read_dir $::env(SYNTH_SDC_DIR)
+}
+read_sdc {*}$sdc_options [need SYNTH_SDC]
+
+synthesize -effort medium
+
+report_results > $reports/synth.results
+report_estimate -path_count 4 > $reports/synth.estimate
+report_cell_usage > $reports/synth.cells
+report_checks -path_count 20 > $reports/synth.paths
+
+write_netlist $netlist
+write_cell_counts -netlist $netlist -top $top $reports/synth.cell_counts
+
+# totals, flip-flops and threshold mix from the cell counts
+array set count {cells 0 flops 0 clock_gates 0 macros 0 LVT 0 RVT 0 SLVT 0}
+set area 0.0
+set counts [open $reports/synth.cell_counts]
+while {[gets $counts line] >= 0} {
+    if {![regexp {^\s*(\d+)\s+([0-9.]+)\s+(\S+)$} $line -> number cell_area cell]} {
+        continue
+    }
+    if {$cell eq "cells"} {
+        continue
+    }
+    incr count(cells) $number
+    set area [expr {$area + $cell_area}]
+    if {[regexp {^(DFF|SDF)} $cell]} {
+        incr count(flops) $number
+    } elseif {[regexp {^ICG} $cell]} {
+        incr count(clock_gates) $number
+    }
+    switch -regexp -- $cell {
+        {_ASAP7_75t_L$} { incr count(LVT) $number }
+        {_ASAP7_75t_R$} { incr count(RVT) $number }
+        {_ASAP7_75t_SL$} { incr count(SLVT) $number }
+        default { incr count(macros) $number }
+    }
+}
+close $counts
+if {$count(cells) == 0} {
+    error "synth.tcl: no cells counted in $reports/synth.cell_counts"
+}
+
+set summary [open [need SYNTH_COUNTS] w]
+puts $summary [format "%-12s %10s" design $top]
+foreach key {cells flops clock_gates macros LVT RVT SLVT} {
+    puts $summary [format "%-12s %10d" $key $count($key)]
+}
+puts $summary [format "%-12s %10.1f" slvt_pct [expr {100.0 * $count(SLVT) / $count(cells)}]]
+puts $summary [format "%-12s %10.1f" area_um2 $area]
+close $summary
