@@ -134,6 +134,7 @@ module pcc
     .reset_sync_n  (reset_sync_n),
     .reset_probe_n (reset_probe_n),
     .write_pointer (write_pointer),
+    .fifo_valid    (fifo_valid),
     .read_pointer  (read_pointer),
     .queue_count   (queue_count),
     .lane_enable   (lane_enable),

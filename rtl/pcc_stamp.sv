@@ -3,7 +3,8 @@
 // accepted sample is one that came while stall was low. The step counter
 // numbers the accepted samples, and three registered stages carry each
 // sample's valid, the flushes and its step number to the lanes, in step with
-// the sample's own path through the lane.
+// the sample's own path through the lane. The counter is split in halves to
+// keep its carry inside one pclk cycle.
 module pcc_stamp
   import pcc_pkg::*;
 (
@@ -20,7 +21,9 @@ module pcc_stamp
 
   logic             accepting;
   logic             accepted;
-  logic [31:0]      step;
+  logic [15:0]      step_low;
+  logic [15:0]      step_high;
+  logic             low_full;
   logic             passed;
   logic [31:0]      passed_step;
   logic [LANES-1:0] flush_taken;
@@ -30,11 +33,17 @@ module pcc_stamp
   always_ff @(posedge clock_probe) begin
     if (!reset_probe_n) begin
       accepting <= 1'b0;
-      step <= '0;
+      step_low <= '0;
+      step_high <= '0;
+      low_full <= 1'b0;
     end else begin
       accepting <= accepting || !stall;
-      if (accepted)
-        step <= step + 32'd1;
+      if (accepted) begin
+        step_low <= step_low + 16'd1;
+        low_full <= (step_low == 16'hFFFE);
+        if (low_full)
+          step_high <= step_high + 16'd1;
+      end
     end
   end
 
@@ -47,7 +56,7 @@ module pcc_stamp
   // stages 2 and 3 toward the lanes
   always_ff @(posedge clock_probe) begin
     passed <= accepted;
-    passed_step <= step;
+    passed_step <= {step_high, step_low};
     flush_passed <= flush_taken;
     lane_valid <= {LANES{passed}} & lane_enable;
     stamp_value <= passed_step;
