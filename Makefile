@@ -1,0 +1,116 @@
+# Holzminden-PCC: synthesis and layout of the lane (pcc_lane) and the top (pcc)
+#
+#   make place-lane       synthesis, floorplan, power grid and placement of the lane
+#   make abstract-lane    the lane's LEF and slow-corner Liberty for the top
+#   make synth-top        the top's netlist, with the lane as a black box
+#
+# Each stage keeps a stamp of the contents of its inputs beside its output and
+# runs again only when that stamp changes, whatever the files' dates.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+lib_tag = $(patsubst %VT,%,$(1))
+
+SLOW_LIBS := $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call lib_tag,$(vt))_1x_220121a.lef)
+
+# sources, package first
+RTL := rtl/pcc_pkg.sv $(filter-out rtl/pcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# levels
+design_lane := pcc_lane
+design_top := pcc
+
+pcc_BLACKBOXES := pcc_lane
+pcc_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+pcc_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/pcc_lane/pcc_lane.lef
+
+# The stem of a stage target names the level: place-lane works on pcc_lane.
+D = $(design_$*)
+B = build/$(D)
+F = flow/$(D)
+SDC = $(or $(wildcard constraints/$(D).func.sdc),$(B)/scratch.sdc)
+
+layout_env = DESIGN='$(D)' BUILD_DIR='$(B)' FLOW_DIR='$(F)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+  SDC_FILE='$(SDC)' LIB_FILES='$(strip $(SLOW_LIBS) $($(D)_MACRO_LIBS))' \
+  LEF_FILES='$(strip $(TECH_LEF) $(CELL_LEFS) $($(D)_MACRO_LEFS))'
+layout_settings = $(PLATFORM_DIR) $(SLOW_LIBS) $(CELL_LEFS) $($(D)_MACRO_LEFS)
+
+# $(call stage,OUTPUT,INPUTS,SETTINGS,COMMAND)
+# The stamp holds the sha256 of every input and the settings. A missing
+# input fails the stage.
+define stage
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).stamp.new && echo '$(strip $(3))' >> $(1).stamp.new
+	@if [ -e $(1) ] && cmp -s $(1).stamp.new $(1).stamp; then \
+	  rm -f $(1).stamp.new; echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(1).stamp; start=$$(date +%s); \
+	  echo "$(1): running"; \
+	  if $(4); then \
+	    echo "$$(( $$(date +%s) - start )) s" > $(1).seconds; \
+	    mv $(1).stamp.new $(1).stamp; echo "$(1): done in $$(cat $(1).seconds)"; \
+	  else \
+	    rm -f $(1).stamp.new; echo "$(1): failed"; exit 1; \
+	  fi; \
+	fi
+endef
+
+.PHONY: clean clean-lane clean-top
+
+# synthesis
+synth_inputs = $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk
+synth_settings = $(SLOW_LIBS) $($(D)_MACRO_LIBS) $($(D)_BLACKBOXES)
+synth_command = $(call synth_run,$(D),$(RTL),$(SDC),$(SLOW_LIBS),$($(D)_MACRO_LIBS),$($(D)_BLACKBOXES),$(B)/synth.v,$(B)/synth,$(B)/synth.counts) > $(B)/synth.log 2>&1
+
+synth-%:
+	$(call stage,$(B)/synth.v,$(synth_inputs),$(synth_settings),$(synth_command))
+	@ln -sf synth.v $(B)/1_synth.v
+	@cat $(B)/synth.counts
+
+# floorplan, with the scan flops swapped in and the pins placed
+floorplan_inputs = $(B)/1_synth.v $(F)/floorplan.tcl $(wildcard $(F)/*.txt) flow/common.tcl $(SDC)
+floorplan_command = $(layout_env) $(call pnr_run,$(F)/floorplan.tcl,$(B)/2_floorplan.log) > /dev/null
+
+floorplan-%: synth-%
+	$(call stage,$(B)/2_floorplan.odb,$(floorplan_inputs),$(layout_settings),$(floorplan_command))
+
+# power grid
+pdn_inputs = $(B)/2_floorplan.odb $(F)/pdn.tcl flow/common.tcl
+pdn_command = $(layout_env) $(call pnr_run,$(F)/pdn.tcl,$(B)/3_pdn.log) > /dev/null
+
+pdn-%: floorplan-%
+	$(call stage,$(B)/3_pdn.odb,$(pdn_inputs),$(layout_settings),$(pdn_command))
+
+# placement, its reports and a picture
+place_inputs = $(B)/3_pdn.odb $(F)/place.tcl flow/common.tcl flow/picture.tcl $(SDC)
+place_command = $(layout_env) $(call pnr_run,$(F)/place.tcl,$(B)/4_place.log) > /dev/null && \
+  $(layout_env) $(call picture_run,flow/picture.tcl,$(B)/4_place_picture.log) > /dev/null
+
+place-%: pdn-%
+	$(call stage,$(B)/4_place.odb,$(place_inputs),$(layout_settings),$(place_command))
+	@cat $(B)/4_place.summary
+
+# abstract for the level above: LEF and slow-corner Liberty
+abstract_inputs = $(B)/4_place.odb $(F)/abstract.tcl flow/common.tcl $(SDC)
+abstract_command = $(layout_env) $(call pnr_run,$(F)/abstract.tcl,$(B)/5_abstract.log) > /dev/null
+
+abstract-%: place-%
+	$(call stage,$(B)/$(D).lef,$(abstract_inputs),$(layout_settings),$(abstract_command))
+
+clean: clean-lane clean-top
+
+clean-lane clean-top: clean-%:
+	rm -rf $(B)/synth* $(B)/1_* $(B)/2_* $(B)/3_* $(B)/4_* $(B)/5_* $(B)/$(D).lef $(B)/$(D)_slow.lib $(B)/*.png

@@ -1,0 +1,30 @@
+# Libraries, wires and constraints shared by the layout stages of both levels
+
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+
+# Cells that the repairs may not use: the platform's small cells with poor pin
+# access, scan flops and clock gates, flops without a scan twin, and latches.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# Constraints and wire values. The clock's wires are taken on M5, where the
+# tree runs, in place of the platform's estimate of 51 ohm/um.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+proc write_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
