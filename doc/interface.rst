@@ -167,9 +167,13 @@ clocks run. pclk must run whenever ``prst_n`` is asserted, and rclk whenever
        handshakes
      - ``ring_in_ready`` and ``ring_out_valid`` are 0
 
-The outputs reach their reset values within 4 pclk cycles (pclk family) or
-4 rclk cycles (ring) after the reset input falls, and keep them until the
-logic behind them has left reset. ``stall`` falls no earlier than 8 pclk
+The outputs reach their reset values after the reset input falls, and keep
+them until the logic behind them has left reset: ``stall`` within 4 pclk
+cycles, ``egress_valid`` within 12 pclk cycles (three pclk4 cycles, since it
+is reset on pclk4), and ``ring_in_ready`` and ``ring_out_valid`` within 4 rclk
+cycles. The dividers keep running for 16 pclk cycles after the pclk-family
+logic has entered reset, and start 16 pclk cycles before it leaves reset, so
+the pclk2 and pclk4 logic is reset on running clock edges. ``stall`` falls no earlier than 8 pclk
 cycles after ``prst_n`` rises, once every lane's pipeline is running.
 ``ring_in_ready`` rises no earlier than 4 rclk cycles after ``rrst_n`` rises,
 once every ring node has left reset, so no frame is taken by a node in
@@ -185,7 +189,8 @@ reset are the defaults. A flush that has not yet been taken when ``prst_n``
 falls is dropped, and its ``FLUSH`` bit clears.
 
 A ring reset alone leaves the pclk family running: traffic, the active
-selects and the record streams are unchanged. The shadow selects are not
+selects and the record streams are unchanged, except that the top registers
+return to their reset values, ``LANE_ENABLE`` and ``THRESHOLD`` among them. The shadow selects are not
 reset by ``rrst_n``. An apply whose handshake is cut by ``rrst_n`` either
 completes with the shadow selects as they were or does not happen. The
 active selects are never a mixture.
@@ -379,7 +384,7 @@ is a valid/ready register stage. Frames never overtake each other.
      - write data, or in a response the register's value after the access
 
 A node that receives a request (op 0 or 1) with hop 0 performs it and sends
-a response in its place: op 2, the same hop and address, the status, and
+a response in its place: op 2, the same hop (0) and address, the status, and
 the data. A request with a nonzero hop is passed on with hop decreased by
 one. Responses and op 3 frames are passed on unchanged. So each request
 leaves the ring as exactly one frame, in order: a response if a node took it,
@@ -435,10 +440,13 @@ Top registers (hop 0)
 
 ``THRESHOLD``, ``HYSTERESIS`` and ``LANE_ENABLE`` are meant to be written
 while the pclk family is idle or in reset. Written in mid-traffic, the
-stall compare can see a mixture of old and new threshold bits for one pclk
-cycle, which can only move the stall by one cycle; each lane enable bit is
-synchronized alone and acts on a sample boundary. A ``FLUSH`` bit written
-while it reads 1 is ignored. A flush is taken at the pclk side about four
+stall compare can see a mixture of old and new settings for up to one rclk
+cycle (the release level, ``THRESHOLD`` less ``HYSTERESIS``, follows one
+rclk cycle after a write), which can only move the stall by that much. Each
+lane enable bit is synchronized alone and acts on a sample boundary. A
+``FLUSH`` bit reads 1 from the write until the lane has taken the flush and
+the handshake is idle again, a few rclk cycles later, and a ``FLUSH`` bit
+written while it reads 1 is ignored. A flush is taken at the pclk side about four
 pclk cycles after the write's response and acts at the next sample boundary
 of its lane.
 
@@ -473,7 +481,7 @@ Slot ``s`` takes group ``SELECT[s]``, that is probe nets ``8*SELECT[s] +: 8``
 of the lane. The default active selects are ``s``.
 
 A write to ``APPLY`` while the pclk family is in reset is refused (status 1)
-and changes nothing. A write to ``APPLY`` or to a ``SELECT`` register while
+and changes nothing, whether or not an apply is in progress. A write to ``APPLY`` or to a ``SELECT`` register while
 an apply is in progress is answered busy (status 2) and changes nothing. An
 apply is in progress from its accepted write until both sides of the
 handshake are idle again, a few rclk cycles after the copy.
