@@ -29,7 +29,7 @@ module pcc_lane_queue
 
   logic [INDEX_BITS-1:0]       write_index;
   logic [INDEX_BITS-1:0]       write_next;
-  logic [INDEX_BITS-1:0]       read_index;
+  logic [QUEUE_WORDS-1:0]      read_hot;
   logic [QUEUE_COUNT_BITS-1:0] count;
   logic                        read;
   logic [QUEUE_COUNT_BITS-1:0] room;
@@ -41,6 +41,7 @@ module pcc_lane_queue
   logic [QUEUE_WORDS-1:0] entry_enable;
   logic [QUEUE_WORDS-1:0] entry_clock;
   logic [WORD_BITS-1:0] entry [QUEUE_WORDS];
+  logic [WORD_BITS-1:0] head;
 
   // space and words taken
   assign read = fifo_ready && (count != '0);
@@ -51,7 +52,7 @@ module pcc_lane_queue
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       write_index <= '0;
-      read_index <= '0;
+      read_hot <= QUEUE_WORDS'(1);
       count <= '0;
       fifo_valid <= 1'b0;
       queue_overflow <= 1'b0;
@@ -62,7 +63,7 @@ module pcc_lane_queue
         write_index <= (write_next == LAST) ? '0 : write_next + 1'b1;
       end
       if (read) begin
-        read_index <= (read_index == LAST) ? '0 : read_index + 1'b1;
+        read_hot <= {read_hot[QUEUE_WORDS-2:0], read_hot[QUEUE_WORDS-1]};
       end
       count <= count + QUEUE_COUNT_BITS'(stored) - QUEUE_COUNT_BITS'(read);
       fifo_valid <= read;
@@ -107,9 +108,16 @@ module pcc_lane_queue
     assign entry[p] = word;
   end
 
-  // word to the FIFO
+  // word to the FIFO, read with a one-hot pointer
+  always_comb begin
+    head = '0;
+    for (int p = 0; p < QUEUE_WORDS; p++) begin
+      head = head | (entry[p] & {WORD_BITS{read_hot[p]}});
+    end
+  end
+
   always_ff @(posedge clock) begin
-    fifo_data <= entry[read_index];
+    fifo_data <= head;
   end
 
 endmodule
