@@ -59,47 +59,45 @@ synthesize -effort medium
 
 report_results > $reports/synth.results
 report_estimate -path_count 4 > $reports/synth.estimate
-report_cell_usage > $reports/synth.cells
+report_cell_usage -flat > $reports/synth.cells
 report_checks -path_count 20 > $reports/synth.paths
 
 write_netlist $netlist
-write_cell_counts -netlist $netlist -top $top $reports/synth.cell_counts
 
-# totals, flip-flops and threshold mix from the cell counts
+# totals, flip-flops and threshold mix from the cell usage
 array set count {cells 0 flops 0 clock_gates 0 macros 0 LVT 0 RVT 0 SLVT 0}
-set area 0.0
-set counts [open $reports/synth.cell_counts]
-while {[gets $counts line] >= 0} {
-    if {![regexp {^\s*(\d+)\s+([0-9.]+)\s+(\S+)$} $line -> number cell_area cell]} {
+set cell_area 0.0
+set macro_area 0.0
+set usage [open $reports/synth.cells]
+while {[gets $usage line] >= 0} {
+    if {![regexp {^\s*(\d+)\s+([0-9.]+)\s+(\S+)$} $line -> number area cell] || $cell eq "cells"} {
         continue
     }
-    if {$cell eq "cells"} {
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $cell -> vt]} {
+        incr count(macros) $number
+        set macro_area [expr {$macro_area + $area}]
         continue
     }
     incr count(cells) $number
-    set area [expr {$area + $cell_area}]
+    incr count(${vt}VT) $number
+    set cell_area [expr {$cell_area + $area}]
     if {[regexp {^(DFF|SDF)} $cell]} {
         incr count(flops) $number
     } elseif {[regexp {^ICG} $cell]} {
         incr count(clock_gates) $number
     }
-    switch -regexp -- $cell {
-        {_ASAP7_75t_L$} { incr count(LVT) $number }
-        {_ASAP7_75t_R$} { incr count(RVT) $number }
-        {_ASAP7_75t_SL$} { incr count(SLVT) $number }
-        default { incr count(macros) $number }
-    }
 }
-close $counts
+close $usage
 if {$count(cells) == 0} {
-    error "synth.tcl: no cells counted in $reports/synth.cell_counts"
+    error "synth.tcl: no cells counted in $reports/synth.cells"
 }
 
 set summary [open [need SYNTH_COUNTS] w]
-puts $summary [format "%-12s %10s" design $top]
+puts $summary [format "%-14s %10s" design $top]
 foreach key {cells flops clock_gates macros LVT RVT SLVT} {
-    puts $summary [format "%-12s %10d" $key $count($key)]
+    puts $summary [format "%-14s %10d" $key $count($key)]
 }
-puts $summary [format "%-12s %10.1f" slvt_pct [expr {100.0 * $count(SLVT) / $count(cells)}]]
-puts $summary [format "%-12s %10.1f" area_um2 $area]
+puts $summary [format "%-14s %10.1f" slvt_pct [expr {100.0 * $count(SLVT) / $count(cells)}]]
+puts $summary [format "%-14s %10.1f" cell_area_um2 $cell_area]
+puts $summary [format "%-14s %10.1f" macro_area_um2 $macro_area]
 close $summary
