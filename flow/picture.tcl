@@ -1,10 +1,9 @@
-# Picture of the placed layout, from the DEF
+# Picture of the placed layout, from the DEF, with the supply nets hidden
 
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
 read_def $::env(BUILD_DIR)/4_place.def
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1600 $::env(BUILD_DIR)/place.png
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(BUILD_DIR)/place.png
