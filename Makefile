@@ -36,6 +36,7 @@ design_top := pcc
 pcc_BLACKBOXES := pcc_lane
 pcc_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 pcc_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/pcc_lane/pcc_lane.lef
+pcc_LAYOUT_LIBS := build/pcc_lane/pcc_lane_slow.lib
 
 # The stem of a stage target names the level: place-lane works on pcc_lane.
 D = $(design_$*)
@@ -44,7 +45,7 @@ F = flow/$(D)
 SDC = $(or $(wildcard constraints/$(D).func.sdc),$(B)/scratch.sdc)
 
 layout_env = DESIGN='$(D)' BUILD_DIR='$(B)' FLOW_DIR='$(F)' PLATFORM_DIR='$(PLATFORM_DIR)' \
-  SDC_FILE='$(SDC)' LIB_FILES='$(strip $(SLOW_LIBS) $($(D)_MACRO_LIBS))' \
+  SDC_FILE='$(SDC)' LIB_FILES='$(strip $(SLOW_LIBS) $($(D)_MACRO_LIBS) $($(D)_LAYOUT_LIBS))' \
   LEF_FILES='$(strip $(TECH_LEF) $(CELL_LEFS) $($(D)_MACRO_LEFS))'
 layout_settings = $(PLATFORM_DIR) $(SLOW_LIBS) $(CELL_LEFS) $($(D)_MACRO_LEFS)
 
@@ -81,11 +82,15 @@ synth-%:
 	@cat $(B)/synth.counts
 
 # floorplan, with the scan flops swapped in and the pins placed
-floorplan_inputs = $(B)/1_synth.v $(F)/floorplan.tcl $(wildcard $(F)/*.txt) flow/common.tcl $(SDC)
+floorplan_inputs = $(B)/1_synth.v $(F)/floorplan.tcl $(wildcard $(F)/*.txt $(F)/pins.tcl) \
+  $($(D)_MACRO_LEFS) flow/common.tcl $(SDC)
 floorplan_command = $(layout_env) $(call pnr_run,$(F)/floorplan.tcl,$(B)/2_floorplan.log) > /dev/null
 
 floorplan-%: synth-%
 	$(call stage,$(B)/2_floorplan.odb,$(floorplan_inputs),$(layout_settings),$(floorplan_command))
+
+# The top is laid out around the lane's placed abstract.
+floorplan-top: abstract-lane
 
 # power grid
 pdn_inputs = $(B)/2_floorplan.odb $(F)/pdn.tcl flow/common.tcl
@@ -95,7 +100,8 @@ pdn-%: floorplan-%
 	$(call stage,$(B)/3_pdn.odb,$(pdn_inputs),$(layout_settings),$(pdn_command))
 
 # placement, its reports and a picture
-place_inputs = $(B)/3_pdn.odb $(F)/place.tcl flow/common.tcl flow/picture.tcl $(SDC)
+place_inputs = $(B)/3_pdn.odb $(F)/place.tcl flow/common.tcl flow/scan_chains.tcl flow/picture.tcl \
+  $($(D)_LAYOUT_LIBS) $(SDC)
 place_command = $(layout_env) $(call pnr_run,$(F)/place.tcl,$(B)/4_place.log) > /dev/null && \
   $(layout_env) $(call picture_run,flow/picture.tcl,$(B)/4_place_picture.log) > /dev/null
 
