@@ -31,6 +31,22 @@ report_checks -path_delay max -group_path_count 1 -format end >> $report
 report_tns >> $report
 report_wns >> $report
 
+# worst paths of each clock, with the cells on each
+set worst [open $build_dir/worst_paths.txt w]
+puts $worst [format "%-7s %9s %6s  %s" clock slack_ps cells "start -> end"]
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] {
+    set depth 0
+    foreach point [get_property $path points] {
+        if {[get_property [get_property $point pin] direction] eq "output"} {
+            incr depth
+        }
+    }
+    puts $worst [format "%-7s %9.1f %6d  %s -> %s" [get_name [get_property $path endpoint_clock]] \
+        [get_property $path slack] $depth [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+close $worst
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
