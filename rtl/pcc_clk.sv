@@ -1,8 +1,8 @@
 // Top clock roots, the pclk2 and pclk4 divider and egress_phase. The divider
-// counts down from 0 while it runs, so both bits rise on the first pclk edge
-// after release and pclk4 rises on every other pclk2 rising edge. egress_phase
-// is high in the cycle in which the counter is 0 and the next edge starts a
-// pclk4 period, which includes the cycle just before release.
+// counts down, so after it has been held at zero both bits rise on the first
+// pclk edge after release, and pclk4 rises on every other pclk2 rising edge.
+// egress_phase is high in each cycle whose ending edge takes the counter from
+// 0 to 3, the cycle just before release included.
 module pcc_clk (
   input  logic pclk,
   input  logic rclk,

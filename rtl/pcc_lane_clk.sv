@@ -1,10 +1,10 @@
 // Lane clock roots, pclk2 divider and one reset per domain. prst_n comes from
-// the top's reset pipeline, and the divider runs while prst_n or its copy
-// delayed by RESET_STRETCH pclk cycles is high. So the divider starts one
-// cycle after prst_n rises, on the same pclk edge as the top's dividers, and
-// stops RESET_STRETCH cycles after prst_n falls. The logic resets assert with
-// prst_n and release with the delayed copy, so the pclk2 logic sees its reset
-// on running clock edges at both ends.
+// the top's reset pipeline. The divider runs while the reset is asserted, so
+// the pclk2 logic is reset on running edges, and is held at zero for
+// DIVIDER_HOLD cycles after prst_n rises. It then starts on the same pclk
+// edge as the top's dividers, which see the same taps of the same pipeline.
+// The logic resets assert with prst_n and release RESET_STRETCH cycles after
+// it rises, a few pclk2 edges after the divider has started.
 module pcc_lane_clk (
   input  logic pclk,
   input  logic rclk,
@@ -20,11 +20,13 @@ module pcc_lane_clk (
   output logic reset_ring_n
 );
 
-  // Must equal the stretch in pcc_rst, so that the lanes and the top leave
-  // reset on the same pclk edge.
+  // Both must equal those in pcc_rst, so that the lanes' dividers start on
+  // the same pclk edge as the top's.
+  localparam int DIVIDER_HOLD = 4;
   localparam int RESET_STRETCH = 16;
 
   logic [RESET_STRETCH-1:0] reset_delay;
+  logic                     divider_hold;
   logic                     divider_run;
   logic                     divided_clock;
   logic                     logic_release;
@@ -57,8 +59,10 @@ module pcc_lane_clk (
   end
 
   // pclk2 divider
+  assign divider_hold = prst_n && !reset_delay[DIVIDER_HOLD-1];
+
   always_ff @(posedge clock_probe) begin
-    divider_run <= prst_n || reset_delay[RESET_STRETCH-1];
+    divider_run <= !divider_hold;
     if (!divider_run)
       divided_clock <= 1'b0;
     else

@@ -1,11 +1,11 @@
-// Reset synchronizers and the pclk reset pipeline. Every divider of the pclk
-// family runs while either of two taps of the pipeline is high: the top's
-// counter here through divider_enable, and each lane's pclk2 flop through
-// its prst_n port and the delay line of the same length in pcc_lane_clk. So
-// all of them start on the same pclk edge, and stop RESET_STRETCH cycles
-// after the logic resets have asserted. The logic resets release
-// RESET_STRETCH cycles after the dividers start, which gives the pclk2 and
-// pclk4 logic several edges of reset while its clocks run.
+// Reset synchronizers and the pclk reset pipeline. The pclk-family dividers
+// run while the reset is asserted, so the pclk2 and pclk4 logic is reset on
+// running edges, and are held at zero for DIVIDER_HOLD cycles when the reset
+// rises in the pipeline. The top's counter takes its hold from divider_enable
+// here, and each lane's pclk2 flop from its prst_n port through a delay line
+// of the same length in pcc_lane_clk, so all of them start on the same pclk
+// edge. The logic resets release RESET_STRETCH cycles after that tap rises,
+// a few pclk4 edges after the dividers have started.
 module pcc_rst (
   input  logic clock_pclk,
   input  logic clock_write,
@@ -23,7 +23,8 @@ module pcc_rst (
   output logic reset_ring_n
 );
 
-  // Must equal the stretch in pcc_lane_clk.
+  // Both must equal those in pcc_lane_clk.
+  localparam int DIVIDER_HOLD = 4;
   localparam int RESET_STRETCH = 16;
 
   logic [RESET_STRETCH+1:0] reset_pipe;
@@ -40,10 +41,10 @@ module pcc_rst (
     reset_pipe <= {reset_pipe[RESET_STRETCH:0], reset_sync_n};
   end
 
-  // The lanes' prst_n is one tap, and each lane registers it once more before
-  // its divider, as divider_run does here.
+  // The lanes' prst_n is one tap, and each lane registers its hold once more
+  // before its divider, as divider_run does in pcc_clk.
   assign lane_reset_n = reset_pipe[1];
-  assign divider_enable = reset_pipe[1] || reset_pipe[RESET_STRETCH+1];
+  assign divider_enable = !(reset_pipe[1] && !reset_pipe[DIVIDER_HOLD+1]);
   assign logic_release = reset_pipe[1] && reset_pipe[RESET_STRETCH+1];
 
   always_ff @(posedge clock_pclk) begin
