@@ -131,8 +131,8 @@ Clocks
 
 pclk2 and pclk4 are made by dividing pclk. The top has a 2-bit counter on pclk
 whose low bit is the top's pclk2 and whose high bit is pclk4. Each lane has
-its own pclk2 divider. Every divider is held at zero while the pclk-family
-reset is asserted, and all six are released on the same pclk edge. So after
+its own pclk2 divider. Every divider is held at zero at the end of a
+pclk-family reset, and all six are released on the same pclk edge. So after
 reset the top's and the lanes' pclk2 are in phase, pclk2 and pclk4 rise
 together on every other pclk2 edge, and pclk4 rises on the first pclk edge
 after release.
@@ -171,9 +171,10 @@ The outputs reach their reset values after the reset input falls, and keep
 them until the logic behind them has left reset: ``stall`` within 4 pclk
 cycles, ``egress_valid`` within 12 pclk cycles (three pclk4 cycles, since it
 is reset on pclk4), and ``ring_in_ready`` and ``ring_out_valid`` within 4 rclk
-cycles. The dividers keep running for 16 pclk cycles after the pclk-family
-logic has entered reset, and start 16 pclk cycles before it leaves reset, so
-the pclk2 and pclk4 logic is reset on running clock edges. ``stall`` falls no earlier than 8 pclk
+cycles. The dividers run while the reset is asserted, so the pclk2 and
+pclk4 logic is reset on running clock edges. After ``prst_n`` rises they are
+held at zero for 4 pclk cycles, then start together 11 pclk cycles before the
+logic leaves reset. ``stall`` falls no earlier than 8 pclk
 cycles after ``prst_n`` rises, once every lane's pipeline is running.
 ``ring_in_ready`` rises no earlier than 4 rclk cycles after ``rrst_n`` rises,
 once every ring node has left reset, so no frame is taken by a node in
