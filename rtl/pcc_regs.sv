@@ -1,6 +1,8 @@
 // Top registers behind the top's ring node, and their crossings. THRESHOLD
-// and the release level are quasi-static and read straight by the stall
-// compare. Each lane enable bit is synchronized into pclk alone. A FLUSH bit
+// and the release level are read straight by the stall compare in pclk
+// without synchronizers: they are quasi-static, written while the pclk family
+// is idle, and a change in mid-traffic can only move the stall by up to one
+// rclk cycle. Each lane enable bit is synchronized into pclk alone. A FLUSH bit
 // is a four-phase request into pclk whose acknowledge follows the
 // synchronized request, so the take is a one-cycle pulse that a pclk reset
 // suppresses. Overflow events are carried back to rclk by a four-phase
