@@ -1,7 +1,4 @@
-// Simulation model of the kit's fakeregfile_128x64, with the ports of its
-// Liberty and LEF views. Writes and reads are registered on their own clocks.
-// A read on the edge of a write to the same address returns the old word, and
-// the read data hold while ren_in is low.
+// Simulation model of the kit's fakeregfile_128x64 with its Liberty ports
 module fakeregfile_128x64 (
   output logic [63:0] rdata_out,
   input  logic [6:0]  raddr_in,
@@ -21,6 +18,7 @@ module fakeregfile_128x64 (
       memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
   end
 
+  // A read on the edge of a write to the same address returns the old word.
   always_ff @(posedge rclk) begin
     if (ren_in)
       rdata_out <= memory[raddr_in];

@@ -1,10 +1,10 @@
 // Lane FIFO in eight register files side by side, one 512-bit word per
-// address. Words from the lane are written straight into the SRAMs on the
-// top's pclk2. On pclk4 the read side keeps a two-word prefetch (head and
-// second) full on its own: it reads as soon as a word is present and the
-// prefetch has room, counting the word that the merger pops in this cycle,
-// so one lane alone can be drained at one word per pclk4 cycle. A read lands
-// in the prefetch on the second pclk4 edge after it is issued.
+// address, written straight from the lane on the top's pclk2. On pclk4 the
+// read side keeps a two-word prefetch full on its own: it reads as soon as a
+// word is present and the prefetch has room, counting the word that the
+// merger pops in this cycle, so one lane alone drains at one word per pclk4
+// cycle. A read lands in the prefetch on the second pclk4 edge after it is
+// issued.
 module pcc_fifo
   import pcc_pkg::*;
 (

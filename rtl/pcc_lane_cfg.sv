@@ -5,7 +5,7 @@
 // request's rising edge and acknowledges by following the request, so a pclk
 // reset still completes the handshake but copies nothing. SELECT writes are
 // answered busy until both sides are idle, which keeps the shadow stable
-// while the pclk side reads it.
+// during the copy.
 module pcc_lane_cfg
   import pcc_pkg::*;
 (

@@ -1,10 +1,10 @@
-// Lane clock roots, pclk2 divider and one reset per domain. prst_n comes from
-// the top's reset pipeline. The divider runs while the reset is asserted, so
-// the pclk2 logic is reset on running edges, and is held at zero for
-// DIVIDER_HOLD cycles after prst_n rises. It then starts on the same pclk
-// edge as the top's dividers, which see the same taps of the same pipeline.
-// The logic resets assert with prst_n and release RESET_STRETCH cycles after
-// it rises, a few pclk2 edges after the divider has started.
+// Lane clock roots, pclk2 divider and one reset per domain. The divider runs
+// while prst_n is asserted, so the pclk2 logic is reset on running edges, and
+// is held at zero for DIVIDER_HOLD cycles after prst_n rises. It then starts
+// on the same pclk edge as the top's dividers, which take their hold from the
+// same taps of the top's reset pipeline. The logic resets assert with prst_n
+// and release RESET_STRETCH cycles after it rises, a few pclk2 edges after
+// the divider has started.
 module pcc_lane_clk (
   input  logic pclk,
   input  logic rclk,

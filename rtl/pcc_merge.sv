@@ -1,9 +1,9 @@
 // Egress merger on pclk4. Lanes 0/1 and lanes 2/3 each have a pair register
 // that refills from its two prefetch heads in round-robin order whenever it
-// is empty or being emptied. The spine takes the two pair registers in
+// is empty or being emptied, and the spine takes the two pair registers in
 // round-robin order into the egress register. A skid register catches the
-// word taken in a cycle in which the egress holds, and the spine takes
-// nothing while the skid is full, so no grant depends on egress_ready.
+// word taken in a cycle in which the egress holds. The spine takes nothing
+// while the skid is full, so no grant depends on egress_ready.
 module pcc_merge
   import pcc_pkg::*;
 (

@@ -1,13 +1,12 @@
 // Top registers behind the top's ring node, and their crossings. THRESHOLD
-// and the release level are read straight by the stall compare in pclk
-// without synchronizers: they are quasi-static, written while the pclk family
-// is idle, and a change in mid-traffic can only move the stall by up to one
-// rclk cycle. Each lane enable bit is synchronized into pclk alone. A FLUSH bit
-// is a four-phase request into pclk whose acknowledge follows the
-// synchronized request, so the take is a one-cycle pulse that a pclk reset
-// suppresses. Overflow events are carried back to rclk by a four-phase
-// request from pclk2 as well, with events that arrive during a handshake
-// held until the next one.
+// and the release level are read by the stall compare in pclk without
+// synchronizers, because they are written while the pclk family is idle and
+// a change in mid-traffic can only move the stall by up to one rclk cycle.
+// Lane enables are synchronized bit by bit, and FLUSH bits are four-phase
+// requests whose pclk acknowledge follows the synchronized request, so a take
+// is a one-cycle pulse that a pclk reset suppresses. Overflow events come
+// back from pclk2 by four-phase requests too, and events that arrive during
+// a handshake wait for the next one.
 module pcc_regs
   import pcc_pkg::*;
 (

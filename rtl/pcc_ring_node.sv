@@ -1,9 +1,9 @@
-// Configuration ring node. It holds one frame between its input and output
-// and takes a new one only when that register is empty, so a frame passes in
-// two cycles at best. A request whose hop is 0 is held for one more cycle, in
-// which the register file beside the node performs it, and leaves as a
-// response in its place. Other requests leave with the hop decreased by one,
-// and responses and reserved frames leave unchanged.
+// Configuration ring node, one frame register between ring_in and ring_out.
+// It takes a frame only while that register is empty, so a frame needs two
+// cycles at best. We hold a request whose hop is 0 for one more cycle, in
+// which the register file beside the node performs it, and send the response
+// in its place. Other requests leave with the hop decreased by one, and
+// responses and reserved frames leave unchanged.
 module pcc_ring_node (
   input  logic        clock,
   input  logic        reset_n,

@@ -1,11 +1,10 @@
-// Reset synchronizers and the pclk reset pipeline. The pclk-family dividers
-// run while the reset is asserted, so the pclk2 and pclk4 logic is reset on
-// running edges, and are held at zero for DIVIDER_HOLD cycles when the reset
-// rises in the pipeline. The top's counter takes its hold from divider_enable
-// here, and each lane's pclk2 flop from its prst_n port through a delay line
-// of the same length in pcc_lane_clk, so all of them start on the same pclk
-// edge. The logic resets release RESET_STRETCH cycles after that tap rises,
-// a few pclk4 edges after the dividers have started.
+// Reset synchronizers and the pclk reset pipeline. The dividers run while the
+// reset is asserted, so the pclk2 and pclk4 logic is reset on running edges,
+// and are held at zero for DIVIDER_HOLD cycles as the reset rises in the
+// pipeline. The top's counter takes its hold from divider_enable, and each
+// lane's divider from its prst_n port through a delay line of the same length
+// in pcc_lane_clk, so all of them start on the same pclk edge. The logic
+// resets release RESET_STRETCH cycles after that tap rises.
 module pcc_rst (
   input  logic clock_pclk,
   input  logic clock_write,

@@ -1,11 +1,9 @@
 // Stall to the array. Each lane's fill is formed and compared in registers
-// beside its FIFO, and the spine ORs the results into the stall register, so
-// stall follows a FIFO write pointer by three pclk stages. The queue count
-// is added to the write pointer on pclk2 already, which leaves one
-// subtraction for the pclk fill stage. The stall rises
-// when an enabled lane asks and falls when every lane is quiet, that is
-// below the release level with its queue under QUEUE_STALL. It is high from
-// the reset synchronizer's output until the pclk logic has left reset.
+// beside its FIFO, and the spine ORs the results into the stall register,
+// three pclk stages after a FIFO write. The stall rises when an enabled lane
+// asks and falls when every lane is below the release level with its queue
+// under QUEUE_STALL. It is high from the reset synchronizer's output until
+// the pclk logic has left reset.
 module pcc_stall
   import pcc_pkg::*;
 (

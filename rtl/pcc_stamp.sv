@@ -1,6 +1,5 @@
 // Sample acceptance and step numbers. A sample is accepted when probe_valid
-// is high and stall has been low in some cycle since reset, so the first
-// accepted sample is one that came while stall was low. The step counter
+// is high and stall has been low in some cycle since reset. The step counter
 // numbers the accepted samples, and three registered stages carry each
 // sample's valid, the flushes and its step number to the lanes, in step with
 // the sample's own path through the lane. The counter is split in halves to
