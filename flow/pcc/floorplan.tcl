@@ -126,8 +126,7 @@ note "top cells [format %.0f [expr {$cell_area / 1e6}]] um2, SRAMs [format %.0f 
 
 # Grids. Lanes go on 0.576 um in x, the common step of the M1, M3, M5 and
 # M7 tracks, and on 0.192 um in y for M4 and M6, so that every lane pin
-# lies on a top track. SRAM pins sit on M4 tracks when the macro is on
-# 0.048 um in y.
+# lies on a top track. SRAMs go on the 0.048 um step of M4 in x and y.
 set row_height 270
 set site_width 54
 set lane_grid_x 576
@@ -176,23 +175,56 @@ set band_from_area [expr {int(ceil(($needed_area + $lane_area) / $core_width - $
 
 # Band height from the wire count. A net that crosses a lane's band from
 # east to west runs on M6 over the SRAMs, which block M1 to M4, and on M4
-# and M6 in the cell rows above them. The pair merger sits bit by bit next
-# to the SRAMs of the lane nearer the spine, so a cut anywhere in the band
-# crosses one read word plus the other nets. We count on 75% of M6, the
+# and M6 in the cell rows above them. The plan counts one read word and
+# about 150 other nets across each cut. The first placement of the
+# synthesized top put up to 900 nets across its worst cut, since the merger
+# and the lanes' west-edge pins draw more wires east and west than the plan
+# assumed, so the band is sized for that. We count on 75% of M6, the
 # router's adjustment, and on half of M4, which the cells use locally.
 set read_bits [llength [get_ports egress_data*]]
-set other_nets 150
-set crossing [expr {$read_bits + $other_nets}]
+set planned_crossing [expr {$read_bits + 150}]
+set crossing 900
 set m4_per_um [expr {1000.0 / [[$tech findLayer M4] getPitch]}]
 set m6_per_um [expr {1000.0 / [[$tech findLayer M6] getPitch]}]
 set over_srams [expr {0.75 * $m6_per_um * $sram_height / 1000.0}]
 set per_um_of_rows [expr {0.5 * $m4_per_um + 0.75 * $m6_per_um}]
 set rows_for_wires [expr {int(ceil(1000 * max(0, $crossing - $over_srams) / $per_um_of_rows))}]
-set sram_y [snap_up $margin $sram_grid]
+# The SRAMs stand upside down, so that their read data leave at the top,
+# next to the prefetch and the cell rows, and not under 25 um of SRAM where
+# only M6 runs east to west. Flipped, the pins reach M4 tracks when the
+# macro's bottom sits a pin's offset off the track step.
+set pin_box [lindex [[lindex [[$sram_master findMTerm "rdata_out\[0\]"] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set m4_offset 12
+set flip_offset [expr {(($m4_offset + $pin_centre - $sram_height) % $sram_grid + $sram_grid) % $sram_grid}]
+set sram_y [expr {[snap_up $margin $sram_grid] + $flip_offset}]
 set band_from_wires [expr {$sram_y - $margin + $sram_height + $halo + $rows_for_wires + $halo}]
-note "band crossing: $read_bits read bits + $other_nets other nets = $crossing nets"
+note "band crossing: $crossing nets ($planned_crossing in the plan)"
 note "band capacity: [format %.0f $over_srams] tracks over the SRAMs, [format %.1f $per_um_of_rows] per um of cell rows"
 note "band from utilization [um $band_from_area] um, from the wire count [um $band_from_wires] um"
+
+# North strip. The lanes take their clock, step number and sample controls
+# in the middle of their north edge, so those nets run east and west above
+# the lanes, outside the core, while the probe pins cross the strip north
+# to south. The strip holds them at the band's track use, plus a micron for
+# the pins and the probe vias.
+set north_nets {}
+foreach entry $lanes {
+  set inst [lindex $entry 1]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match probe_data* $name] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[[$iterm getBBox] yMax] - [[$inst getBBox] yMin] >= $lane_height - 500} {
+      lappend north_nets [$net getName]
+    }
+  }
+}
+set north_count [llength [lsort -unique $north_nets]]
+set north_strip [snap_up [expr {int(ceil(1000.0 * $north_count / $per_um_of_rows)) + 1000}] $row_height]
+note "north strip: $north_count nets on the lanes' north edges need [um $north_strip] um"
 
 # The taller band wins: a band that cannot carry its wires does not route
 # at any utilization.
@@ -201,7 +233,7 @@ set lane_y [snap_up [expr {$margin + $band}] $lane_grid_y]
 set core_ly $margin
 set core_uy [expr {$core_ly + [snap_up [expr {$lane_y + $lane_height - $core_ly}] $row_height]}]
 set die_ux [expr {$core_ux + $margin}]
-set die_uy [expr {$core_uy + $margin}]
+set die_uy [expr {$core_uy + max($margin, $north_strip)}]
 
 set top_area [expr {double($core_width) * ($core_uy - $core_ly) - $lane_area}]
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $top_area}]
@@ -222,8 +254,9 @@ foreach entry $lanes {
   $inst setPlacementStatus FIRM
 }
 
-# SRAM pairs under their lane. The even column is mirrored so that its
-# pins face those of the odd column across a shared channel.
+# SRAM pairs under their lane. The even column is also mirrored east to
+# west, so that its pins face those of the odd column across a shared
+# channel.
 set pair_pitch [expr {$lane_width / 4}]
 set pin_channel [expr {$pair_pitch - 2 * $sram_width - $pair_gap}]
 note "SRAM pairs every [um $pair_pitch] um, pin channels [um $pin_channel] um"
@@ -234,8 +267,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set right [snap_up [expr {$left + $sram_width + $pin_channel}] $sram_grid]
     set even $sram($lane,[expr {2 * $pair}])
     set odd $sram($lane,[expr {2 * $pair + 1}])
-    place_macro -macro_name [$even getName] -orientation MY -exact -location [list [um $left] [um $sram_y]]
-    place_macro -macro_name [$odd getName] -orientation R0 -exact -location [list [um $right] [um $sram_y]]
+    place_macro -macro_name [$even getName] -orientation R180 -exact -location [list [um $left] [um $sram_y]]
+    place_macro -macro_name [$odd getName] -orientation MX -exact -location [list [um $right] [um $sram_y]]
     $even setPlacementStatus FIRM
     $odd setPlacementStatus FIRM
   }

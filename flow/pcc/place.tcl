@@ -59,9 +59,9 @@ foreach clock [all_clocks] {
 puts $report [format "%-24s %s" worst_slack_ps $worst_all]
 puts $report [format "%-24s %.1f" tns_ps $tns_all]
 
-# Utilization by the plan's metric: every standard cell and SRAM over the
-# core less the lanes and the plain channels on the west side of lanes 0,
-# 1 and 3.
+# Utilization by the plan's metric: standard cells and SRAMs over the core
+# less the lanes and the plain channels on the west side of lanes 0, 1 and
+# 3. Taps carry no logic and are left out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
     lappend lanes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
   } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -153,6 +153,8 @@ foreach y [[$block findTrackGrid [$tech findLayer M4]] getGridY] {
     incr sram_m4
   }
 }
+set profile [open $build_dir/4_place.band w]
+puts $profile [format "%8s %6s %8s" x_um nets tracks]
 set crossing 0
 set worst_ratio 0.0
 set worst_at 0
@@ -169,6 +171,9 @@ for {set i 0} {$i < $buckets} {incr i} {
     }
   }
   set ratio [expr {$crossing / $tracks}]
+  if {$i % 5 == 0} {
+    puts $profile [format "%8.1f %6d %8.0f" [expr {double($x) / $dbu}] $crossing $tracks]
+  }
   if {$ratio > $worst_ratio} {
     set worst_ratio $ratio
     set worst_at $x
@@ -176,6 +181,7 @@ for {set i 0} {$i < $buckets} {incr i} {
     set worst_tracks $tracks
   }
 }
+close $profile
 puts $report [format "%-24s %.2f" band_um [expr {double($band_top - [$core yMin]) / $dbu}]]
 puts $report [format "%-24s %d" band_tracks_m4 $band_tracks(M4)]
 puts $report [format "%-24s %d" band_tracks_m6 $band_tracks(M6)]
