@@ -1,0 +1,2 @@
+# Layer setting of a small case
+set_routing_layers -signal M2-M7 -clock M4-M7
