@@ -116,6 +116,29 @@ abstract_command = $(layout_env) $(call pnr_run,$(F)/abstract.tcl,$(B)/5_abstrac
 abstract-%: place-%
 	$(call stage,$(B)/$(D).lef,$(abstract_inputs),$(layout_settings),$(abstract_command))
 
+# trial global route of the placed top, for the band's congestion
+band-route-%: place-%
+	$(layout_env) $(call pnr_run,$(F)/band_route.tcl,$(B)/4_band_route.log) > /dev/null
+	@grep -A12 'Final congestion report' $(B)/4_band_route.log
+
+# floorplan, scan and threshold checks of both levels' placed layouts
+check_lefs = $(TECH_LEF) $(CELL_LEFS) $(pcc_MACRO_LEFS)
+
+.PHONY: check-floorplan check-floorplan-cases
+check-floorplan:
+	@mkdir -p build/checks
+	@status=0; \
+	for level in pcc_lane pcc; do \
+	  python3 scripts/check_floorplan.py --level $$level --def build/$$level/4_place.def \
+	    --lef $(check_lefs) --pins flow/$$level/pins.txt --flow flow/$$level || status=1; \
+	  python3 scripts/check_slvt.py --level $$level build/$$level/4_place.def || status=1; \
+	done > build/checks/floorplan.txt; \
+	cat build/checks/floorplan.txt; exit $$status
+
+# the same checks on their own cases, each bad one seen to fail
+check-floorplan-cases:
+	python3 scripts/run_check_cases.py $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
 clean: clean-lane clean-top
 
 clean-lane clean-top: clean-%:
