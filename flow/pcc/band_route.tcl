@@ -3,7 +3,6 @@
 source flow/common.tcl
 
 read_db $build_dir/4_place.odb
-read_constraints
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
