@@ -1,4 +1,4 @@
-# Shared by both levels and both modes; times in ps, loads in fF
+# Shared by both levels and both modes, in ps and fF
 
 source /opt/signoff/sdc.tcl
 
