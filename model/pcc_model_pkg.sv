@@ -117,7 +117,9 @@ package pcc_model_pkg;
       taken = 0;
     endfunction
 
-    function pcc_lane_model copy();
+    // A copy of the state; with_stream = 0 leaves the made bytes behind
+    // and starts the copy's stream where this one stands.
+    function pcc_lane_model copy(bit with_stream = 1);
       pcc_lane_model other = new();
       other.active = active;
       other.next_selects = next_selects;
@@ -130,8 +132,12 @@ package pcc_model_pkg;
       other.marker_pending = marker_pending;
       other.second_pending = second_pending;
       other.run_count = run_count;
-      other.out = out;
-      other.out_base = out_base;
+      if (with_stream) begin
+        other.out = out;
+        other.out_base = out_base;
+      end else begin
+        other.out_base = length();
+      end
       other.taken = taken;
       return other;
     endfunction
