@@ -4,14 +4,17 @@
 // value in map order, and each byte that is sent carries its distance to the
 // front. Level k moves a byte by 2^k when bit k of its distance is set. The
 // distances never decrease along the item, so two bytes never meet at one
-// place, and places that no byte reaches are zero.
+// place, and places that no byte reaches are zero. The item length is the
+// largest layout less the absent bytes, the distance past the last value.
 module pcc_compact
   import pcc_pkg::*;
 #(
   localparam int MAP_BITS = 2 * GROUPS,
   localparam int ITEM_BYTES = RUN_RECORD_BYTES + 2 * MARKER_BYTES + MAP_BYTES + TAG_BYTES + MAP_BITS,
   localparam int SHIFT_BITS = $clog2(ITEM_BYTES),
-  localparam int LENGTH_BITS = $clog2(ITEM_BYTES + 1)
+  localparam int LENGTH_BITS = $clog2(ITEM_BYTES + 1),
+  localparam int SAMPLE_CHUNKS = (GROUPS + 7) / 8,
+  localparam int CHUNKS = 2 * SAMPLE_CHUNKS
 )
 (
   input  logic                            clock,
@@ -30,8 +33,8 @@ module pcc_compact
   input  logic [SHIFT_BITS-1:0]           pack_apply_shift,
   input  logic [SHIFT_BITS-1:0]           pack_second_shift,
   input  logic [SHIFT_BITS-1:0]           pack_record_shift,
-  input  logic [MAP_BITS*SHIFT_BITS-1:0]  pack_value_shift,
-  input  logic [LENGTH_BITS-1:0]          pack_length,
+  input  logic [CHUNKS*SHIFT_BITS-1:0]    pack_chunk_part,
+  input  logic [MAP_BITS*3-1:0]           pack_local_zeros,
 
   output logic [ITEM_BYTES*8-1:0]         compact_data,
   output logic [LENGTH_BITS-1:0]          compact_length,
@@ -43,10 +46,37 @@ module pcc_compact
   localparam int RECORD_BASE = SECOND_BASE + MARKER_BYTES;
   localparam int VALUE_BASE = RECORD_BASE + MAP_BYTES + TAG_BYTES;
 
+  // chunk of eight slots that holds a map bit
+  function automatic int chunk_of(int v);
+    return (v / GROUPS) * SAMPLE_CHUNKS + (v % GROUPS) / 8;
+  endfunction
+
   logic [MAP_BYTES*8-1:0] map_bytes;
+  logic [SHIFT_BITS-1:0]  chunk_part [CHUNKS];
+  logic [SHIFT_BITS-1:0]  chunk_carry [CHUNKS];
+  logic [SHIFT_BITS-1:0]  value_shift [MAP_BITS];
+  logic [SHIFT_BITS-1:0]  absent;
+  logic [LENGTH_BITS-1:0] length;
   logic [7:0]             moved [ITEM_BYTES];
 
   assign map_bytes = (MAP_BYTES*8)'(pack_map);
+
+  // Distance of each group value: the last level of the packer's chunk
+  // prefix, plus the clear bits ahead of the value within its chunk.
+  localparam int CHUNK_LEVELS = $clog2(CHUNKS);
+  localparam int HALF = 1 << (CHUNK_LEVELS - 1);
+
+  always_comb begin
+    for (int c = 0; c < CHUNKS; c++) begin
+      chunk_part[c] = pack_chunk_part[c*SHIFT_BITS +: SHIFT_BITS];
+    end
+    for (int c = 0; c < CHUNKS; c++) begin
+      chunk_carry[c] = (c >= HALF) ? chunk_part[HALF-1] : '0;
+    end
+    for (int v = 0; v < MAP_BITS; v++) begin
+      value_shift[v] = chunk_part[chunk_of(v)] + chunk_carry[chunk_of(v)] + SHIFT_BITS'(pack_local_zeros[3*v +: 3]);
+    end
+  end
 
   for (genvar k = 0; k < SHIFT_BITS; k++) begin : g_level
     logic [7:0]            data [ITEM_BYTES];
@@ -89,7 +119,7 @@ module pcc_compact
         for (int v = 0; v < MAP_BITS; v++) begin
           data[VALUE_BASE + v] = pack_value[v*GROUP_BITS +: GROUP_BITS];
           sent[VALUE_BASE + v] = pack_map[v];
-          shift[VALUE_BASE + v] = pack_value_shift[v*SHIFT_BITS +: SHIFT_BITS];
+          shift[VALUE_BASE + v] = value_shift[v];
         end
       end
     end else begin : g_move
@@ -143,12 +173,16 @@ module pcc_compact
     end
   end
 
+  // item length
+  assign absent = value_shift[MAP_BITS-1] + SHIFT_BITS'(!pack_map[MAP_BITS-1]);
+  assign length = pack_record ? LENGTH_BITS'(ITEM_BYTES) - LENGTH_BITS'(absent) : LENGTH_BITS'(VALUE_BASE - MAP_BYTES - TAG_BYTES) - LENGTH_BITS'(pack_record_shift);
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       compact_length <= '0;
       compact_pad <= 1'b0;
     end else begin
-      compact_length <= pack_length;
+      compact_length <= length;
       compact_pad <= pack_pad;
     end
   end

@@ -41,6 +41,8 @@ module pcc_lane
   localparam int ITEM_BYTES = RUN_RECORD_BYTES + 2 * MARKER_BYTES + MAP_BYTES + TAG_BYTES + MAP_BITS;
   localparam int SHIFT_BITS = $clog2(ITEM_BYTES);
   localparam int LENGTH_BITS = $clog2(ITEM_BYTES + 1);
+  localparam int SAMPLE_CHUNKS = (GROUPS + 7) / 8;
+  localparam int CHUNKS = 2 * SAMPLE_CHUNKS;
 
   logic clock_probe;
   logic clock_pack;
@@ -70,6 +72,7 @@ module pcc_lane
   logic                          item_mark_mid;
   logic                          item_apply;
   logic                          item_pad;
+  logic                          item_changed;
   logic [31:0]                   item_stamp;
   logic [MAP_BITS-1:0]           item_toggle;
   logic [MAP_BITS*GROUP_BITS-1:0] item_value;
@@ -87,8 +90,8 @@ module pcc_lane
   logic [SHIFT_BITS-1:0]         pack_apply_shift;
   logic [SHIFT_BITS-1:0]         pack_second_shift;
   logic [SHIFT_BITS-1:0]         pack_record_shift;
-  logic [MAP_BITS*SHIFT_BITS-1:0] pack_value_shift;
-  logic [LENGTH_BITS-1:0]        pack_length;
+  logic [CHUNKS*SHIFT_BITS-1:0]  pack_chunk_part;
+  logic [MAP_BITS*3-1:0]         pack_local_zeros;
 
   logic [ITEM_BYTES*8-1:0]       compact_data;
   logic [LENGTH_BITS-1:0]        compact_length;
@@ -179,6 +182,7 @@ module pcc_lane
     .item_mark_mid   (item_mark_mid),
     .item_apply      (item_apply),
     .item_pad        (item_pad),
+    .item_changed    (item_changed),
     .item_stamp      (item_stamp),
     .item_toggle     (item_toggle),
     .item_value      (item_value)
@@ -194,6 +198,7 @@ module pcc_lane
     .item_mark_mid     (item_mark_mid),
     .item_apply        (item_apply),
     .item_pad          (item_pad),
+    .item_changed      (item_changed),
     .item_stamp        (item_stamp),
     .item_toggle       (item_toggle),
     .item_value        (item_value),
@@ -210,8 +215,8 @@ module pcc_lane
     .pack_apply_shift  (pack_apply_shift),
     .pack_second_shift (pack_second_shift),
     .pack_record_shift (pack_record_shift),
-    .pack_value_shift  (pack_value_shift),
-    .pack_length       (pack_length)
+    .pack_chunk_part   (pack_chunk_part),
+    .pack_local_zeros  (pack_local_zeros)
   );
 
   pcc_compact u_compact (
@@ -230,8 +235,8 @@ module pcc_lane
     .pack_apply_shift  (pack_apply_shift),
     .pack_second_shift (pack_second_shift),
     .pack_record_shift (pack_record_shift),
-    .pack_value_shift  (pack_value_shift),
-    .pack_length       (pack_length),
+    .pack_chunk_part   (pack_chunk_part),
+    .pack_local_zeros  (pack_local_zeros),
     .compact_data      (compact_data),
     .compact_length    (compact_length),
     .compact_pad       (compact_pad)

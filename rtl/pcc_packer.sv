@@ -5,50 +5,62 @@
 // record and a flush. The packer decides which of these are sent, folds idle
 // windows into the run count, and gives every byte of the item its distance
 // to the front, which is the number of absent bytes ahead of it. For group
-// values that is a prefix count of clear map bits, done per map byte and then
-// over the bytes.
+// values that is a prefix count of clear map bits over chunks of eight slots
+// of a sample, seeded with the header gap. The packer runs that prefix but
+// for its last level, and gives the count within each chunk; the compaction
+// adds the rest.
 module pcc_packer
   import pcc_pkg::*;
 #(
   localparam int MAP_BITS = 2 * GROUPS,
   localparam int ITEM_BYTES = RUN_RECORD_BYTES + 2 * MARKER_BYTES + MAP_BYTES + TAG_BYTES + MAP_BITS,
   localparam int SHIFT_BITS = $clog2(ITEM_BYTES),
-  localparam int LENGTH_BITS = $clog2(ITEM_BYTES + 1)
+  localparam int SAMPLE_CHUNKS = (GROUPS + 7) / 8,
+  localparam int CHUNKS = 2 * SAMPLE_CHUNKS
 )
 (
-  input  logic                                   clock,
-  input  logic                                   reset_n,
+  input  logic                            clock,
+  input  logic                            reset_n,
 
-  input  logic                                   item_window,
-  input  logic                                   item_single,
-  input  logic                                   item_forced,
-  input  logic                                   item_mark_apply,
-  input  logic                                   item_mark_mid,
-  input  logic                                   item_apply,
-  input  logic                                   item_pad,
-  input  logic [31:0]                            item_stamp,
-  input  logic [2*GROUPS-1:0]                    item_toggle,
-  input  logic [2*GROUPS*GROUP_BITS-1:0]         item_value,
+  input  logic                            item_window,
+  input  logic                            item_single,
+  input  logic                            item_forced,
+  input  logic                            item_mark_apply,
+  input  logic                            item_mark_mid,
+  input  logic                            item_apply,
+  input  logic                            item_pad,
+  input  logic                            item_changed,
+  input  logic [31:0]                     item_stamp,
+  input  logic [MAP_BITS-1:0]             item_toggle,
+  input  logic [MAP_BITS*GROUP_BITS-1:0]  item_value,
 
-  output logic                                   pack_run,
-  output logic                                   pack_mark_apply,
-  output logic                                   pack_mark_second,
-  output logic                                   pack_single,
-  output logic                                   pack_record,
-  output logic                                   pack_pad,
-  output logic [31:0]                            pack_count,
-  output logic [31:0]                            pack_stamp,
-  output logic [2*GROUPS-1:0]                    pack_map,
-  output logic [2*GROUPS*GROUP_BITS-1:0]         pack_value,
-  output logic [SHIFT_BITS-1:0]                  pack_apply_shift,
-  output logic [SHIFT_BITS-1:0]                  pack_second_shift,
-  output logic [SHIFT_BITS-1:0]                  pack_record_shift,
-  output logic [2*GROUPS*SHIFT_BITS-1:0]         pack_value_shift,
-  output logic [LENGTH_BITS-1:0]                 pack_length
+  output logic                            pack_run,
+  output logic                            pack_mark_apply,
+  output logic                            pack_mark_second,
+  output logic                            pack_single,
+  output logic                            pack_record,
+  output logic                            pack_pad,
+  output logic [31:0]                     pack_count,
+  output logic [31:0]                     pack_stamp,
+  output logic [MAP_BITS-1:0]             pack_map,
+  output logic [MAP_BITS*GROUP_BITS-1:0]  pack_value,
+  output logic [SHIFT_BITS-1:0]           pack_apply_shift,
+  output logic [SHIFT_BITS-1:0]           pack_second_shift,
+  output logic [SHIFT_BITS-1:0]           pack_record_shift,
+  output logic [CHUNKS*SHIFT_BITS-1:0]    pack_chunk_part,
+  output logic [MAP_BITS*3-1:0]           pack_local_zeros
 );
 
-  localparam int CHUNKS = (MAP_BITS + 7) / 8;
   localparam int CHUNK_LEVELS = $clog2(CHUNKS);
+
+  // first map bit and size of a chunk
+  function automatic int chunk_first(int c);
+    return (c / SAMPLE_CHUNKS) * GROUPS + (c % SAMPLE_CHUNKS) * 8;
+  endfunction
+
+  function automatic int chunk_size(int c);
+    return (GROUPS - (c % SAMPLE_CHUNKS) * 8 < 8) ? GROUPS - (c % SAMPLE_CHUNKS) * 8 : 8;
+  endfunction
   localparam logic [31:0] RUN_LIMIT = 32'hFFFF_FFFF;
 
   logic [GROUPS-1:0] map_first;
@@ -61,6 +73,8 @@ module pcc_packer
 
   logic [31:0] run_count;
   logic [31:0] run_total;
+  logic run_pending;
+  logic run_last;
   logic run_full;
   logic run_send;
 
@@ -68,34 +82,35 @@ module pcc_packer
   logic [SHIFT_BITS-1:0] second_shift;
   logic [SHIFT_BITS-1:0] record_shift;
 
-  logic [SHIFT_BITS-1:0] chunk_zeros [CHUNKS];
-  logic [SHIFT_BITS-1:0] chunk_scan [CHUNK_LEVELS+1][CHUNKS];
-  logic [SHIFT_BITS-1:0] chunk_base [CHUNKS];
+  logic [3:0] chunk_zeros [CHUNKS];
   logic [2:0] local_zeros [MAP_BITS];
-  logic [SHIFT_BITS-1:0] value_shift [MAP_BITS];
-  logic [SHIFT_BITS-1:0] zeros_total;
-  logic [SHIFT_BITS-1:0] ones_total;
-  logic [LENGTH_BITS-1:0] length;
+  logic [SHIFT_BITS-1:0] chunk_scan [CHUNK_LEVELS][CHUNKS];
 
   // toggle map
   assign map_first = (item_single || item_forced) ? '1 : item_toggle[GROUPS-1:0];
   assign map_second = item_forced ? '1 : (item_single ? '0 : item_toggle[MAP_BITS-1:GROUPS]);
   assign map = {map_second, map_first};
-  assign changed = |map;
+  assign changed = item_forced || item_changed;
   assign idle = item_window && !changed;
   assign record = (item_window && changed) || item_single;
   assign second_on = item_mark_mid || item_single;
 
-  // idle run
+  // Idle run. Whether the count is nonzero and whether it is one below the
+  // limit are kept in registers of their own, to keep the 32-bit compares
+  // off the path to the compaction distances.
   assign run_total = run_count + 32'(idle);
-  assign run_full = idle && (run_count == RUN_LIMIT - 32'd1);
-  assign run_send = run_full || ((run_count != '0 || idle) && (record || item_pad || item_apply));
+  assign run_full = idle && run_last;
+  assign run_send = run_full || ((run_pending || idle) && (record || item_pad || item_apply));
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       run_count <= '0;
+      run_pending <= 1'b0;
+      run_last <= 1'b0;
     end else begin
       run_count <= run_send ? '0 : run_total;
+      run_pending <= !run_send && (run_pending || idle);
+      run_last <= !run_send && (run_total == RUN_LIMIT - 32'd1);
     end
   end
 
@@ -104,25 +119,25 @@ module pcc_packer
   assign second_shift = apply_shift + (item_mark_apply ? '0 : SHIFT_BITS'(MARKER_BYTES));
   assign record_shift = second_shift + (second_on ? '0 : SHIFT_BITS'(MARKER_BYTES));
 
-  // clear map bits per map byte
+  // clear map bits per chunk
   always_comb begin
     for (int c = 0; c < CHUNKS; c++) begin
       chunk_zeros[c] = '0;
-      for (int k = 0; k < 8; k++) begin
-        if (c*8 + k < MAP_BITS) begin
-          local_zeros[c*8 + k] = 3'(chunk_zeros[c]);
-          chunk_zeros[c] = chunk_zeros[c] + SHIFT_BITS'(!map[c*8 + k]);
-        end
+      for (int k = 0; k < chunk_size(c); k++) begin
+        local_zeros[chunk_first(c) + k] = 3'(chunk_zeros[c]);
+        chunk_zeros[c] = chunk_zeros[c] + 4'(!map[chunk_first(c) + k]);
       end
     end
   end
 
-  // prefix over map bytes
+  // Prefix over the chunks, seeded with the header gap: element c ends up
+  // with the gap plus the clear bits of all chunks before chunk c.
   always_comb begin
-    for (int c = 0; c < CHUNKS; c++) begin
-      chunk_scan[0][c] = chunk_zeros[c];
+    chunk_scan[0][0] = record_shift;
+    for (int c = 1; c < CHUNKS; c++) begin
+      chunk_scan[0][c] = SHIFT_BITS'(chunk_zeros[c-1]);
     end
-    for (int l = 0; l < CHUNK_LEVELS; l++) begin
+    for (int l = 0; l < CHUNK_LEVELS - 1; l++) begin
       for (int c = 0; c < CHUNKS; c++) begin
         if (((c >> l) & 1) == 1) begin
           chunk_scan[l+1][c] = chunk_scan[l][c] + chunk_scan[l][((c >> l) << l) - 1];
@@ -133,24 +148,6 @@ module pcc_packer
     end
   end
 
-  always_comb begin
-    chunk_base[0] = record_shift;
-    for (int c = 1; c < CHUNKS; c++) begin
-      chunk_base[c] = record_shift + chunk_scan[CHUNK_LEVELS][c-1];
-    end
-    for (int v = 0; v < MAP_BITS; v++) begin
-      value_shift[v] = chunk_base[v/8] + SHIFT_BITS'(local_zeros[v]);
-    end
-  end
-
-  // item length
-  assign zeros_total = chunk_scan[CHUNK_LEVELS][CHUNKS-1];
-  assign ones_total = SHIFT_BITS'(MAP_BITS) - zeros_total;
-  assign length = (run_send ? LENGTH_BITS'(RUN_RECORD_BYTES) : '0)
-                + (item_mark_apply ? LENGTH_BITS'(MARKER_BYTES) : '0)
-                + (second_on ? LENGTH_BITS'(MARKER_BYTES) : '0)
-                + (record ? LENGTH_BITS'(MAP_BYTES + TAG_BYTES) + LENGTH_BITS'(ones_total) : '0);
-
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       pack_run <= 1'b0;
@@ -159,7 +156,6 @@ module pcc_packer
       pack_record <= 1'b0;
       pack_pad <= 1'b0;
       pack_map <= '0;
-      pack_length <= '0;
     end else begin
       pack_run <= run_send;
       pack_mark_apply <= item_mark_apply;
@@ -167,7 +163,6 @@ module pcc_packer
       pack_record <= record;
       pack_pad <= item_pad;
       pack_map <= record ? map : '0;
-      pack_length <= length;
     end
   end
 
@@ -179,8 +174,11 @@ module pcc_packer
     pack_apply_shift <= apply_shift;
     pack_second_shift <= second_shift;
     pack_record_shift <= record_shift;
+    for (int c = 0; c < CHUNKS; c++) begin
+      pack_chunk_part[c*SHIFT_BITS +: SHIFT_BITS] <= chunk_scan[CHUNK_LEVELS-1][c];
+    end
     for (int v = 0; v < MAP_BITS; v++) begin
-      pack_value_shift[v*SHIFT_BITS +: SHIFT_BITS] <= value_shift[v];
+      pack_local_zeros[3*v +: 3] <= local_zeros[v];
     end
   end
 

@@ -29,6 +29,7 @@ module pcc_window
   output logic                            item_mark_mid,
   output logic                            item_apply,
   output logic                            item_pad,
+  output logic                            item_changed,
   output logic [31:0]                     item_stamp,
   output logic [2*GROUPS-1:0]             item_toggle,
   output logic [2*GROUPS*GROUP_BITS-1:0]  item_value
@@ -40,6 +41,8 @@ module pcc_window
   logic [GROUPS*GROUP_BITS-1:0] held_value;
   logic [GROUPS-1:0] held_toggle;
   logic [31:0] held_stamp;
+  logic held_changed;
+  logic later_changed;
   logic [GROUPS*GROUP_BITS-1:0] later_value;
   logic [GROUPS-1:0] later_toggle;
 
@@ -92,6 +95,7 @@ module pcc_window
       held_value <= sample_value;
       held_toggle <= sample_toggle;
       held_stamp <= sample_stamp;
+      held_changed <= |sample_toggle;
     end
   end
 
@@ -99,6 +103,7 @@ module pcc_window
   always_ff @(posedge clock_probe) begin
     later_value <= sample_value;
     later_toggle <= sample_toggle;
+    later_changed <= |sample_toggle;
   end
 
   always_ff @(posedge clock_probe) begin
@@ -143,6 +148,7 @@ module pcc_window
   end
 
   always_ff @(posedge clock_pack) begin
+    item_changed <= held_changed || (early_close ? later_changed : |sample_toggle);
     item_stamp <= held_stamp;
     item_toggle <= {early_close ? later_toggle : sample_toggle, held_toggle};
     item_value <= {early_close ? later_value : sample_value, held_value};
