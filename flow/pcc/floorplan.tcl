@@ -166,48 +166,19 @@ foreach span $channels {
   incr channel_sum [expr {[lindex $span 1] - [lindex $span 0]}]
 }
 
-# Band height from utilization: top cells and SRAMs at 62% of the core less
-# the lanes and the plain channels.
-set target_utilization 0.62
-set lane_area [expr {(4.0 * $lane_width + $channel_sum) * $lane_height}]
-set needed_area [expr {($cell_area + $sram_area) / $target_utilization}]
-set band_from_area [expr {int(ceil(($needed_area + $lane_area) / $core_width - $lane_height))}]
-
-# Band height from the wire count. A net that crosses a lane's band from
-# east to west runs on M6 over the SRAMs, which block M1 to M4, and on M4
-# and M6 in the cell rows above them. The plan counts one read word and
-# about 150 other nets across each cut. The first placement of the
-# synthesized top put up to 900 nets across its worst cut, since the merger
-# and the lanes' west-edge pins draw more wires east and west than the plan
-# assumed, so the band is sized for that. We count on 75% of M6, the
-# router's adjustment, and on half of M4, which the cells use locally.
-set read_bits [llength [get_ports egress_data*]]
-set planned_crossing [expr {$read_bits + 150}]
-set crossing 900
+# Track use. Wires that pass through get 75% of M6, the router's
+# adjustment, and half of M4, which the cells use locally.
 set m4_per_um [expr {1000.0 / [[$tech findLayer M4] getPitch]}]
 set m6_per_um [expr {1000.0 / [[$tech findLayer M6] getPitch]}]
-set over_srams [expr {0.75 * $m6_per_um * $sram_height / 1000.0}]
 set per_um_of_rows [expr {0.5 * $m4_per_um + 0.75 * $m6_per_um}]
-set rows_for_wires [expr {int(ceil(1000 * max(0, $crossing - $over_srams) / $per_um_of_rows))}]
-# The SRAMs stand upside down, so that their read data leave at the top,
-# next to the prefetch and the cell rows, and not under 25 um of SRAM where
-# only M6 runs east to west. Flipped, the pins reach M4 tracks when the
-# macro's bottom sits a pin's offset off the track step.
-set pin_box [lindex [[lindex [[$sram_master findMTerm "rdata_out\[0\]"] getMPins] 0] getGeometry] 0]
-set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set m4_offset 12
-set flip_offset [expr {(($m4_offset + $pin_centre - $sram_height) % $sram_grid + $sram_grid) % $sram_grid}]
-set sram_y [expr {[snap_up $margin $sram_grid] + $flip_offset}]
-set band_from_wires [expr {$sram_y - $margin + $sram_height + $halo + $rows_for_wires + $halo}]
-note "band crossing: $crossing nets ($planned_crossing in the plan)"
-note "band capacity: [format %.0f $over_srams] tracks over the SRAMs, [format %.1f $per_um_of_rows] per um of cell rows"
-note "band from utilization [um $band_from_area] um, from the wire count [um $band_from_wires] um"
 
 # North strip. The lanes take their clock, step number and sample controls
-# in the middle of their north edge, so those nets run east and west above
-# the lanes, outside the core, while the probe pins cross the strip north
-# to south. The strip holds them at the band's track use, plus a micron for
-# the pins and the probe vias.
+# in the middle of their north edge, which the top reaches either along
+# the north or by 230 um of M7 over a lane, where no buffer can stand. So a
+# strip of rows runs above the lanes for the wires east and west, their
+# buffers and the clock tree, while the probe pins cross it north to south.
+# It takes the wires at the band's track use, at least 16 rows for cells,
+# and the lanes' halo.
 set north_nets {}
 foreach entry $lanes {
   set inst [lindex $entry 1]
@@ -223,17 +194,53 @@ foreach entry $lanes {
   }
 }
 set north_count [llength [lsort -unique $north_nets]]
-set north_strip [snap_up [expr {int(ceil(1000.0 * $north_count / $per_um_of_rows)) + 1000}] $row_height]
+set north_rows [expr {max(int(ceil(1000.0 * $north_count / $per_um_of_rows)), 16 * $row_height)}]
+set north_strip [snap_up [expr {$north_rows + $halo}] $row_height]
 note "north strip: $north_count nets on the lanes' north edges need [um $north_strip] um"
+
+# Band height from utilization: top cells and SRAMs at 62% of the core less
+# the lanes and the plain channels.
+set target_utilization 0.62
+set lane_area [expr {(4.0 * $lane_width + $channel_sum) * $lane_height}]
+set needed_area [expr {($cell_area + $sram_area) / $target_utilization}]
+set band_from_area [expr {int(ceil(($needed_area + $lane_area) / $core_width - $lane_height - $north_strip))}]
+
+# Band height from the wire count. A net that crosses a lane's band from
+# east to west runs on M6 over the SRAMs, which block M1 to M4, and on M4
+# and M6 in the cell rows above them. The plan counts one read word and
+# about 150 other nets across each cut. The first placement of the
+# synthesized top put up to 900 nets across its worst cut, since the merger
+# and the lanes' west-edge pins draw more wires east and west than the plan
+# assumed, so the band is sized for that.
+set read_bits [llength [get_ports egress_data*]]
+set planned_crossing [expr {$read_bits + 150}]
+set crossing 900
+set over_srams [expr {0.75 * $m6_per_um * $sram_height / 1000.0}]
+set rows_for_wires [expr {int(ceil(1000 * max(0, $crossing - $over_srams) / $per_um_of_rows))}]
+
+# The SRAMs stand upside down, so that their read data leave at the top,
+# next to the prefetch and the cell rows, and not under 25 um of SRAM where
+# only M6 runs east to west. Flipped, the pins reach M4 tracks when the
+# macro's bottom sits a pin's offset off the track step.
+set pin_box [lindex [[lindex [[$sram_master findMTerm "rdata_out\[0\]"] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set m4_offset 12
+set flip_offset [expr {(($m4_offset + $pin_centre - $sram_height) % $sram_grid + $sram_grid) % $sram_grid}]
+set sram_y [expr {[snap_up $margin $sram_grid] + $flip_offset}]
+set band_from_wires [expr {$sram_y - $margin + $sram_height + $halo + $rows_for_wires + $halo}]
+note "band crossing: $crossing nets ($planned_crossing in the plan)"
+note "band capacity: [format %.0f $over_srams] tracks over the SRAMs, [format %.1f $per_um_of_rows] per um of cell rows"
+note "band from utilization [um $band_from_area] um, from the wire count [um $band_from_wires] um"
 
 # The taller band wins: a band that cannot carry its wires does not route
 # at any utilization.
 set band [expr {max($band_from_area, $band_from_wires)}]
 set lane_y [snap_up [expr {$margin + $band}] $lane_grid_y]
 set core_ly $margin
-set core_uy [expr {$core_ly + [snap_up [expr {$lane_y + $lane_height - $core_ly}] $row_height]}]
+set lane_top [expr {$lane_y + $lane_height}]
+set core_uy [expr {$core_ly + [snap_up [expr {$lane_top + $north_strip - $core_ly}] $row_height]}]
 set die_ux [expr {$core_ux + $margin}]
-set die_uy [expr {$core_uy + max($margin, $north_strip)}]
+set die_uy [expr {$core_uy + $margin}]
 
 set top_area [expr {double($core_width) * ($core_uy - $core_ly) - $lane_area}]
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $top_area}]
@@ -308,8 +315,8 @@ proc remove_rows_in {xlo ylo xhi yhi} {
 set channel_bottom [expr {$lane_y - $halo}]
 foreach span $channels {
   lassign $span xlo xhi
-  remove_rows_in $xlo $channel_bottom $xhi $core_uy
-  create_blockage -region [list [um $xlo] [um $channel_bottom] [um $xhi] [um $core_uy]]
+  remove_rows_in $xlo $channel_bottom $xhi $lane_top
+  create_blockage -region [list [um $xlo] [um $channel_bottom] [um $xhi] [um $lane_top]]
 }
 
 # Rows within the halo of a lane or SRAM are cut. Taps every 20 um keep
