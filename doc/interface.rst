@@ -320,6 +320,14 @@ Run records go before the marker. The toggle of the sample after a forced
 window is taken against the last sample of that window, with its new
 selects. An apply therefore never waits for samples to arrive.
 
+Markers can meet when applies or a flush follow each other closely. Several
+applies with no accepted sample between them give one marker. If the sample
+that follows a 0x01 marker is closed as a single-sample record, by a flush
+or by a further apply, the stream holds the 0x01 marker, then the 0x03
+marker and the record. If a further apply falls inside the window that
+follows a 0x01 marker, the forced window is preceded by the 0x01 and then
+the 0x02 marker.
+
 Flush
 ~~~~~
 
@@ -330,8 +338,11 @@ accepted sample has not arrived in the same cycle, that sample as a
 single-sample record (kind 0x03 marker and record as above); then a pad,
 unless the stream already ends on a word boundary. If a held sample's
 partner arrives in the cycle of the flush, the window is completed first and
-the flush acts after it. After a flush the lane's last word has been written
-to its FIFO, and the next record starts a new word.
+the flush acts after it. If the sample that arrives in the cycle of the
+flush starts a window, the flush waits one cycle for its partner: it acts
+after the window if the partner arrives in the next cycle, and otherwise
+closes that sample as a single-sample record. After a flush the lane's last
+word has been written to its FIFO, and the next record starts a new word.
 
 Lane enables
 ~~~~~~~~~~~~
