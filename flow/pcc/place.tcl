@@ -6,9 +6,6 @@ source flow/scan_chains.tcl
 read_db $build_dir/3_pdn.odb
 read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
-if {[lsearch -glob $::env(LIB_FILES) *pcc_lane*] < 0} {
-  puts "place: no timing view of pcc_lane, so paths into and out of the lanes are not timed"
-}
 
 # global placement
 # The band's height follows its wires, so it has more room than its cells
