@@ -53,7 +53,7 @@ foreach clock [all_clocks] {
   }
   set tns_all [expr {$tns_all + $tns}]
 }
-puts $report [format "%-24s %s" worst_slack_ps $worst_all]
+puts $report [format "%-24s %s" worst_slack_ps [expr {$worst_all eq "" ? "none" : [format %.1f $worst_all]}]]
 puts $report [format "%-24s %.1f" tns_ps $tns_all]
 
 # Utilization by the plan's metric: standard cells and SRAMs over the core
