@@ -7,6 +7,61 @@ read_db $build_dir/3_pdn.odb
 read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# spine registers
+# The stall and egress outputs leave 281 ps from the clock to the pin, too
+# little for the 230 um from the band, so the registers that drive them,
+# with any inverter or buffer behind them, are kept in the north end of the
+# spine.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pcc_lane"} {
+    lappend lane_boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set lane_boxes [lsort -integer -index 0 $lane_boxes]
+set spine_lo [expr {[lindex $lane_boxes 1 1] + 1080}]
+set spine_hi [expr {[lindex $lane_boxes 2 0] - 1080}]
+set region [odb::dbRegion_create $block spine_outputs]
+odb::dbBox_create $region $spine_lo [expr {[$core yMax] - 20000}] $spine_hi [$core yMax]
+set group [odb::dbGroup_create $region spine_outputs]
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box yMax] < [[$block getDieArea] yMax] || [$box xMin] < $spine_lo || [$box xMax] > $spine_hi} {
+    continue
+  }
+  for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver getGroup] ne "NULL"} {
+      break
+    }
+    $group addInst $driver
+    incr held
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+puts "place: $held cells held in the north end of the spine"
+
 # global placement
 # The band's height follows its wires, so it has more room than its cells
 # need. A target density of 0.65 lets the cells gather near their SRAMs
@@ -59,9 +114,6 @@ puts $report [format "%-24s %.1f" tns_ps $tns_all]
 # Utilization by the plan's metric: standard cells and SRAMs over the core
 # less the lanes and the plain channels on the west side of lanes 0, 1 and
 # 3. Taps carry no logic and are left out.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set cell_area 0.0
 set macro_area 0.0
 set lanes {}
