@@ -75,6 +75,32 @@ def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
 
+def lane_pins_of(design, macros, net, lane_names):
+    """Lane pins that a net reaches, directly or through buffers and inverters."""
+    if not hasattr(design, "pin_net"):
+        design.pin_net = {(o, p): n for n, connections in design.nets.items() for o, p in connections}
+    found = []
+    through = 0
+    frontier = [net]
+    for _ in range(4):
+        following = []
+        for current in frontier:
+            for owner, pin in design.nets.get(current, []):
+                if owner in lane_names:
+                    found.append((owner, pin))
+                elif owner != "PIN":
+                    master = macros[design.components[owner].master]
+                    outputs = [p for p, d in master.pins.items() if d == "OUTPUT"]
+                    inputs = [p for p, d in master.pins.items() if d == "INPUT"]
+                    if master.pins.get(pin) == "INPUT" and len(inputs) == 1 and len(outputs) == 1:
+                        following.append(design.pin_net.get((owner, outputs[0])))
+        if found or not following:
+            break
+        through = 1
+        frontier = [n for n in following if n is not None]
+    return found, through
+
+
 def check(args):
     spec = LEVELS[args.level]
     macros = layout_files.read_lef(args.lef)
@@ -183,6 +209,7 @@ def check(args):
         lane_names = [c.name for c, _ in lanes]
         off = []
         checked = 0
+        buffered = 0
         for edge, region, layers, names in groups:
             match = re.fullmatch(r"lane(\d+)", region or "")
             if not match:
@@ -195,7 +222,8 @@ def check(args):
                     off.append(f"{name} missing")
                     continue
                 top_x = (pin.box()[0] + pin.box()[2]) / 2
-                targets = [(c, p) for c, p in design.nets.get(pin.net, []) if c in lane_names]
+                targets, through = lane_pins_of(design, macros, pin.net, lane_names)
+                buffered += through
                 if len(targets) != 1 or lane_names.index(targets[0][0]) != lane_number:
                     off.append(f"{name} does not reach lane {lane_number}")
                     continue
@@ -210,7 +238,8 @@ def check(args):
                 last = top_x
                 checked += 1
         report.add("probe pins over lanes", "FAIL" if off or not checked else "PASS",
-                   f"{checked} pins within {PROBE_OFFSET} um of their lane pin" + (f", {len(off)} wrong, first: {off[0]}" if off else ""))
+                   f"{checked} pins within {PROBE_OFFSET} um of their lane pin, {buffered} through a buffer"
+                   + (f", {len(off)} wrong, first: {off[0]}" if off else ""))
 
     # macro orientation and arrangement
     if spec["lanes"]:
