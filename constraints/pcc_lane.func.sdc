@@ -29,6 +29,12 @@ set_case_analysis 0 [get_ports scan_en]
 # sclk is stopped in functional mode.
 set_case_analysis 0 [get_ports sclk]
 
+# Each lane budget is the 120 ps skew allowed between a lane's and the top's
+# registers plus the top's share. The probe nets bring the top pin's 300 ps
+# and 20 ps of top wire. Between registers, what the period leaves after its
+# uncertainty and that skew is split evenly, for example (666.6 - 20 - 120) / 2
+# + 120 = 383 ps on pclk.
+
 # probe side, pclk
 set pclk_mean [at_mean_arrival pclk]
 set_input_delay {*}$pclk_mean -max 440 [get_ports probe_data*]
