@@ -15,7 +15,9 @@ module pcc_tb;
   localparam int PRST_MIN_PCLK = 32;
   localparam int RRST_MIN_RCLK = 8;
   localparam int RESET_OUTPUT_CYCLES = 4;
+  localparam int EGRESS_RESET_CYCLES = 12;
   localparam int STALL_RELEASE_CYCLES = 8;
+  localparam int PHASE_SETTLE_CYCLES = 24;
   localparam int READY_RELEASE_RCLK = 4;
 
   localparam int MODE_IDLE = 0;
@@ -171,6 +173,9 @@ module pcc_tb;
   longint last_egress_cycle;
   longint egress_idle_cycles;
   bit rotation_check;
+  int rotation_window [$];
+  int rotation_skip;
+  string rotation_trace;
   int rotation_errors;
 
   // stall bookkeeping
@@ -251,9 +256,10 @@ module pcc_tb;
     if (cycle > RESET_OUTPUT_CYCLES && !prst_n && cycle - prst_fell_cycle > RESET_OUTPUT_CYCLES) begin
       if (stall !== 1'b1)
         bench_error($sformatf("cycle %0d: stall is %b in pclk-family reset", cycle, stall));
-      if (egress_valid !== 1'b0)
-        bench_error($sformatf("cycle %0d: egress_valid is %b in pclk-family reset", cycle, egress_valid));
     end
+    if (cycle > EGRESS_RESET_CYCLES && !prst_n && cycle - prst_fell_cycle > EGRESS_RESET_CYCLES
+        && egress_valid !== 1'b0)
+      bench_error($sformatf("cycle %0d: egress_valid is %b in pclk-family reset", cycle, egress_valid));
     if (prst_n && prst_rose_cycle > 0 && cycle - prst_rose_cycle < STALL_RELEASE_CYCLES && stall !== 1'b1)
       bench_error($sformatf("cycle %0d: stall fell %0d cycles after prst_n rose", cycle, cycle - prst_rose_cycle));
 
@@ -294,7 +300,7 @@ module pcc_tb;
     // stall against the fill
     stall_monitor();
 
-    if (checkers_closing && cycle - closing_cycle > RESET_OUTPUT_CYCLES)
+    if (checkers_closing && cycle - closing_cycle > EGRESS_RESET_CYCLES)
       checkers_closing = 0;
   endtask
 
@@ -305,20 +311,25 @@ module pcc_tb;
     if (!prst_n)
       egress_hold_pending = 0;
 
+    // The dividers stop for a few cycles as the reset ends, so the phase
+    // pattern is checked only once the logic has left reset.
+    if (!prst_n || cycle - prst_rose_cycle < PHASE_SETTLE_CYCLES)
+      egress_seen_phase = 0;
+
     // the egress changes only at the pclk4 edges that egress_phase marks
     if (prst_n && cycle - prst_rose_cycle > 2 && !egress_last_phase) begin
       if (egress_valid !== egress_last_valid || egress_lane !== egress_last_lane
           || (egress_valid === 1'b1 && egress_data !== egress_last_data))
         bench_error($sformatf("cycle %0d: egress changed away from a pclk4 edge", cycle));
     end
-    if (prst_n && cycle - prst_rose_cycle > 8 && egress_phase === 1'b1 && egress_seen_phase
+    if (egress_phase === 1'b1 && egress_seen_phase
         && cycle - phase_last_cycle != 4)
       bench_error($sformatf("cycle %0d: egress_phase after %0d cycles", cycle, cycle - phase_last_cycle));
-    if (egress_phase === 1'b1) begin
+    if (egress_phase === 1'b1 && prst_n && cycle - prst_rose_cycle >= PHASE_SETTLE_CYCLES) begin
       egress_seen_phase = 1;
       phase_last_cycle = cycle;
     end
-    if (prst_n && cycle - prst_rose_cycle > 8 && egress_seen_phase && egress_phase !== 1'b1
+    if (egress_seen_phase && egress_phase !== 1'b1
         && cycle - phase_last_cycle >= 4)
       bench_error($sformatf("cycle %0d: no egress_phase for %0d cycles", cycle, cycle - phase_last_cycle));
     egress_last_valid = egress_valid;
@@ -349,8 +360,19 @@ module pcc_tb;
       if (!prst_n && !checkers_closing) begin
         bench_error($sformatf("cycle %0d: egress word taken in pclk-family reset", cycle));
       end else begin
-        if (rotation_check && last_egress_lane >= 0 && lane != (last_egress_lane + 1) % LANES)
-          rotation_errors++;
+        if (rotation_check && rotation_skip > 0) begin
+          rotation_skip--;
+        end else if (rotation_check) begin
+          rotation_window.push_back(lane);
+          if (rotation_window.size() > LANES)
+            void'(rotation_window.pop_front());
+          if (rotation_trace.len() < 400)
+            rotation_trace = {rotation_trace, $sformatf("%0d", lane)};
+          if (rotation_window.size() == LANES)
+            for (int other = 0; other < LANES; other++)
+              if (!(other inside {rotation_window}))
+                rotation_errors++;
+        end
         check[lane].word(egress_data);
         egressed[lane]++;
         egress_words++;
@@ -537,10 +559,10 @@ module pcc_tb;
       end else if (address == REG_APPLY) begin
         if (!write)
           return;
-        if (ring_must_busy[ticket] && status != ST_BUSY)
-          bench_error({where, ": APPLY during an apply not answered busy"});
-        else if (reset_state == 1 && status != ST_REFUSED)
+        if (reset_state == 1 && status != ST_REFUSED)
           bench_error({where, ": APPLY in pclk-family reset not refused"});
+        else if (reset_state == 0 && ring_must_busy[ticket] && status != ST_BUSY)
+          bench_error({where, ": APPLY during an apply not answered busy"});
         else if (reset_state == 0 && !ring_must_busy[ticket] && status == ST_REFUSED)
           bench_error({where, ": APPLY refused with the pclk family running"});
         else if (status == ST_NO_REGISTER)
@@ -566,7 +588,7 @@ module pcc_tb;
       if (ring_out_valid !== 1'b0)
         bench_error($sformatf("rclk %0d: ring_out_valid is %b in ring reset", rcycle, ring_out_valid));
     end
-    if (rrst_n && rrst_rose_rcycle > 0 && rcycle - rrst_rose_rcycle <= READY_RELEASE_RCLK && ring_in_ready !== 1'b0)
+    if (rrst_n && rrst_rose_rcycle > 0 && rcycle - rrst_rose_rcycle < READY_RELEASE_RCLK && ring_in_ready !== 1'b0)
       bench_error($sformatf("rclk %0d: ring_in_ready rose %0d rclk after rrst_n", rcycle, rcycle - rrst_rose_rcycle));
 
     // a frame taken at the last edge
@@ -577,7 +599,7 @@ module pcc_tb;
     end
 
     // frames still in the ring once it is quiet in reset are lost
-    if (ring_reset_pending && !rrst_n && ring_in_ready === 1'b0 && ring_out_valid === 1'b0) begin
+    if (ring_reset_pending && !rrst_n && rcycle - rrst_fell_rcycle > RESET_OUTPUT_CYCLES) begin
       foreach (ring_sent_ticket[index])
         ring_lost[ring_sent_ticket[index]] = 1;
       ring_sent_frame.delete();

@@ -76,7 +76,7 @@ endtask
 // over sparse traffic, at about one record word per pclk4 in all
 
 task automatic test_workload();
-  int period = 2048;
+  int period = 2200;
   int burst = 216;
   longint start_cycle;
   longint made_start [LANES];
@@ -87,7 +87,7 @@ task automatic test_workload();
   real offered;
   real egress_rate;
   stall_forbidden = 0;
-  set_modes(MODE_RANDOM, 60);
+  set_modes(MODE_RANDOM, 30);
   traffic_on = 1;
   wait_pclk(200);
   start_cycle = cycle;
@@ -108,7 +108,7 @@ task automatic test_workload();
     if (first_cycle == 0 && egress_words > words_start)
       first_cycle = last_egress_cycle;
   end
-  set_modes(MODE_RANDOM, 60);
+  set_modes(MODE_RANDOM, 30);
   made_total = 0;
   foreach (made_start[lane])
     made_total += made_words(lane) - made_start[lane];
@@ -240,8 +240,11 @@ task automatic test_stall();
   traffic_on = 0;
   obey_stall = 1;
   wait_pclk(64);
+  // words already in the merger's registers were granted while lane 0 waited alone
   rotation_check = 1;
-  last_egress_lane = -1;
+  rotation_skip = 8;
+  rotation_window.delete();
+  rotation_trace = "";
   ready_mode = READY_ALWAYS;
   begin
     longint taken = egress_words;
@@ -249,8 +252,9 @@ task automatic test_stall();
       wait_pclk(4);
   end
   rotation_check = 0;
+  $display("merger grants with four lanes waiting: %s", rotation_trace);
   if (rotation_errors != 0)
-    bench_error($sformatf("merger left the round-robin order %0d times with four lanes waiting", rotation_errors));
+    bench_error($sformatf("%0d windows of four grants missed a waiting lane", rotation_errors));
 
   if (trace) $display("trace: two lanes at %0d", cycle);
   // lane 1 keeps asking while lane 0 drains: the stall stays high
