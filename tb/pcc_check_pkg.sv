@@ -53,8 +53,8 @@ package pcc_check_pkg;
     lane_sample_t samples [$];
     bit [31:0] steps [$];
     longint sample_base;
-    byte unsigned dut [$];
-    longint dut_base;
+    byte unsigned egress_bytes [$];
+    longint egress_base;
     hypothesis hyps [$];
     lane_event events [$];
     int next_event_id;
@@ -85,7 +85,7 @@ package pcc_check_pkg;
       first.boundary_done = 0;
       hyps.push_back(first);
       sample_base = 0;
-      dut_base = 0;
+      egress_base = 0;
       next_event_id = 0;
       errors = 0;
       failed = 0;
@@ -109,14 +109,14 @@ package pcc_check_pkg;
       return sample_base + samples.size();
     endfunction
 
-    function longint dut_length();
-      return dut_base + dut.size();
+    function longint egress_length();
+      return egress_base + egress_bytes.size();
     endfunction
 
     // bytes that the first hypothesis has made
     function longint model_length();
       if (hyps.size() == 0)
-        return dut_length();
+        return egress_length();
       return hyps[0].model.length();
     endfunction
 
@@ -274,7 +274,7 @@ package pcc_check_pkg;
           continue;
         if (position >= model.length())
           return position;
-        if (model.byte_at(position) != dut[position - dut_base])
+        if (model.byte_at(position) != egress_bytes[position - egress_base])
           return position;
       end
       return to;
@@ -300,7 +300,7 @@ package pcc_check_pkg;
       string expected = "";
       string actual = "";
       for (longint position = from + WORD_BYTES - 1; position >= from; position--) begin
-        actual = {actual, $sformatf("%02h", dut[position - dut_base])};
+        actual = {actual, $sformatf("%02h", egress_bytes[position - egress_base])};
         if (position >= best.model.out_base && position < best.model.length())
           expected = {expected, $sformatf("%02h", best.model.byte_at(position))};
         else
@@ -313,7 +313,7 @@ package pcc_check_pkg;
     // words
 
     function void word(word_t data);
-      longint from = dut_length();
+      longint from = egress_length();
       hypothesis kept [$];
       if (failed)
         return;
@@ -323,7 +323,7 @@ package pcc_check_pkg;
         return;
       end
       for (int k = 0; k < WORD_BYTES; k++)
-        dut.push_back(data[8*k +: 8]);
+        egress_bytes.push_back(data[8*k +: 8]);
       parse(data);
       foreach (hyps[position])
         settle(hyps[position], from, from + WORD_BYTES, 0, kept);
@@ -372,16 +372,16 @@ package pcc_check_pkg;
               && !hyps[position].has(events[event_index]))
             missing = 1;
         if (!missing) begin
-          if (hyps[position].model.length() == dut_length())
+          if (hyps[position].model.length() == egress_length())
             kept.push_back(hyps[position]);
           continue;
         end
         branch(hyps[position], longint'(64'h7FFF_FFFF_FFFF_FFFF), 1, children);
         foreach (children[child]) begin
           hypothesis settled [$];
-          settle(children[child], children[child].model.out_base, dut_length(), 0, settled);
+          settle(children[child], children[child].model.out_base, egress_length(), 0, settled);
           foreach (settled[final_index])
-            if (settled[final_index].model.length() == dut_length())
+            if (settled[final_index].model.length() == egress_length())
               kept.push_back(settled[final_index]);
         end
       end
@@ -391,7 +391,7 @@ package pcc_check_pkg;
                    events[position].kind == EVENT_FLUSH ? "flush" : "apply", events[position].first,
                    events[position].last, events[position].optional ? ", optional" : "");
         fail($sformatf("at the drain point the model has made %0d bytes and the egress carried %0d",
-                       model_length(), dut_length()));
+                       model_length(), egress_length()));
         return;
       end
       hyps.delete();
@@ -414,7 +414,7 @@ package pcc_check_pkg;
     // Drops samples and bytes that no hypothesis can look at again.
     function void trim();
       longint keep_sample = sample_count();
-      longint keep_byte = dut_length();
+      longint keep_byte = egress_length();
       foreach (hyps[position]) begin
         if (hyps[position].next_sample < keep_sample)
           keep_sample = hyps[position].next_sample;
@@ -431,12 +431,12 @@ package pcc_check_pkg;
         sample_base++;
       end
       if (!lossy) begin
-        while (dut_base < keep_byte && dut.size() > 0) begin
-          void'(dut.pop_front());
-          dut_base++;
+        while (egress_base < keep_byte && egress_bytes.size() > 0) begin
+          void'(egress_bytes.pop_front());
+          egress_base++;
         end
         foreach (hyps[position])
-          hyps[position].model.trim(dut_length());
+          hyps[position].model.trim(egress_length());
       end
     endfunction
 
