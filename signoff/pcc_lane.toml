@@ -15,3 +15,80 @@ sdc = "constraints/pcc_lane.func.sdc"
 [[mode]]
 name = "shift"
 sdc = "constraints/pcc_lane.shift.sdc"
+
+# Port budgets, derived from the top's in Holzminden-PCC timing constraints,
+# section Lane port budgets
+[[timing.port]]
+name = "probe_data*"
+modes = ["func"]
+input_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = "probe_valid"
+modes = ["func"]
+input_ns = [0.0, 0.383]
+
+[[timing.port]]
+name = "probe_flush"
+modes = ["func"]
+input_ns = [0.0, 0.383]
+
+[[timing.port]]
+name = "stamp_value*"
+modes = ["func"]
+input_ns = [0.0, 0.383]
+
+[[timing.port]]
+name = "prst_n"
+modes = ["func"]
+input_ns = [0.0, 0.383]
+
+[[timing.port]]
+name = "fifo_*"
+modes = ["func"]
+input_ns = [0.0, 0.707]
+output_ns = [0.0, 0.707]
+
+[[timing.port]]
+name = "queue_*"
+modes = ["func"]
+output_ns = [0.0, 0.707]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rrst_n"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Crossings between rclk and the pclk family
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.apply_request"]
+reason = "the apply request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.apply_ack", "u_clk.reset_probe_n"]
+reason = "the apply acknowledge and the pclk logic's reset, both levels read on the ring side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.shadow"]
+to = ["u_cfg.select_active"]
+reason = "the shadow selects hold still while an apply runs, and the copy enable follows the request synchroniser"
