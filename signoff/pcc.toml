@@ -29,3 +29,40 @@ name = "pcc_lane"
 lef = "build/pcc_lane/pcc_lane.lef"
 gds = "build/pcc_lane/final.gds"
 lib = { slow = "build/pcc_lane/pcc_lane_slow.lib", typical = "build/pcc_lane/pcc_lane_typical.lib", fast = "build/pcc_lane/pcc_lane_fast.lib" }
+
+# Shift mode budgets, from Holzminden-PCC timing constraints, section Shift budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Resets and crossings between rclk and the pclk family
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["g_lane[*].u_lane.scan_out"]
+to = ["scan_out"]
+reason = "the lane's timing view carries its functional arcs only, so its chain ends look unclocked here; the lane times its own chains in shift mode"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["prst_n", "rrst_n"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable_bits", "u_regs.flush_request", "u_regs.overflow_seen"]
+reason = "lane enables, flush requests and the overflow acknowledge, levels from the ring registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.flush_ack", "u_regs.overflow_request", "u_stall.stall", "u_rst.reset_probe_n"]
+reason = "flush acknowledge, overflow request, stall and the pclk logic's reset, levels read on the ring side"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.threshold", "u_regs.release_level"]
+to = ["u_stall.lane_ask", "u_stall.lane_quiet"]
+reason = "written while the pclk logic is idle or in reset; a write in traffic can move the stall by one pclk cycle"
