@@ -6,3 +6,6 @@ sim_run = $(POPPY) sim $(1) --top $(2) $(3)
 
 # $(call sim_run_random,FILES,TOP,PLUSARGS,SEED,MODULE): registers of MODULE start random
 sim_run_random = $(POPPY) sim $(1) --top $(2) --seed $(4) --two-state=random:$(4) --two-state-module $(5) $(3)
+
+# $(call sim_library,FILES): cell models whose modules are never tops
+sim_library = $(addprefix -v ,$(1))
