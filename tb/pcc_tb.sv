@@ -18,6 +18,7 @@ module pcc_tb;
   localparam int EGRESS_RESET_CYCLES = 12;
   localparam int STALL_RELEASE_CYCLES = 8;
   localparam int PHASE_SETTLE_CYCLES = 24;
+  localparam int STALL_QUIET_CYCLES = 16;
   localparam int READY_RELEASE_RCLK = 4;
 
   localparam int MODE_IDLE = 0;
@@ -182,7 +183,8 @@ module pcc_tb;
   longint stall_rise_cycle;
   longint stall_fall_cycle;
   longint stall_cycles;
-  bit stall_forbidden;
+  longint quiet_cycles;
+  longint settings_cycle;
   bit stall_required_check;
   longint stall_missing_cycles;
   longint made_history [LANES][64];
@@ -389,11 +391,8 @@ module pcc_tb;
     bit asked = 0;
     if (!prst_n || cycle - prst_rose_cycle < 16 || checkers_closing)
       return;
-    if (stall === 1'b1) begin
+    if (stall === 1'b1)
       stall_cycles++;
-      if (stall_forbidden)
-        bench_error($sformatf("cycle %0d: stall with no lane near its threshold", cycle));
-    end
 
     // estimate of the words in each FIFO and behind it
     for (int lane = 0; lane < LANES; lane++) begin
@@ -417,6 +416,23 @@ module pcc_tb;
     end
     if (trace && cycle % 50 == 0)
       $display("trace %0d: stall %b made %0d egressed %0d written %0d valid_prev %b", cycle, stall, made_words(0), egressed[0], written_estimate[0], stall_previous);
+    // Every word made and not yet taken bounds a lane's fill from above, so
+    // with every lane below the release level and the queue stall the stall
+    // must be low. Settings written lately are not trusted yet.
+    begin
+      longint level = longint'(ring.threshold) - longint'(ring.hysteresis);
+      bit quiet = 1;
+      if (level > QUEUE_STALL)
+        level = QUEUE_STALL;
+      for (int lane = 0; lane < LANES; lane++)
+        if (made_words(lane) - egressed[lane] >= level)
+          quiet = 0;
+      quiet_cycles = quiet ? quiet_cycles + 1 : 0;
+      if (quiet_cycles > STALL_QUIET_CYCLES && stall === 1'b1 && accepting && rrst_n
+          && cycle - settings_cycle > STALL_QUIET_CYCLES && rcycle - rrst_rose_rcycle > 8)
+        bench_error($sformatf("cycle %0d: stall high with every lane below %0d words", cycle, level));
+    end
+
     if (stall_required_check && asked && stall !== 1'b1)
       stall_missing_cycles++;
     else
@@ -494,6 +510,7 @@ module pcc_tb;
           bit [15:0] mask = (address == REG_LANE_ENABLE) ? 16'h000F : 16'h01FF;
           bit [15:0] expected;
           if (write) begin
+            settings_cycle = cycle;
             if (address == REG_THRESHOLD)
               ring.threshold = 9'(request[8:0]);
             else if (address == REG_HYSTERESIS)
@@ -832,6 +849,7 @@ module pcc_tb;
     rrst_fell_at = $realtime;
     rrst_fell_rcycle = rcycle;
     ring_reset_pending = 1;
+    settings_cycle = cycle;
     ring.reset();
     flush_outstanding = 0;
   endtask
@@ -920,7 +938,8 @@ module pcc_tb;
     stall_cycles = 0;
     stall_rise_cycle = 0;
     stall_fall_cycle = 0;
-    stall_forbidden = 0;
+    quiet_cycles = 0;
+    settings_cycle = 0;
     stall_required_check = 1;
     stall_missing_cycles = 0;
     peak_occupancy = 0;
@@ -976,8 +995,8 @@ module pcc_tb;
       sync_point("end");
       reg_read(TOP_NODE, REG_OVERFLOW, value);
     end
-    $display("bench %s: %0d samples, %0d egress words, %0d ring responses", test_name, samples_accepted,
-             egress_words, ring_responses);
+    $display("bench %s: %0d samples, %0d egress words, %0d ring responses, %0d stall cycles", test_name,
+             samples_accepted, egress_words, ring_responses, stall_cycles);
     foreach (check[lane])
       $display("lane %0d: %0d words, %0d data and %0d run records, markers pad %0d apply %0d second %0d single %0d",
                lane, check[lane].words_checked, check[lane].data_records, check[lane].run_records,

@@ -86,7 +86,6 @@ task automatic test_workload();
   longint stall_start;
   real offered;
   real egress_rate;
-  stall_forbidden = 0;
   set_modes(MODE_RANDOM, 30);
   traffic_on = 1;
   wait_pclk(200);
@@ -278,7 +277,6 @@ endtask
 task automatic test_burst();
   longint peak = 0;
   longint burst_stalls = 0;
-  stall_forbidden = 0;
   for (int offset = 0; offset < 8; offset++) begin
     longint stall_start;
 
