@@ -13,8 +13,12 @@ module pcc_compact
   localparam int ITEM_BYTES = RUN_RECORD_BYTES + 2 * MARKER_BYTES + MAP_BYTES + TAG_BYTES + MAP_BITS,
   localparam int SHIFT_BITS = $clog2(ITEM_BYTES),
   localparam int LENGTH_BITS = $clog2(ITEM_BYTES + 1),
-  localparam int SAMPLE_CHUNKS = (GROUPS + 7) / 8,
-  localparam int CHUNKS = 2 * SAMPLE_CHUNKS
+  localparam int CHUNK_SLOTS = 16,
+  localparam int SAMPLE_CHUNKS = (GROUPS + CHUNK_SLOTS - 1) / CHUNK_SLOTS,
+  localparam int CHUNKS = 2 * SAMPLE_CHUNKS,
+  localparam int TAIL = GROUPS - (SAMPLE_CHUNKS - 1) * CHUNK_SLOTS,
+  localparam int TAIL_BITS = (TAIL <= 2) ? 0 : ((TAIL <= 4) ? 2 * (TAIL - 2) : ((TAIL <= 8) ? 4 + 3 * (TAIL - 4) : 16 + 4 * (TAIL - 8))),
+  localparam int LOCAL_BITS = 2 * ((SAMPLE_CHUNKS - 1) * (16 + 4 * (CHUNK_SLOTS - 8)) + TAIL_BITS)
 )
 (
   input  logic                            clock,
@@ -30,11 +34,8 @@ module pcc_compact
   input  logic [31:0]                     pack_stamp,
   input  logic [MAP_BITS-1:0]             pack_map,
   input  logic [MAP_BITS*GROUP_BITS-1:0]  pack_value,
-  input  logic [SHIFT_BITS-1:0]           pack_apply_shift,
-  input  logic [SHIFT_BITS-1:0]           pack_second_shift,
-  input  logic [SHIFT_BITS-1:0]           pack_record_shift,
-  input  logic [CHUNKS*SHIFT_BITS-1:0]    pack_chunk_part,
-  input  logic [MAP_BITS*3-1:0]           pack_local_zeros,
+  input  logic [(CHUNKS-1)*SHIFT_BITS-1:0] pack_chunk_part,
+  input  logic [LOCAL_BITS-1:0]           pack_local_zeros,
 
   output logic [ITEM_BYTES*8-1:0]         compact_data,
   output logic [LENGTH_BITS-1:0]          compact_length,
@@ -46,13 +47,38 @@ module pcc_compact
   localparam int RECORD_BASE = SECOND_BASE + MARKER_BYTES;
   localparam int VALUE_BASE = RECORD_BASE + MAP_BYTES + TAG_BYTES;
 
-  // chunk of eight slots that holds a map bit
+  // chunk of a map bit and slot within the chunk
   function automatic int chunk_of(int v);
-    return (v / GROUPS) * SAMPLE_CHUNKS + (v % GROUPS) / 8;
+    return (v / GROUPS) * SAMPLE_CHUNKS + (v % GROUPS) / CHUNK_SLOTS;
+  endfunction
+
+  function automatic int slot_of(int v);
+    return (v % GROUPS) % CHUNK_SLOTS;
+  endfunction
+
+  function automatic int chunk_size(int c);
+    return (c % SAMPLE_CHUNKS == SAMPLE_CHUNKS - 1) ? TAIL : CHUNK_SLOTS;
+  endfunction
+
+  // width and place of the packer's count of clear bits ahead of a slot
+  function automatic int local_width(int k);
+    return (k < 2) ? 0 : $clog2(k + 1);
+  endfunction
+
+  function automatic int bits_before(int k);
+    return (k <= 2) ? 0 : ((k <= 4) ? 2 * (k - 2) : ((k <= 8) ? 4 + 3 * (k - 4) : 16 + 4 * (k - 8)));
+  endfunction
+
+  function automatic int local_offset(int c, int k);
+    return (c / SAMPLE_CHUNKS) * (LOCAL_BITS / 2) + (c % SAMPLE_CHUNKS) * bits_before(CHUNK_SLOTS) + bits_before(k);
   endfunction
 
   logic [MAP_BYTES*8-1:0] map_bytes;
+  logic [SHIFT_BITS-1:0]  apply_shift;
+  logic [SHIFT_BITS-1:0]  second_shift;
+  logic [SHIFT_BITS-1:0]  record_shift;
   logic [SHIFT_BITS-1:0]  chunk_part [CHUNKS];
+  logic [3:0]             local_zeros [MAP_BITS];
   logic [SHIFT_BITS-1:0]  chunk_carry [CHUNKS];
   logic [SHIFT_BITS-1:0]  value_shift [MAP_BITS];
   logic [SHIFT_BITS-1:0]  absent;
@@ -66,15 +92,34 @@ module pcc_compact
   localparam int CHUNK_LEVELS = $clog2(CHUNKS);
   localparam int HALF = 1 << (CHUNK_LEVELS - 1);
 
+  // header gaps
+  assign apply_shift = pack_run ? '0 : SHIFT_BITS'(RUN_RECORD_BYTES);
+  assign second_shift = apply_shift + (pack_mark_apply ? '0 : SHIFT_BITS'(MARKER_BYTES));
+  assign record_shift = second_shift + (pack_mark_second ? '0 : SHIFT_BITS'(MARKER_BYTES));
+
+  // clear map bits ahead of each value within its chunk
   always_comb begin
-    for (int c = 0; c < CHUNKS; c++) begin
-      chunk_part[c] = pack_chunk_part[c*SHIFT_BITS +: SHIFT_BITS];
+    for (int v = 0; v < MAP_BITS; v++) begin
+      local_zeros[v] = '0;
+      if (slot_of(v) == 1) begin
+        local_zeros[v] = 4'(!pack_map[v-1]);
+      end
+      for (int b = 0; b < local_width(slot_of(v)); b++) begin
+        local_zeros[v][b] = pack_local_zeros[local_offset(chunk_of(v), slot_of(v)) + b];
+      end
+    end
+  end
+
+  always_comb begin
+    chunk_part[0] = record_shift;
+    for (int c = 1; c < CHUNKS; c++) begin
+      chunk_part[c] = pack_chunk_part[(c-1)*SHIFT_BITS +: SHIFT_BITS];
     end
     for (int c = 0; c < CHUNKS; c++) begin
       chunk_carry[c] = (c >= HALF) ? chunk_part[HALF-1] : '0;
     end
     for (int v = 0; v < MAP_BITS; v++) begin
-      value_shift[v] = chunk_part[chunk_of(v)] + chunk_carry[chunk_of(v)] + SHIFT_BITS'(pack_local_zeros[3*v +: 3]);
+      value_shift[v] = chunk_part[chunk_of(v)] + chunk_carry[chunk_of(v)] + SHIFT_BITS'(local_zeros[v]);
     end
   end
 
@@ -99,21 +144,21 @@ module pcc_compact
 
         data[APPLY_BASE + MARKER_BYTES - 1] = MARK_APPLY;
         sent[APPLY_BASE + MARKER_BYTES - 1] = pack_mark_apply;
-        shift[APPLY_BASE + MARKER_BYTES - 1] = pack_apply_shift;
+        shift[APPLY_BASE + MARKER_BYTES - 1] = apply_shift;
 
         data[SECOND_BASE + MARKER_BYTES - 1] = pack_single ? MARK_SINGLE : MARK_APPLY_MID;
         sent[SECOND_BASE + MARKER_BYTES - 1] = pack_mark_second;
-        shift[SECOND_BASE + MARKER_BYTES - 1] = pack_second_shift;
+        shift[SECOND_BASE + MARKER_BYTES - 1] = second_shift;
 
         for (int j = 0; j < MAP_BYTES; j++) begin
           data[RECORD_BASE + j] = map_bytes[8*j +: 8];
           sent[RECORD_BASE + j] = pack_record;
-          shift[RECORD_BASE + j] = pack_record_shift;
+          shift[RECORD_BASE + j] = record_shift;
         end
         for (int j = 0; j < TAG_BYTES; j++) begin
           data[RECORD_BASE + MAP_BYTES + j] = pack_stamp[8*j +: 8];
           sent[RECORD_BASE + MAP_BYTES + j] = pack_record;
-          shift[RECORD_BASE + MAP_BYTES + j] = pack_record_shift;
+          shift[RECORD_BASE + MAP_BYTES + j] = record_shift;
         end
 
         for (int v = 0; v < MAP_BITS; v++) begin
@@ -175,7 +220,7 @@ module pcc_compact
 
   // item length
   assign absent = value_shift[MAP_BITS-1] + SHIFT_BITS'(!pack_map[MAP_BITS-1]);
-  assign length = pack_record ? LENGTH_BITS'(ITEM_BYTES) - LENGTH_BITS'(absent) : LENGTH_BITS'(VALUE_BASE - MAP_BYTES - TAG_BYTES) - LENGTH_BITS'(pack_record_shift);
+  assign length = pack_record ? LENGTH_BITS'(ITEM_BYTES) - LENGTH_BITS'(absent) : LENGTH_BITS'(VALUE_BASE - MAP_BYTES - TAG_BYTES) - LENGTH_BITS'(record_shift);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

@@ -41,8 +41,12 @@ module pcc_lane
   localparam int ITEM_BYTES = RUN_RECORD_BYTES + 2 * MARKER_BYTES + MAP_BYTES + TAG_BYTES + MAP_BITS;
   localparam int SHIFT_BITS = $clog2(ITEM_BYTES);
   localparam int LENGTH_BITS = $clog2(ITEM_BYTES + 1);
-  localparam int SAMPLE_CHUNKS = (GROUPS + 7) / 8;
+  localparam int CHUNK_SLOTS = 16;
+  localparam int SAMPLE_CHUNKS = (GROUPS + CHUNK_SLOTS - 1) / CHUNK_SLOTS;
   localparam int CHUNKS = 2 * SAMPLE_CHUNKS;
+  localparam int TAIL = GROUPS - (SAMPLE_CHUNKS - 1) * CHUNK_SLOTS;
+  localparam int TAIL_BITS = (TAIL <= 2) ? 0 : ((TAIL <= 4) ? 2 * (TAIL - 2) : ((TAIL <= 8) ? 4 + 3 * (TAIL - 4) : 16 + 4 * (TAIL - 8)));
+  localparam int LOCAL_BITS = 2 * ((SAMPLE_CHUNKS - 1) * (16 + 4 * (CHUNK_SLOTS - 8)) + TAIL_BITS);
 
   logic clock_probe;
   logic clock_pack;
@@ -87,11 +91,8 @@ module pcc_lane
   logic [31:0]                   pack_stamp;
   logic [MAP_BITS-1:0]           pack_map;
   logic [MAP_BITS*GROUP_BITS-1:0] pack_value;
-  logic [SHIFT_BITS-1:0]         pack_apply_shift;
-  logic [SHIFT_BITS-1:0]         pack_second_shift;
-  logic [SHIFT_BITS-1:0]         pack_record_shift;
-  logic [CHUNKS*SHIFT_BITS-1:0]  pack_chunk_part;
-  logic [MAP_BITS*3-1:0]         pack_local_zeros;
+  logic [(CHUNKS-1)*SHIFT_BITS-1:0] pack_chunk_part;
+  logic [LOCAL_BITS-1:0]         pack_local_zeros;
 
   logic [ITEM_BYTES*8-1:0]       compact_data;
   logic [LENGTH_BITS-1:0]        compact_length;
@@ -212,9 +213,6 @@ module pcc_lane
     .pack_stamp        (pack_stamp),
     .pack_map          (pack_map),
     .pack_value        (pack_value),
-    .pack_apply_shift  (pack_apply_shift),
-    .pack_second_shift (pack_second_shift),
-    .pack_record_shift (pack_record_shift),
     .pack_chunk_part   (pack_chunk_part),
     .pack_local_zeros  (pack_local_zeros)
   );
@@ -232,9 +230,6 @@ module pcc_lane
     .pack_stamp        (pack_stamp),
     .pack_map          (pack_map),
     .pack_value        (pack_value),
-    .pack_apply_shift  (pack_apply_shift),
-    .pack_second_shift (pack_second_shift),
-    .pack_record_shift (pack_record_shift),
     .pack_chunk_part   (pack_chunk_part),
     .pack_local_zeros  (pack_local_zeros),
     .compact_data      (compact_data),

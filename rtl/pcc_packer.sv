@@ -5,18 +5,23 @@
 // record and a flush. The packer decides which of these are sent, folds idle
 // windows into the run count, and gives every byte of the item its distance
 // to the front, which is the number of absent bytes ahead of it. For group
-// values that is a prefix count of clear map bits over chunks of eight slots
-// of a sample, seeded with the header gap. The packer runs that prefix but
-// for its last level, and gives the count within each chunk; the compaction
-// adds the rest.
+// values that is a prefix count of clear map bits. The packer counts within
+// chunks of sixteen slots of a sample, and over the chunks, seeded with the
+// header gap, but for the last level, which it leaves to the compaction.
+// Counts within a chunk are kept at the width they need, from the third
+// slot on.
 module pcc_packer
   import pcc_pkg::*;
 #(
   localparam int MAP_BITS = 2 * GROUPS,
   localparam int ITEM_BYTES = RUN_RECORD_BYTES + 2 * MARKER_BYTES + MAP_BYTES + TAG_BYTES + MAP_BITS,
   localparam int SHIFT_BITS = $clog2(ITEM_BYTES),
-  localparam int SAMPLE_CHUNKS = (GROUPS + 7) / 8,
-  localparam int CHUNKS = 2 * SAMPLE_CHUNKS
+  localparam int CHUNK_SLOTS = 16,
+  localparam int SAMPLE_CHUNKS = (GROUPS + CHUNK_SLOTS - 1) / CHUNK_SLOTS,
+  localparam int CHUNKS = 2 * SAMPLE_CHUNKS,
+  localparam int TAIL = GROUPS - (SAMPLE_CHUNKS - 1) * CHUNK_SLOTS,
+  localparam int TAIL_BITS = (TAIL <= 2) ? 0 : ((TAIL <= 4) ? 2 * (TAIL - 2) : ((TAIL <= 8) ? 4 + 3 * (TAIL - 4) : 16 + 4 * (TAIL - 8))),
+  localparam int LOCAL_BITS = 2 * ((SAMPLE_CHUNKS - 1) * (16 + 4 * (CHUNK_SLOTS - 8)) + TAIL_BITS)
 )
 (
   input  logic                            clock,
@@ -44,23 +49,36 @@ module pcc_packer
   output logic [31:0]                     pack_stamp,
   output logic [MAP_BITS-1:0]             pack_map,
   output logic [MAP_BITS*GROUP_BITS-1:0]  pack_value,
-  output logic [SHIFT_BITS-1:0]           pack_apply_shift,
-  output logic [SHIFT_BITS-1:0]           pack_second_shift,
-  output logic [SHIFT_BITS-1:0]           pack_record_shift,
-  output logic [CHUNKS*SHIFT_BITS-1:0]    pack_chunk_part,
-  output logic [MAP_BITS*3-1:0]           pack_local_zeros
+  output logic [(CHUNKS-1)*SHIFT_BITS-1:0] pack_chunk_part,
+  output logic [LOCAL_BITS-1:0]           pack_local_zeros
 );
 
   localparam int CHUNK_LEVELS = $clog2(CHUNKS);
 
+  localparam int SLOT_LEVELS = $clog2(CHUNK_SLOTS);
+
   // first map bit and size of a chunk
   function automatic int chunk_first(int c);
-    return (c / SAMPLE_CHUNKS) * GROUPS + (c % SAMPLE_CHUNKS) * 8;
+    return (c / SAMPLE_CHUNKS) * GROUPS + (c % SAMPLE_CHUNKS) * CHUNK_SLOTS;
   endfunction
 
   function automatic int chunk_size(int c);
-    return (GROUPS - (c % SAMPLE_CHUNKS) * 8 < 8) ? GROUPS - (c % SAMPLE_CHUNKS) * 8 : 8;
+    return (c % SAMPLE_CHUNKS == SAMPLE_CHUNKS - 1) ? TAIL : CHUNK_SLOTS;
   endfunction
+
+  // width and place of the count of clear bits ahead of slot k of chunk c
+  function automatic int local_width(int k);
+    return (k < 2) ? 0 : $clog2(k + 1);
+  endfunction
+
+  function automatic int bits_before(int k);
+    return (k <= 2) ? 0 : ((k <= 4) ? 2 * (k - 2) : ((k <= 8) ? 4 + 3 * (k - 4) : 16 + 4 * (k - 8)));
+  endfunction
+
+  function automatic int local_offset(int c, int k);
+    return (c / SAMPLE_CHUNKS) * (LOCAL_BITS / 2) + (c % SAMPLE_CHUNKS) * bits_before(CHUNK_SLOTS) + bits_before(k);
+  endfunction
+
   localparam logic [31:0] RUN_LIMIT = 32'hFFFF_FFFF;
 
   logic [GROUPS-1:0] map_first;
@@ -82,8 +100,8 @@ module pcc_packer
   logic [SHIFT_BITS-1:0] second_shift;
   logic [SHIFT_BITS-1:0] record_shift;
 
-  logic [3:0] chunk_zeros [CHUNKS];
-  logic [2:0] local_zeros [MAP_BITS];
+  logic [4:0] slot_scan [SLOT_LEVELS+1][CHUNKS][CHUNK_SLOTS];
+  logic [4:0] chunk_zeros [CHUNKS];
   logic [SHIFT_BITS-1:0] chunk_scan [CHUNK_LEVELS][CHUNKS];
 
   // toggle map
@@ -114,19 +132,27 @@ module pcc_packer
     end
   end
 
-  // header gaps
+  // header gaps, again in the compaction from the registered flags
   assign apply_shift = run_send ? '0 : SHIFT_BITS'(RUN_RECORD_BYTES);
   assign second_shift = apply_shift + (item_mark_apply ? '0 : SHIFT_BITS'(MARKER_BYTES));
   assign record_shift = second_shift + (second_on ? '0 : SHIFT_BITS'(MARKER_BYTES));
 
-  // clear map bits per chunk
+  // clear map bits, prefix within each chunk
   always_comb begin
     for (int c = 0; c < CHUNKS; c++) begin
-      chunk_zeros[c] = '0;
-      for (int k = 0; k < chunk_size(c); k++) begin
-        local_zeros[chunk_first(c) + k] = 3'(chunk_zeros[c]);
-        chunk_zeros[c] = chunk_zeros[c] + 4'(!map[chunk_first(c) + k]);
+      for (int k = 0; k < CHUNK_SLOTS; k++) begin
+        slot_scan[0][c][k] = (k < chunk_size(c)) ? 5'(!map[chunk_first(c) + k]) : '0;
       end
+      for (int l = 0; l < SLOT_LEVELS; l++) begin
+        for (int k = 0; k < CHUNK_SLOTS; k++) begin
+          if (((k >> l) & 1) == 1) begin
+            slot_scan[l+1][c][k] = slot_scan[l][c][k] + slot_scan[l][c][((k >> l) << l) - 1];
+          end else begin
+            slot_scan[l+1][c][k] = slot_scan[l][c][k];
+          end
+        end
+      end
+      chunk_zeros[c] = slot_scan[SLOT_LEVELS][c][CHUNK_SLOTS-1];
     end
   end
 
@@ -171,14 +197,15 @@ module pcc_packer
     pack_count <= run_total;
     pack_stamp <= item_stamp;
     pack_value <= item_value;
-    pack_apply_shift <= apply_shift;
-    pack_second_shift <= second_shift;
-    pack_record_shift <= record_shift;
-    for (int c = 0; c < CHUNKS; c++) begin
-      pack_chunk_part[c*SHIFT_BITS +: SHIFT_BITS] <= chunk_scan[CHUNK_LEVELS-1][c];
+    for (int c = 1; c < CHUNKS; c++) begin
+      pack_chunk_part[(c-1)*SHIFT_BITS +: SHIFT_BITS] <= chunk_scan[CHUNK_LEVELS-1][c];
     end
-    for (int v = 0; v < MAP_BITS; v++) begin
-      pack_local_zeros[3*v +: 3] <= local_zeros[v];
+    for (int c = 0; c < CHUNKS; c++) begin
+      for (int k = 2; k < chunk_size(c); k++) begin
+        for (int b = 0; b < local_width(k); b++) begin
+          pack_local_zeros[local_offset(c, k) + b] <= slot_scan[SLOT_LEVELS][c][k-1][b];
+        end
+      end
     end
   end
 
