@@ -99,8 +99,13 @@ set_multicycle_path 1 -hold -end -from [get_clocks pclk2] -to $lane_inputs
 # scan ports
 # No clock runs the chains in this mode and scan_en keeps every scan flop on
 # its D input, so scan_in and scan_out only need a bound. We give them the
-# room that shift mode leaves on the die.
-set_max_delay 5700 -from [get_ports scan_in*]
-set_max_delay 5700 -to [get_ports scan_out*]
-set_false_path -hold -from [get_ports scan_in*]
-set_false_path -hold -to [get_ports scan_out*]
+# room that shift mode leaves on the die. The chains are stitched after
+# placement, and a bound on a port that drives nothing yet would match no
+# path, so the bounds wait until scan_in has loads.
+set scan_loads [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter "direction == input"]
+if {[llength $scan_loads]} {
+  set_max_delay 5700 -from [get_ports scan_in*]
+  set_max_delay 5700 -to [get_ports scan_out*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_false_path -hold -to [get_ports scan_out*]
+}
