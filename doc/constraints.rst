@@ -276,7 +276,8 @@ Exceptions
      - both, func
      - No clock runs the chains in this mode, and ``scan_en`` keeps every
        scan flop on its D input. The ports only need a bound, and we give
-       them what shift mode leaves on the die.
+       them what shift mode leaves on the die. The bounds are set only once
+       ``scan_in`` has loads, since the chains are stitched after placement.
      - None needed: shift mode times the same wires against ``sclk``.
 
 The case analysis of each mode is listed under Modes, and every divided clock
