@@ -127,7 +127,10 @@ with 4 fF, in both modes and at both levels. Cells and nets are derated by
 
 The lane's timing view for the top is written with the Tcl variable
 ``timing_view`` set to 1, which leaves the driving cells out. The view writer
-would otherwise count the clock port's driver into every arc.
+would otherwise count the clock port's driver into every arc. The top needs
+the lane's views at the slow, typical and fast corners, each written in a
+session of its own. A lane with one view only is taken as typical-only and
+would need the register file's 10% derate too.
 
 Top port budgets
 ----------------
