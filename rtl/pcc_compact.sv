@@ -15,10 +15,7 @@ module pcc_compact
   localparam int LENGTH_BITS = $clog2(ITEM_BYTES + 1),
   localparam int CHUNK_SLOTS = 16,
   localparam int SAMPLE_CHUNKS = (GROUPS + CHUNK_SLOTS - 1) / CHUNK_SLOTS,
-  localparam int CHUNKS = 2 * SAMPLE_CHUNKS,
-  localparam int TAIL = GROUPS - (SAMPLE_CHUNKS - 1) * CHUNK_SLOTS,
-  localparam int TAIL_BITS = (TAIL <= 2) ? 0 : ((TAIL <= 4) ? 2 * (TAIL - 2) : ((TAIL <= 8) ? 4 + 3 * (TAIL - 4) : 16 + 4 * (TAIL - 8))),
-  localparam int LOCAL_BITS = 2 * ((SAMPLE_CHUNKS - 1) * (16 + 4 * (CHUNK_SLOTS - 8)) + TAIL_BITS)
+  localparam int CHUNKS = 2 * SAMPLE_CHUNKS
 )
 (
   input  logic                            clock,
@@ -35,7 +32,7 @@ module pcc_compact
   input  logic [MAP_BITS-1:0]             pack_map,
   input  logic [MAP_BITS*GROUP_BITS-1:0]  pack_value,
   input  logic [(CHUNKS-1)*SHIFT_BITS-1:0] pack_chunk_part,
-  input  logic [LOCAL_BITS-1:0]           pack_local_zeros,
+  input  logic [MAP_BITS*4-1:0]           pack_local_zeros,
 
   output logic [ITEM_BYTES*8-1:0]         compact_data,
   output logic [LENGTH_BITS-1:0]          compact_length,
@@ -54,23 +51,6 @@ module pcc_compact
 
   function automatic int slot_of(int v);
     return (v % GROUPS) % CHUNK_SLOTS;
-  endfunction
-
-  function automatic int chunk_size(int c);
-    return (c % SAMPLE_CHUNKS == SAMPLE_CHUNKS - 1) ? TAIL : CHUNK_SLOTS;
-  endfunction
-
-  // width and place of the packer's count of clear bits ahead of a slot
-  function automatic int local_width(int k);
-    return (k < 2) ? 0 : $clog2(k + 1);
-  endfunction
-
-  function automatic int bits_before(int k);
-    return (k <= 2) ? 0 : ((k <= 4) ? 2 * (k - 2) : ((k <= 8) ? 4 + 3 * (k - 4) : 16 + 4 * (k - 8)));
-  endfunction
-
-  function automatic int local_offset(int c, int k);
-    return (c / SAMPLE_CHUNKS) * (LOCAL_BITS / 2) + (c % SAMPLE_CHUNKS) * bits_before(CHUNK_SLOTS) + bits_before(k);
   endfunction
 
   logic [MAP_BYTES*8-1:0] map_bytes;
@@ -100,12 +80,9 @@ module pcc_compact
   // clear map bits ahead of each value within its chunk
   always_comb begin
     for (int v = 0; v < MAP_BITS; v++) begin
-      local_zeros[v] = '0;
+      local_zeros[v] = pack_local_zeros[4*v +: 4];
       if (slot_of(v) == 1) begin
-        local_zeros[v] = 4'(!pack_map[v-1]);
-      end
-      for (int b = 0; b < local_width(slot_of(v)); b++) begin
-        local_zeros[v][b] = pack_local_zeros[local_offset(chunk_of(v), slot_of(v)) + b];
+        local_zeros[v] = local_zeros[v] | 4'(!pack_map[v-1]);
       end
     end
   end

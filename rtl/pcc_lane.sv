@@ -44,9 +44,6 @@ module pcc_lane
   localparam int CHUNK_SLOTS = 16;
   localparam int SAMPLE_CHUNKS = (GROUPS + CHUNK_SLOTS - 1) / CHUNK_SLOTS;
   localparam int CHUNKS = 2 * SAMPLE_CHUNKS;
-  localparam int TAIL = GROUPS - (SAMPLE_CHUNKS - 1) * CHUNK_SLOTS;
-  localparam int TAIL_BITS = (TAIL <= 2) ? 0 : ((TAIL <= 4) ? 2 * (TAIL - 2) : ((TAIL <= 8) ? 4 + 3 * (TAIL - 4) : 16 + 4 * (TAIL - 8)));
-  localparam int LOCAL_BITS = 2 * ((SAMPLE_CHUNKS - 1) * (16 + 4 * (CHUNK_SLOTS - 8)) + TAIL_BITS);
 
   logic clock_probe;
   logic clock_pack;
@@ -92,7 +89,7 @@ module pcc_lane
   logic [MAP_BITS-1:0]           pack_map;
   logic [MAP_BITS*GROUP_BITS-1:0] pack_value;
   logic [(CHUNKS-1)*SHIFT_BITS-1:0] pack_chunk_part;
-  logic [LOCAL_BITS-1:0]         pack_local_zeros;
+  logic [MAP_BITS*4-1:0]         pack_local_zeros;
 
   logic [ITEM_BYTES*8-1:0]       compact_data;
   logic [LENGTH_BITS-1:0]        compact_length;

@@ -8,8 +8,8 @@
 // values that is a prefix count of clear map bits. The packer counts within
 // chunks of sixteen slots of a sample, and over the chunks, seeded with the
 // header gap, but for the last level, which it leaves to the compaction.
-// Counts within a chunk are kept at the width they need, from the third
-// slot on.
+// Both kinds of count are registered at the width their largest value needs,
+// and the ports carry them zero-extended.
 module pcc_packer
   import pcc_pkg::*;
 #(
@@ -19,9 +19,7 @@ module pcc_packer
   localparam int CHUNK_SLOTS = 16,
   localparam int SAMPLE_CHUNKS = (GROUPS + CHUNK_SLOTS - 1) / CHUNK_SLOTS,
   localparam int CHUNKS = 2 * SAMPLE_CHUNKS,
-  localparam int TAIL = GROUPS - (SAMPLE_CHUNKS - 1) * CHUNK_SLOTS,
-  localparam int TAIL_BITS = (TAIL <= 2) ? 0 : ((TAIL <= 4) ? 2 * (TAIL - 2) : ((TAIL <= 8) ? 4 + 3 * (TAIL - 4) : 16 + 4 * (TAIL - 8))),
-  localparam int LOCAL_BITS = 2 * ((SAMPLE_CHUNKS - 1) * (16 + 4 * (CHUNK_SLOTS - 8)) + TAIL_BITS)
+  localparam int TAIL = GROUPS - (SAMPLE_CHUNKS - 1) * CHUNK_SLOTS
 )
 (
   input  logic                            clock,
@@ -50,7 +48,7 @@ module pcc_packer
   output logic [MAP_BITS-1:0]             pack_map,
   output logic [MAP_BITS*GROUP_BITS-1:0]  pack_value,
   output logic [(CHUNKS-1)*SHIFT_BITS-1:0] pack_chunk_part,
-  output logic [LOCAL_BITS-1:0]           pack_local_zeros
+  output logic [MAP_BITS*4-1:0]           pack_local_zeros
 );
 
   localparam int CHUNK_LEVELS = $clog2(CHUNKS);
@@ -66,17 +64,28 @@ module pcc_packer
     return (c % SAMPLE_CHUNKS == SAMPLE_CHUNKS - 1) ? TAIL : CHUNK_SLOTS;
   endfunction
 
-  // width and place of the count of clear bits ahead of slot k of chunk c
+  function automatic int chunk_of(int v);
+    return (v / GROUPS) * SAMPLE_CHUNKS + (v % GROUPS) / CHUNK_SLOTS;
+  endfunction
+
+  function automatic int slot_of(int v);
+    return (v % GROUPS) % CHUNK_SLOTS;
+  endfunction
+
+  // Register widths. Slot k of a chunk has at most k clear bits ahead of it,
+  // and the compaction takes the first two slots from the map itself. Chunk
+  // element c covers the elements from c with its low levels cleared.
   function automatic int local_width(int k);
     return (k < 2) ? 0 : $clog2(k + 1);
   endfunction
 
-  function automatic int bits_before(int k);
-    return (k <= 2) ? 0 : ((k <= 4) ? 2 * (k - 2) : ((k <= 8) ? 4 + 3 * (k - 4) : 16 + 4 * (k - 8)));
-  endfunction
-
-  function automatic int local_offset(int c, int k);
-    return (c / SAMPLE_CHUNKS) * (LOCAL_BITS / 2) + (c % SAMPLE_CHUNKS) * bits_before(CHUNK_SLOTS) + bits_before(k);
+  function automatic int part_width(int c);
+    int largest;
+    largest = 0;
+    for (int e = (c >> (CHUNK_LEVELS - 1)) << (CHUNK_LEVELS - 1); e <= c; e++) begin
+      largest += (e == 0) ? RUN_RECORD_BYTES + 2 * MARKER_BYTES : chunk_size(e - 1);
+    end
+    return $clog2(largest + 1);
   endfunction
 
   localparam logic [31:0] RUN_LIMIT = 32'hFFFF_FFFF;
@@ -197,15 +206,34 @@ module pcc_packer
     pack_count <= run_total;
     pack_stamp <= item_stamp;
     pack_value <= item_value;
-    for (int c = 1; c < CHUNKS; c++) begin
-      pack_chunk_part[(c-1)*SHIFT_BITS +: SHIFT_BITS] <= chunk_scan[CHUNK_LEVELS-1][c];
+  end
+
+  // chunk prefix without its last level
+  for (genvar c = 1; c < CHUNKS; c++) begin : g_part
+    localparam int WIDTH = part_width(c);
+    logic [WIDTH-1:0] part;
+
+    always_ff @(posedge clock) begin
+      part <= WIDTH'(chunk_scan[CHUNK_LEVELS-1][c]);
     end
-    for (int c = 0; c < CHUNKS; c++) begin
-      for (int k = 2; k < chunk_size(c); k++) begin
-        for (int b = 0; b < local_width(k); b++) begin
-          pack_local_zeros[local_offset(c, k) + b] <= slot_scan[SLOT_LEVELS][c][k-1][b];
-        end
+
+    assign pack_chunk_part[(c-1)*SHIFT_BITS +: SHIFT_BITS] = SHIFT_BITS'(part);
+  end
+
+  // clear bits ahead of each slot within its chunk
+  for (genvar v = 0; v < MAP_BITS; v++) begin : g_local
+    localparam int WIDTH = local_width(slot_of(v));
+
+    if (WIDTH > 0) begin : g_count
+      logic [WIDTH-1:0] count;
+
+      always_ff @(posedge clock) begin
+        count <= WIDTH'(slot_scan[SLOT_LEVELS][chunk_of(v)][slot_of(v) - 1]);
       end
+
+      assign pack_local_zeros[4*v +: 4] = 4'(count);
+    end else begin : g_none
+      assign pack_local_zeros[4*v +: 4] = '0;
     end
   end
 
