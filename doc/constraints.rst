@@ -92,7 +92,8 @@ complement of its clock, so that the flop's QN is the clock itself.
 
 All generated clocks rise at time zero with ``pclk``. This is the phase that
 the reset pipeline gives them, since every divider leaves reset on the same
-pclk edge (plan, Clocks and dividers), and the divider phase check shows it.
+pclk edge (plan, Clocks and dividers), and the divider phase check in
+simulation shows it.
 
 Modes
 -----
@@ -271,9 +272,10 @@ Exceptions
        edge at 666.6. The setup check gets two pclk cycles and the hold check
        stays on the common edge, which is right only because the lanes' and
        the top's pclk2 are in phase.
-     - The divider phase check in simulation (plan, Clocks and dividers),
-       and flat timing across both levels with every divider's generated
-       clock.
+     - The divider phase check in simulation (``make -f tests/Makefile
+       divider-phase``), which shows all six dividers leaving every reset in
+       phase from random start states, and flat timing across both levels
+       with every divider's generated clock.
    * - ``set_max_delay`` from ``scan_in`` and to ``scan_out``, with
        ``set_false_path -hold``; 4,700 ps at the lane, 5,700 ps at the top
      - both, func
