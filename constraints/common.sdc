@@ -1,4 +1,4 @@
-# Shared by both levels and both modes, in ps and fF
+# Read by both levels in both modes, in ps and fF
 
 source /opt/signoff/sdc.tcl
 
