@@ -6,8 +6,8 @@ Each level has one SDC file for each timed mode, in ``constraints/``:
 and ``pcc.shift.sdc`` for the top. Each starts by sourcing ``common.sdc``,
 which holds the outside drivers and loads, the derates and two small
 procedures for the dividers. Times are in ps and loads in fF, the units of
-the ASAP7 Liberty files. The files are read from the project's root, and
-sign-off, synthesis and the layout steps all read the same ones.
+the ASAP7 Liberty files. Sign-off reads them from the project's root, and
+synthesis and the layout steps read the functional files.
 
 Clocks
 ------
@@ -82,7 +82,7 @@ includes the divider's clock-to-output delay. The flops are found by name:
 ``divider_output`` fails unless exactly one register matches, so a renamed
 divider stops the read instead of leaving a clock out. ``require_upright``
 then fails if any register sees the divided clock inverted. This matters on
-ASAP7, whose flip-flops have only an inverting output: a divider register
+ASAP7, whose scan flip-flops have only an inverting output: a divider register
 that holds the clock's own value reaches the clock select through an
 inversion, so every pclk2 register would be clocked by the falling edge of
 the clock defined at the flop. The timer would then place pclk2 half a pclk
