@@ -281,18 +281,24 @@ package pcc_check_pkg;
     endfunction
 
     // Keeps item if it matches the egress up to to, else tries its children.
-    function void settle(hypothesis item, longint from, longint to, int depth, ref hypothesis kept [$]);
+    // A child is followed further only if it matches more than a record
+    // header past the byte where its parent failed. A wrong boundary fails
+    // within the zero map of its marker, so the search stays small when
+    // several events are open.
+    function void settle(hypothesis item, longint from, longint to, int depth, longint floor,
+                         ref hypothesis kept [$]);
       longint difference = first_difference(item, from, to);
       hypothesis children [$];
       if (difference >= to) begin
         kept.push_back(item);
         return;
       end
-      if (depth > 4)
+      if (depth > 4 || difference <= floor)
         return;
       branch(item, difference, 0, children);
       foreach (children[position])
-        settle(children[position], children[position].model.out_base, to, depth + 1, kept);
+        settle(children[position], children[position].model.out_base, to, depth + 1,
+               difference + MAP_BYTES + TAG_BYTES + 1, kept);
     endfunction
 
     function void report_mismatch(hypothesis best, longint from);
@@ -326,7 +332,7 @@ package pcc_check_pkg;
         egress_bytes.push_back(data[8*k +: 8]);
       parse(data);
       foreach (hyps[position])
-        settle(hyps[position], from, from + WORD_BYTES, 0, kept);
+        settle(hyps[position], from, from + WORD_BYTES, 0, -1, kept);
       if (kept.size() == 0) begin
         report_mismatch(hyps[0], from);
         return;
@@ -364,25 +370,23 @@ package pcc_check_pkg;
           fail($sformatf("%0d bytes made after the last whole word", hyps[0].model.out.size()));
         return;
       end
-      foreach (hyps[position]) begin
-        hypothesis children [$];
-        bit missing = 0;
-        foreach (events[event_index])
-          if (!events[event_index].cancelled && !events[event_index].optional && events[event_index].last >= 0
-              && !hyps[position].has(events[event_index]))
-            missing = 1;
-        if (!missing) begin
-          if (hyps[position].model.length() == egress_length())
-            kept.push_back(hyps[position]);
-          continue;
-        end
-        branch(hyps[position], longint'(64'h7FFF_FFFF_FFFF_FFFF), 1, children);
-        foreach (children[child]) begin
-          hypothesis settled [$];
-          settle(children[child], children[child].model.out_base, egress_length(), 0, settled);
-          foreach (settled[final_index])
-            if (settled[final_index].model.length() == egress_length())
-              kept.push_back(settled[final_index]);
+      // each round places one more event that must have happened
+      begin
+        hypothesis open [$] = hyps;
+        for (int round = 0; round < 4 && open.size() > 0; round++) begin
+          hypothesis next [$];
+          foreach (open[position]) begin
+            hypothesis children [$];
+            if (!missing_event(open[position])) begin
+              if (open[position].model.length() == egress_length())
+                kept.push_back(open[position]);
+              continue;
+            end
+            branch(open[position], longint'(64'h7FFF_FFFF_FFFF_FFFF), 1, children);
+            foreach (children[child])
+              settle(children[child], children[child].model.out_base, egress_length(), 0, -1, next);
+          end
+          open = next;
         end
       end
       if (kept.size() == 0) begin
@@ -409,6 +413,14 @@ package pcc_check_pkg;
         events = open;
       end
       trim();
+    endfunction
+
+    function bit missing_event(hypothesis item);
+      foreach (events[position])
+        if (!events[position].cancelled && !events[position].optional && events[position].last >= 0
+            && !item.has(events[position]))
+          return 1;
+      return 0;
     endfunction
 
     // Drops samples and bytes that no hypothesis can look at again.

@@ -643,6 +643,7 @@ module pcc_tb;
         bit [31:0] request = ring_sent_frame.pop_front();
         int ticket = ring_sent_ticket.pop_front();
         realtime sent = ring_sent_time.pop_front();
+        if (trace) $display("trace ring: ticket %0d request %08h sent %0t response %08h at %0t", ticket, request, sent, ring_out_data, $realtime);
         check_response(ticket, request, ring_out_data, sent);
         ring_result[ticket] = ring_out_data;
         ring_responses++;

@@ -4,6 +4,8 @@ function automatic real test_limit_ns(string name);
   case (name)
     "workload": return 12000.0;
     "reset_sweep": return 40000.0;
+    "flush": return 80000.0;
+    "apply": return 60000.0;
     default: return 20000.0;
   endcase
 endfunction
@@ -368,6 +370,8 @@ endtask
 
 task automatic test_apply();
   bit accepted;
+  int second_applies = 0;
+  int busy_applies = 0;
   write_default_selects();
   set_modes(MODE_RANDOM, 3000);
   traffic_on = 1;
@@ -376,6 +380,8 @@ task automatic test_apply();
     select_t selects [GROUPS];
     int ticket;
     int busy_ticket;
+    int second_ticket;
+    lane_event second_event;
     random_selects(selects);
     write_selects(lane, selects);
     case (trial % 6)
@@ -410,8 +416,14 @@ task automatic test_apply();
     wait_pclk(trial % 12);
     apply_start(lane, ticket);
 
-    // a write right behind the apply must be answered busy
-    ring_send(ring_frame(3'(lane + 1), OP_WRITE, 7'(trial % GROUPS), 2'b00, 16'h7F), 1, busy_ticket);
+    // A write right behind the apply must be answered busy. The apply
+    // written after it may find the handshake done and start again.
+    if (trial % 2 == 0)
+      ring_send(ring_frame(3'(lane + 1), OP_WRITE, 7'(trial % GROUPS), 2'b00, 16'h7F), 1, busy_ticket);
+    else
+      ring_send(ring_frame(3'(lane + 1), OP_WRITE, REG_APPLY, 2'b00, 16'h0), 1, busy_ticket);
+    ring_send(ring_frame(3'(lane + 1), OP_WRITE, REG_APPLY, 2'b00, 16'h0), 0, second_ticket);
+    second_event = check[lane].open_event(EVENT_APPLY, selects, 0);
     apply_finish(lane, ticket, accepted);
     if (!accepted)
       bench_error($sformatf("apply %0d not accepted", trial));
@@ -419,6 +431,15 @@ task automatic test_apply();
       bit [31:0] response;
       bit lost;
       ring_wait(busy_ticket, response, lost);
+      ring_wait(second_ticket, response, lost);
+      if (frame_status(response) == ST_DONE) begin
+        second_applies++;
+        wait_apply_idle(lane);
+        check[lane].close_event(second_event);
+      end else begin
+        busy_applies++;
+        check[lane].cancel_event(second_event);
+      end
     end
     if (trial % 6 >= 4) begin
       wait_pclk(20);
@@ -443,6 +464,7 @@ task automatic test_apply();
     end
     $display("apply markers: 0x01 %0d, 0x02 %0d, 0x03 %0d, run ahead of a marker %0d", kinds[1], kinds[2],
              kinds[3], runs);
+    $display("apply written again behind a busy write: %0d started, %0d busy", second_applies, busy_applies);
     if (kinds[1] == 0 || kinds[2] == 0 || kinds[3] == 0 || runs == 0)
       bench_error("not every apply case was seen");
   end
@@ -456,10 +478,11 @@ task automatic test_flush();
   bit accepted;
   write_default_selects();
 
-  // long idle run, then a data window
+  // a long idle run takes the step number past 2^16, then a data window
   set_modes(MODE_IDLE, 0);
   traffic_on = 1;
-  wait_pclk(1500);
+  while (step < 32'h0001_0400)
+    wait_pclk(64);
   traffic_on = 0;
   begin
     probe_sample_t data = lane_data;
