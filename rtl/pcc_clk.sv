@@ -1,8 +1,10 @@
 // Top clock roots, the pclk2 and pclk4 divider and egress_phase. The divider
-// counts down, so after it has been held at zero both bits rise on the first
-// pclk edge after release, and pclk4 rises on every other pclk2 rising edge.
-// egress_phase is high in each cycle whose ending edge takes the counter from
-// 0 to 3, the cycle just before release included.
+// register holds the complement of the clocks, because ASAP7's flops drive
+// only QN: its QN pins then carry pclk2 and pclk4 upright to the clock
+// selects. It counts up from 3 after its hold, so both clocks rise on the
+// first pclk edge after release, and pclk4 rises on every other pclk2 rising
+// edge. egress_phase is high in each cycle whose ending edge takes the
+// counter from 2 to 3, the cycle just before release included.
 module pcc_clk (
   input  logic pclk,
   input  logic rclk,
@@ -17,7 +19,7 @@ module pcc_clk (
 );
 
   logic       divider_run;
-  logic [1:0] divider;
+  logic [1:0] divider_n;
 
   // pclk and rclk roots
   pcc_clock_mux u_pclk_root (
@@ -34,29 +36,29 @@ module pcc_clk (
     .selected_clock   (clock_ring)
   );
 
-  // divider, bit 0 is pclk2 and bit 1 is pclk4
+  // divider, complement of pclk2 (bit 0) and pclk4 (bit 1)
   always_ff @(posedge clock_pclk) begin
     divider_run <= divider_enable;
     if (!divider_run)
-      divider <= 2'b00;
+      divider_n <= 2'b11;
     else
-      divider <= divider - 2'b01;
+      divider_n <= divider_n + 2'b01;
   end
 
   always_ff @(posedge clock_pclk) begin
-    egress_phase <= divider_enable && (!divider_run || (divider == 2'b01));
+    egress_phase <= divider_enable && (!divider_run || (divider_n == 2'b10));
   end
 
   // divided roots
   pcc_clock_mux u_pclk2_root (
-    .functional_clock (divider[0]),
+    .functional_clock (!divider_n[0]),
     .scan_clock       (sclk),
     .scan_mode        (scan_mode),
     .selected_clock   (clock_write)
   );
 
   pcc_clock_mux u_pclk4_root (
-    .functional_clock (divider[1]),
+    .functional_clock (!divider_n[1]),
     .scan_clock       (sclk),
     .scan_mode        (scan_mode),
     .selected_clock   (clock_read)

@@ -28,7 +28,7 @@ module pcc_lane_clk (
   logic [RESET_STRETCH-1:0] reset_delay;
   logic                     divider_hold;
   logic                     divider_run;
-  logic                     divided_clock;
+  logic                     divided_clock_n;
   logic                     logic_release;
 
   // clock roots
@@ -40,7 +40,7 @@ module pcc_lane_clk (
   );
 
   pcc_clock_mux u_pack_root (
-    .functional_clock (divided_clock),
+    .functional_clock (!divided_clock_n),
     .scan_clock       (sclk),
     .scan_mode        (scan_mode),
     .selected_clock   (clock_pack)
@@ -64,9 +64,9 @@ module pcc_lane_clk (
   always_ff @(posedge clock_probe) begin
     divider_run <= !divider_hold;
     if (!divider_run)
-      divided_clock <= 1'b0;
+      divided_clock_n <= 1'b1;
     else
-      divided_clock <= !divided_clock;
+      divided_clock_n <= !divided_clock_n;
   end
 
   // domain resets

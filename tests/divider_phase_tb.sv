@@ -44,11 +44,11 @@ module divider_phase_tb;
   always #2.0 rclk = ~rclk;
   always #5.0 sclk = ~sclk;
 
-  // the six divider outputs
+  // the six divided clocks, upright; the divider registers hold their complement
   function automatic logic [5:0] dividers();
-    return {dut.g_lane[3].u_lane.u_clk.divided_clock, dut.g_lane[2].u_lane.u_clk.divided_clock,
-            dut.g_lane[1].u_lane.u_clk.divided_clock, dut.g_lane[0].u_lane.u_clk.divided_clock,
-            dut.u_clk.divider};
+    return ~{dut.g_lane[3].u_lane.u_clk.divided_clock_n, dut.g_lane[2].u_lane.u_clk.divided_clock_n,
+            dut.g_lane[1].u_lane.u_clk.divided_clock_n, dut.g_lane[0].u_lane.u_clk.divided_clock_n,
+            dut.u_clk.divider_n};
   endfunction
 
   int errors = 0;
@@ -109,9 +109,9 @@ module divider_phase_tb;
         if (inject && !injected && checked_cycles > 20) begin
           injected = 1;
           stuck_value = now[3];
-          force dut.g_lane[1].u_lane.u_clk.divided_clock = stuck_value;
+          force dut.g_lane[1].u_lane.u_clk.divided_clock_n = !stuck_value;
           @(negedge pclk);
-          release dut.g_lane[1].u_lane.u_clk.divided_clock;
+          release dut.g_lane[1].u_lane.u_clk.divided_clock_n;
           now = dividers();
         end
       end
