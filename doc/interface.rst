@@ -557,7 +557,7 @@ Lane ports
      - in
      - 1 each
      - pclk
-     - accepted and flush for the sample that was on ``probe_data`` three
+     - accepted and flush for the sample that was on ``probe_data`` two
        pclk cycles earlier
    * - ``stamp_value``
      - in

@@ -59,6 +59,10 @@ module pcc_lane
   logic [GROUPS*GROUP_BITS-1:0]  slot_groups;
   logic                          slot_tag;
 
+  logic                          input_valid;
+  logic                          input_flush;
+  logic [31:0]                   input_stamp;
+
   logic [GROUPS*GROUP_BITS-1:0]  sample_value;
   logic [GROUPS-1:0]             sample_toggle;
   logic [31:0]                   sample_stamp;
@@ -131,9 +135,23 @@ module pcc_lane
     .select_load    (select_load)
   );
 
-  // input register
+  // input registers
   always_ff @(posedge clock_probe) begin
     probe_nets <= probe_data;
+  end
+
+  always_ff @(posedge clock_probe) begin
+    if (!reset_probe_n) begin
+      input_valid <= 1'b0;
+      input_flush <= 1'b0;
+    end else begin
+      input_valid <= probe_valid;
+      input_flush <= probe_flush;
+    end
+  end
+
+  always_ff @(posedge clock_probe) begin
+    input_stamp <= stamp_value;
   end
 
   pcc_xbar u_xbar (
@@ -151,9 +169,9 @@ module pcc_lane
     .reset_n       (reset_probe_n),
     .slot_groups   (slot_groups),
     .slot_tag      (slot_tag),
-    .probe_valid   (probe_valid),
-    .probe_flush   (probe_flush),
-    .stamp_value   (stamp_value),
+    .probe_valid   (input_valid),
+    .probe_flush   (input_flush),
+    .stamp_value   (input_stamp),
     .sample_value  (sample_value),
     .sample_toggle (sample_toggle),
     .sample_stamp  (sample_stamp),

@@ -1,8 +1,8 @@
 // Sample acceptance and step numbers. A sample is accepted when probe_valid
 // is high and stall has been low in some cycle since reset. The step counter
-// numbers the accepted samples, and three registered stages carry each
-// sample's valid, the flushes and its step number to the lanes, in step with
-// the sample's own path through the lane. The counter is split in halves to
+// numbers the accepted samples, and two registered stages carry each
+// sample's valid, the flushes and its step number to the lanes, which add a
+// third at their pins, in step with the sample's own path through the lane. The counter is split in halves to
 // keep its carry inside one pclk cycle.
 module pcc_stamp
   import pcc_pkg::*;
@@ -23,10 +23,7 @@ module pcc_stamp
   logic [15:0]      step_low;
   logic [15:0]      step_high;
   logic             low_full;
-  logic             passed;
-  logic [31:0]      passed_step;
   logic [LANES-1:0] flush_taken;
-  logic [LANES-1:0] flush_passed;
 
   // acceptance and step counter
   always_ff @(posedge clock_probe) begin
@@ -52,14 +49,11 @@ module pcc_stamp
     flush_taken <= flush_take;
   end
 
-  // stages 2 and 3 toward the lanes
+  // stage 2 toward the lanes
   always_ff @(posedge clock_probe) begin
-    passed <= accepted;
-    passed_step <= {step_high, step_low};
-    flush_passed <= flush_taken;
-    lane_valid <= {LANES{passed}} & lane_enable;
-    stamp_value <= passed_step;
-    lane_flush <= flush_passed;
+    lane_valid <= {LANES{accepted}} & lane_enable;
+    stamp_value <= {step_high, step_low};
+    lane_flush <= flush_taken;
   end
 
 endmodule
