@@ -3,7 +3,7 @@
 # synthesis (gatesyn), driven by tools/synth.tcl through the environment
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_THREADS := 8
+SYNTH_THREADS := 4
 SYNTH_SDC_DIR := /opt/signoff
 
 # Flip-flops without a scan twin, falling-edge and asynchronous ones, latches,
@@ -20,7 +20,7 @@ synth_run = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBS='$(4)'
 
 # place and route (laypnr), which runs OpenROAD scripts
 PNR := laypnr
-PNR_THREADS := 8
+PNR_THREADS := 4
 PNR_FLAGS := -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 # $(call pnr_run,SCRIPT,LOG)
