@@ -81,7 +81,8 @@
       "+test=reset_sweep",
       "+test=overflow",
       "+test=gaps",
-      "+test=ring"
+      "+test=ring",
+      "+test=gaps +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -308,7 +308,7 @@ module pcc_tb;
 
   task automatic egress_monitor();
     bit ready;
-    if (cycle <= RESET_OUTPUT_CYCLES)
+    if (cycle <= EGRESS_RESET_CYCLES)
       return;
     if (!prst_n)
       egress_hold_pending = 0;
@@ -415,7 +415,8 @@ module pcc_tb;
         asked = 1;
     end
     if (trace && cycle % 50 == 0)
-      $display("trace %0d: stall %b made %0d egressed %0d written %0d valid_prev %b", cycle, stall, made_words(0), egressed[0], written_estimate[0], stall_previous);
+      $display("trace %0d: stall %b, lane 0 made %0d, written %0d, taken %0d", cycle, stall, made_words(0),
+               written_estimate[0], egressed[0]);
     // Every word made and not yet taken bounds a lane's fill from above, so
     // with every lane below the release level and the queue stall the stall
     // must be low. Settings written lately are not trusted yet.
@@ -643,7 +644,9 @@ module pcc_tb;
         bit [31:0] request = ring_sent_frame.pop_front();
         int ticket = ring_sent_ticket.pop_front();
         realtime sent = ring_sent_time.pop_front();
-        if (trace) $display("trace ring: ticket %0d request %08h sent %0t response %08h at %0t", ticket, request, sent, ring_out_data, $realtime);
+        if (trace)
+          $display("trace ring: ticket %0d, request %08h sent at %0t, response %08h", ticket, request, sent,
+                   ring_out_data);
         check_response(ticket, request, ring_out_data, sent);
         ring_result[ticket] = ring_out_data;
         ring_responses++;

@@ -229,7 +229,6 @@ task automatic test_stall();
       bench_error("no stall with the egress blocked");
   end
 
-  if (trace) $display("trace: rotation at %0d", cycle);
   // the other lanes fill too, then the merger must take them in turn
   lane_mode[0] = MODE_IDLE;
   for (int lane = 1; lane < LANES; lane++)
@@ -257,7 +256,6 @@ task automatic test_stall();
   if (rotation_errors != 0)
     bench_error($sformatf("%0d windows of four grants missed a waiting lane", rotation_errors));
 
-  if (trace) $display("trace: two lanes at %0d", cycle);
   // lane 1 keeps asking while lane 0 drains: the stall stays high
   set_modes(MODE_IDLE, 0);
   lane_mode[1] = MODE_DENSE;
