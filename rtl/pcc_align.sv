@@ -59,7 +59,9 @@ module pcc_align
 
   assign window = placed[OFFSET_BITS] | WINDOW_BITS'(residue & residue_keep);
 
-  // words completed
+  // Words completed. An item holds at most two markers, because applies are
+  // many cycles apart, so an item and its pad end within the window even
+  // from a full residue.
   assign end_offset = END_BITS'(residue_length) + END_BITS'(compact_length);
   assign pad_now = compact_pad && (end_offset[5:0] != 6'd0);
   assign pad_end = end_offset + END_BITS'(MARKER_BYTES + WORD_BYTES - 1);

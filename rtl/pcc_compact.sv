@@ -43,6 +43,10 @@ module pcc_compact
   localparam int SECOND_BASE = APPLY_BASE + MARKER_BYTES;
   localparam int RECORD_BASE = SECOND_BASE + MARKER_BYTES;
   localparam int VALUE_BASE = RECORD_BASE + MAP_BYTES + TAG_BYTES;
+  localparam int CHUNK_LEVELS = $clog2(CHUNKS);
+  localparam int HALF = 1 << (CHUNK_LEVELS - 1);
+  localparam int LAST = SHIFT_BITS - 1;
+  localparam int LAST_STEP = 1 << LAST;
 
   // chunk of a map bit and slot within the chunk
   function automatic int chunk_of(int v);
@@ -67,11 +71,6 @@ module pcc_compact
 
   assign map_bytes = (MAP_BYTES*8)'(pack_map);
 
-  // Distance of each group value: the last level of the packer's chunk
-  // prefix, plus the clear bits ahead of the value within its chunk.
-  localparam int CHUNK_LEVELS = $clog2(CHUNKS);
-  localparam int HALF = 1 << (CHUNK_LEVELS - 1);
-
   // header gaps
   assign apply_shift = pack_run ? '0 : SHIFT_BITS'(RUN_RECORD_BYTES);
   assign second_shift = apply_shift + (pack_mark_apply ? '0 : SHIFT_BITS'(MARKER_BYTES));
@@ -87,6 +86,8 @@ module pcc_compact
     end
   end
 
+  // Distance of each group value: the last level of the packer's chunk
+  // prefix, plus the clear bits ahead of the value within its chunk.
   always_comb begin
     chunk_part[0] = record_shift;
     for (int c = 1; c < CHUNKS; c++) begin
@@ -175,9 +176,6 @@ module pcc_compact
   end
 
   // last level moves data only
-  localparam int LAST = SHIFT_BITS - 1;
-  localparam int LAST_STEP = 1 << LAST;
-
   always_comb begin
     for (int j = 0; j < ITEM_BYTES; j++) begin
       moved[j] = (g_level[LAST].sent[j] && !g_level[LAST].shift[j][LAST]) ? g_level[LAST].data[j] : '0;

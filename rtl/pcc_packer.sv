@@ -2,14 +2,11 @@
 //
 // An item can hold, in stream order, a run record, an apply marker (0x01), a
 // second marker (0x02, or 0x03 ahead of a single-sample record), one data
-// record and a flush. The packer decides which of these are sent, folds idle
-// windows into the run count, and gives every byte of the item its distance
-// to the front, which is the number of absent bytes ahead of it. For group
-// values that is a prefix count of clear map bits. The packer counts within
-// chunks of sixteen slots of a sample, and over the chunks, seeded with the
-// header gap, but for the last level, which it leaves to the compaction.
-// Both kinds of count are registered at the width their largest value needs,
-// and the ports carry them zero-extended.
+// record and a flush. The packer decides which of these are sent and folds
+// idle windows into the run count. For the compaction it counts the clear map
+// bits ahead of every group value, within chunks of sixteen slots and over
+// the chunks, seeded with the header gap; the last level of that prefix is
+// left to the compaction.
 module pcc_packer
   import pcc_pkg::*;
 #(
@@ -52,8 +49,8 @@ module pcc_packer
 );
 
   localparam int CHUNK_LEVELS = $clog2(CHUNKS);
-
   localparam int SLOT_LEVELS = $clog2(CHUNK_SLOTS);
+  localparam logic [31:0] RUN_LIMIT = 32'hFFFF_FFFF;
 
   // first map bit and size of a chunk
   function automatic int chunk_first(int c);
@@ -72,9 +69,11 @@ module pcc_packer
     return (v % GROUPS) % CHUNK_SLOTS;
   endfunction
 
-  // Register widths. Slot k of a chunk has at most k clear bits ahead of it,
-  // and the compaction takes the first two slots from the map itself. Chunk
-  // element c covers the elements from c with its low levels cleared.
+  // Counts are registered at the width their largest value needs, so no
+  // register bit is constant. Slot k of a chunk has at most k clear bits
+  // ahead of it, and the compaction takes the first two slots from the map
+  // itself. Prefix element c covers the elements from c with its low levels
+  // cleared, up to c.
   function automatic int local_width(int k);
     return (k < 2) ? 0 : $clog2(k + 1);
   endfunction
@@ -87,8 +86,6 @@ module pcc_packer
     end
     return $clog2(largest + 1);
   endfunction
-
-  localparam logic [31:0] RUN_LIMIT = 32'hFFFF_FFFF;
 
   logic [GROUPS-1:0] map_first;
   logic [GROUPS-1:0] map_second;

@@ -1,12 +1,12 @@
 // Window stage: pairs accepted samples and hands one item per pclk2 cycle
 //
 // Every pclk cycle brings one slot from the change stage. A valid slot either
-// starts a window, and is held, or closes the held one. Apply tags, flushes
-// and gaps can instead close the held sample as a single-sample record. At
-// most one record can end in two consecutive slots, so the pclk2 register
-// merges the events of the last two slots into one item: the slot before is
-// kept in the early registers, the latest one is taken straight from the
-// change stage. Sample 0 of an item is always the held sample.
+// starts a window, and is held, or closes the held one; an apply tag or a
+// flush in a slot without a sample closes the held sample as a single-sample
+// record. At most one record ends in any two consecutive slots, so at every
+// pclk2 edge the hand-off register merges the last two slots into one item,
+// the earlier one from the early registers and the latest straight from the
+// change stage, whatever the pclk2 phase.
 module pcc_window
   import pcc_pkg::*;
 (
