@@ -77,6 +77,11 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
 
+# The first pass ends by mending slew on the long reset net from the band to
+# the north strip with a chain of small buffers that it does not time again.
+# A second pass sizes them.
+repair_timing -setup
+
 # legalization
 detailed_placement
 optimize_mirroring
