@@ -5,9 +5,10 @@ module pcc_tb;
   import pcc_model_pkg::*;
   import pcc_check_pkg::*;
 
-  // Pipeline figures that the measurements are taken against. WRITE_LATENCY
-  // is the specification's count of pclk edges from a sample's edge at the
-  // probe pins to the FIFO write of the word that the sample completes.
+  // WRITE_LATENCY_PCLK counts pclk edges from a sample's edge at the probe
+  // pins to the FIFO write of the word that the sample completes, and the
+  // stall latency is measured from that write. MADE_LATENCY_MAX and
+  // DOWNSTREAM_WORDS_MAX are loose bounds for the fill estimates.
   localparam int WRITE_LATENCY_PCLK = 18;
   localparam int STALL_LATENCY_LIMIT = 4;
   localparam int MADE_LATENCY_MAX = 48;
@@ -351,7 +352,7 @@ module pcc_tb;
     // a word offered and not taken must still be offered
     if (egress_hold_pending && prst_n) begin
       if (egress_valid !== 1'b1 || egress_data !== egress_hold_data || egress_lane !== egress_hold_lane)
-        bench_error($sformatf("cycle %0d: egress word changed while egress_ready was low (prst_n fell %0d rose %0d)", cycle, prst_fell_cycle, prst_rose_cycle));
+        bench_error($sformatf("cycle %0d: egress word changed while egress_ready was low", cycle));
     end
     egress_hold_pending = (egress_valid === 1'b1) && !ready;
     egress_hold_data = egress_data;
@@ -871,15 +872,19 @@ module pcc_tb;
   task automatic sync_point(string where);
     bit saved = traffic_on;
     int saved_ready = ready_mode;
+    longint drain_start;
     traffic_on = 0;
     wait (script_valid.size() == 0);
     wait_pclk(8);
     flush(lane_enabled);
     ready_mode = READY_ALWAYS;
     egress_idle_cycles = 0;
+    drain_start = cycle;
     wait_pclk(8);
-    while (egress_idle_cycles < 200)
+    while (egress_idle_cycles < 200 && cycle - drain_start < 20000)
       wait_pclk(4);
+    if (egress_idle_cycles < 200)
+      bench_error($sformatf("%s: the egress did not drain", where));
     foreach (check[lane])
       check[lane].drained();
     traffic_on = saved;

@@ -187,7 +187,7 @@ task automatic test_stall();
       if (done >= 0) begin
         int pin = int'(stall_rise_cycle - done - 1);
         int latency = pin - WRITE_LATENCY_PCLK;
-        $display("stall trial %0d: word %0d completed by the sample at edge %0d (pclk2 phase %0d), stall at edge %0d, %0d pclk",
+        $display("stall trial %0d: word %0d completed at edge %0d (pclk2 phase %0d), stall at edge %0d, %0d pclk",
                  trial, index, done + 1, (done + 1 - phase_last_cycle + 64) % 2, stall_rise_cycle, pin);
         if (pin > pin_max)
           pin_max = pin;
