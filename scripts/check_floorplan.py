@@ -141,7 +141,8 @@ def check(args):
         lane_top, lane_bottom = lanes[0][1][3], lanes[0][1][1]
         channels = [("west of lane 0", core[0], lanes[0][1][0]),
                     ("lanes 0 and 1", lanes[0][1][2], lanes[1][1][0]),
-                    ("lanes 2 and 3", lanes[2][1][2], lanes[3][1][0])]
+                    ("lanes 2 and 3", lanes[2][1][2], lanes[3][1][0]),
+                    ("east of lane 3", lanes[3][1][2], core[2])]
         excluded = sum((b[2] - b[0]) * (b[3] - b[1]) for _, b in lanes)
         excluded += sum(max(0, hi - lo) for _, lo, hi in channels) * (lane_top - lane_bottom)
         sram_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, b in srams)

@@ -133,10 +133,11 @@ set lane_grid_x 576
 set lane_grid_y 192
 set sram_grid 48
 
-# Margins and keep-outs. Lanes bring their ring, scan and reset pins out on
-# the west edge, so every lane has a plain channel on its west side: lane 0
-# one along the die edge, lanes 1 and 3 the channels of their pair, lane 2
-# the spine.
+# Margins and keep-outs. Lanes bring their scan, reset and ring input pins
+# out on the west edge and their ring outputs on the east edge, so every lane
+# edge faces a plain channel or the spine: lane 0 one along the west die
+# edge, lanes 0 and 1 and lanes 2 and 3 the channels of their pair, lane 3
+# one along the east die edge, where its ring outputs turn south.
 set margin 1080
 set halo 1080
 set channel 5760
@@ -156,11 +157,12 @@ set lane_x(0) [snap_up [expr {$core_lx + $channel}] $lane_grid_x]
 set lane_x(1) [snap_up [expr {$lane_x(0) + $lane_width + $channel}] $lane_grid_x]
 set lane_x(2) [snap_up [expr {$lane_x(1) + $lane_width + $spine_width}] $lane_grid_x]
 set lane_x(3) [snap_up [expr {$lane_x(2) + $lane_width + $channel}] $lane_grid_x]
-set core_ux [expr {$core_lx + [snap_up [expr {$lane_x(3) + $lane_width - $core_lx}] $site_width]}]
+set core_ux [expr {$core_lx + [snap_up [expr {$lane_x(3) + $lane_width + $channel - $core_lx}] $site_width]}]
 set core_width [expr {$core_ux - $core_lx}]
 set channels [list [list $core_lx $lane_x(0)] \
   [list [expr {$lane_x(0) + $lane_width}] $lane_x(1)] \
-  [list [expr {$lane_x(2) + $lane_width}] $lane_x(3)]]
+  [list [expr {$lane_x(2) + $lane_width}] $lane_x(3)] \
+  [list [expr {$lane_x(3) + $lane_width}] $core_ux]]
 set channel_sum 0
 foreach span $channels {
   incr channel_sum [expr {[lindex $span 1] - [lindex $span 0]}]

@@ -117,8 +117,8 @@ puts $report [format "%-24s %s" worst_slack_ps [expr {$worst_all eq "" ? "none" 
 puts $report [format "%-24s %.1f" tns_ps $tns_all]
 
 # Utilization by the plan's metric: standard cells and SRAMs over the core
-# less the lanes and the plain channels on the west side of lanes 0, 1 and
-# 3. Taps carry no logic and are left out.
+# less the lanes and the plain channels west of lanes 0, 1 and 3 and east of
+# lane 3. Taps carry no logic and are left out.
 set cell_area 0.0
 set macro_area 0.0
 set lanes {}
@@ -141,7 +141,8 @@ foreach lane $lanes {
 }
 set lane_height [expr {[lindex $lanes 0 3] - [lindex $lanes 0 2]}]
 set gaps [list [expr {[lindex $lanes 0 0] - [$core xMin]}] \
-  [expr {[lindex $lanes 1 0] - [lindex $lanes 0 1]}] [expr {[lindex $lanes 3 0] - [lindex $lanes 2 1]}]]
+  [expr {[lindex $lanes 1 0] - [lindex $lanes 0 1]}] [expr {[lindex $lanes 3 0] - [lindex $lanes 2 1]}] \
+  [expr {[$core xMax] - [lindex $lanes 3 1]}]]
 foreach gap $gaps {
   set excluded [expr {$excluded + double($gap) * $lane_height}]
 }
