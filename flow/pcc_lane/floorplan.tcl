@@ -120,29 +120,54 @@ dict for {name placed} $ports {
 }
 
 # outline
-# The width gives every north pin two tracks' room: pins alternate between
-# two layers, so each layer holds a pin every 0.216 um (six M3 tracks). The
-# height gives the cells, scan flops included, 60% of the core.
+# The lane's shape follows from the top's 2.5:1 die. Four lanes stand in a
+# row, and the top adds about 57 um of width beside them (its margins, three
+# plain channels and the east one of about 5.8 um each, and the 31 um spine)
+# and about 66 um of height (its margins, the 59 um band that its wire count
+# needs, and the 5.4 um north strip). A lane die of w x h thus gives a top
+# die of (4w + 57) x (h + 66), and 2.5:1 asks for w = 0.625 h + 27.3. The
+# lane's own margins are 1.08 um east and west and 1.35 um (five rows) north
+# and south, so its core width is 0.625 times the core height plus 26.8 um,
+# and the core holds the cells, scan flops included, at 60%. For 15,124 um2
+# of cells that solves to a core of 139.6 x 180.6 um and a top die near
+# 624 x 250 um. The width also gives every north pin two tracks' room: pins
+# alternate between two layers, so each layer holds a pin every 0.216 um
+# (six M3 tracks), which 1,059 pins fill at 114.5 um.
 set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
+set core_margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set layer_pitch 0.216
 set utilization 0.60
+set top_aspect 2.5
+set top_extra_width 57.0
+set top_extra_height 66.4
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set north_count [llength [dict get $edge_pins north]]
-set die_width [expr {ceil($north_count / 2.0) * $layer_pitch}]
-set sites [expr {int(ceil(($die_width - 2 * $core_margin) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set rows [expr {int(ceil($cell_area / $utilization / $core_width / $row_height))}]
+set core_area [expr {$cell_area / $utilization}]
+set slope [expr {$top_aspect / 4}]
+set offset [expr {($top_aspect * (2 * $core_margin_y + $top_extra_height) - $top_extra_width) / 4 - 2 * $core_margin}]
+set height [expr {(sqrt($offset * $offset + 4 * $slope * $core_area) - $offset) / (2 * $slope)}]
+set rows [expr {int(round($height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
+
+set north_count [llength [dict get $edge_pins north]]
+set pin_sites [expr {int(ceil((ceil($north_count / 2.0) * $layer_pitch - 2 * $core_margin) / $site_width))}]
+set sites [expr {max(int(ceil($core_area / $core_height / $site_width)), $pin_sites)}]
+set core_width [expr {$sites * $site_width}]
+
+set lane_width [expr {$core_width + 2 * $core_margin}]
+set lane_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: cell area %.1f um2, %d north pins, core %.3f x %.3f um (%d rows of %d sites), utilization %.1f%%" \
     $cell_area $north_count $core_width $core_height $rows $sites \
     [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+puts [format "floorplan: lane %.3f x %.3f um, top die near %.0f x %.0f um (%.2f:1)" \
+    $lane_width $lane_height [expr {4 * $lane_width + $top_extra_width}] [expr {$lane_height + $top_extra_height}] \
+    [expr {(4 * $lane_width + $top_extra_width) / ($lane_height + $top_extra_height)}]]
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
