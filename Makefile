@@ -1,7 +1,7 @@
 # Holzminden-PCC: synthesis and layout of the lane (pcc_lane) and the top (pcc)
 #
 #   make place-lane       synthesis, floorplan, power grid and placement of the lane
-#   make abstract-lane    the lane's LEF and slow-corner Liberty for the top
+#   make abstract-lane    the lane's LEF and Liberty at three corners for the top
 #   make synth-top        the top's netlist, with the lane as a black box
 #
 # Each stage keeps a stamp of the contents of its inputs beside its output and
@@ -23,6 +23,8 @@ SLOW_LIBS := $(foreach vt,$(VTS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+# The typical and fast libraries differ from the slow ones in the corner's name.
+corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call lib_tag,$(vt))_1x_220121a.lef)
 
@@ -109,9 +111,14 @@ place-%: pdn-%
 	$(call stage,$(B)/4_place.odb,$(place_inputs),$(layout_settings),$(place_command))
 	@cat $(B)/4_place.summary
 
-# abstract for the level above: LEF and slow-corner Liberty
+# abstract for the level above: LEF, and Liberty at the slow, typical and
+# fast corners, each corner in a session of its own
 abstract_inputs = $(B)/4_place.odb $(F)/abstract.tcl flow/common.tcl $(SDC)
-abstract_command = $(layout_env) $(call pnr_run,$(F)/abstract.tcl,$(B)/5_abstract.log) > /dev/null
+abstract_corner = $(layout_env) CORNER=$(1) LIB_FILES='$(2)' \
+  $(call pnr_run,$(F)/abstract.tcl,$(B)/5_abstract_$(1).log) > /dev/null
+abstract_command = $(call abstract_corner,slow,$(SLOW_LIBS)) && \
+  $(call abstract_corner,typical,$(call corner_libs,TT)) && \
+  $(call abstract_corner,fast,$(call corner_libs,FF))
 
 abstract-%: place-%
 	$(call stage,$(B)/$(D).lef,$(abstract_inputs),$(layout_settings),$(abstract_command))
@@ -142,4 +149,4 @@ check-floorplan-cases:
 clean: clean-lane clean-top
 
 clean-lane clean-top: clean-%:
-	rm -rf $(B)/synth* $(B)/1_* $(B)/2_* $(B)/3_* $(B)/4_* $(B)/5_* $(B)/$(D).lef* $(B)/$(D)_slow.lib $(B)/*.png $(B)/worst_paths.txt
+	rm -rf $(B)/synth* $(B)/1_* $(B)/2_* $(B)/3_* $(B)/4_* $(B)/5_* $(B)/$(D).lef* $(B)/$(D)_*.lib $(B)/*.png $(B)/worst_paths.txt

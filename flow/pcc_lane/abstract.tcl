@@ -1,15 +1,21 @@
-# The lane's LEF and slow-corner Liberty, for the top
+# The lane's LEF and its timing view at one corner
 
 source flow/common.tcl
 
+set corner $::env(CORNER)
 read_db $build_dir/4_place.odb
 
 # The view is written without driving cells on the inputs, since the model
-# would count the clock port's driver into every arc.
+# would count the clock port's driver into every arc. Each corner has a
+# session of its own, because with several loaded the fast view takes the
+# slow clock-to-output.
 set ::timing_view 1
 read_constraints
+set_routing_layers -signal M2-M6 -clock M4-M6
 estimate_parasitics -placement
 
 # The lane keeps M1 to M6 to itself; the top crosses it on M7 only.
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-write_timing_model -library_name ${design}_slow $build_dir/${design}_slow.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib

@@ -5,6 +5,7 @@ source flow/scan_chains.tcl
 
 read_db $build_dir/3_pdn.odb
 read_constraints
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 # global placement
 global_placement -timing_driven -density 0.70 -random_seed 1
