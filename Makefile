@@ -3,6 +3,7 @@
 #   make place-lane       synthesis, floorplan, power grid and placement of the lane
 #   make abstract-lane    the lane's LEF and Liberty at three corners for the top
 #   make synth-top        the top's netlist, with the lane as a black box
+#   make early-top        early sign-off of the top's placement
 #
 # Each stage keeps a stamp of the contents of its inputs beside its output and
 # runs again only when that stamp changes, whatever the files' dates.
@@ -127,6 +128,11 @@ abstract-%: place-%
 band-route-%: place-%
 	$(layout_env) $(call pnr_run,$(F)/band_route.tcl,$(B)/4_band_route.log) > /dev/null
 	@grep -A12 'Final congestion report' $(B)/4_band_route.log
+
+# early sign-off of each level's placed layout: constraints and taps
+.PHONY: early-lane early-top
+early-lane early-top: early-%: place-%
+	signoff run signoff/$(D).toml --early $(B)/4_place.def --out build/early/$(D)
 
 # floorplan, scan and threshold checks of both levels' placed layouts
 check_lefs = $(TECH_LEF) $(CELL_LEFS) $(pcc_MACRO_LEFS)
