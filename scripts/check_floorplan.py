@@ -3,7 +3,12 @@
 
 Prints one row per item and exits 1 if any item fails, 2 if the check cannot
 run. An item that cannot be judged yet (scan chains before stitching) is
-printed as OPEN.
+printed as OPEN. A row of the pending file whose key is
+floorplan-LEVEL-ITEM (the item's name in lower case, words joined by
+hyphens, for example floorplan-pcc-utilization) turns that item's miss into
+OPEN with the row's reason. A row whose item passes is stale and fails, as
+does a row that names no item. Keys with a colon belong to sign-off and are
+left alone.
 """
 
 import argparse
@@ -40,6 +45,27 @@ class Report:
     def add(self, item, status, detail):
         self.rows.append((item, status, detail))
 
+    def apply_pending(self, level, rows):
+        """Turns listed misses into OPEN; stale rows and rows naming no item fail."""
+        self.pending = {}
+        items = {item_key(level, item): index for index, (item, _, _) in enumerate(self.rows)}
+        unknown = []
+        for key, reason in rows:
+            if not key.startswith(f"floorplan-{level}-"):
+                continue
+            if key not in items:
+                unknown.append(key)
+                continue
+            index = items[key]
+            item, status, detail = self.rows[index]
+            if status == "FAIL":
+                self.rows[index] = (item, "OPEN", detail)
+                self.pending[item] = f"{key}: {reason}"
+            elif status == "PASS":
+                self.rows[index] = (item, "FAIL", f"{detail}; stale pending row {key}")
+        if unknown:
+            self.add("pending rows", "FAIL", f"{len(unknown)} rows name no item, first {unknown[0]}")
+
     def show(self, title):
         print(title)
         width = max(len(r[0]) for r in self.rows)
@@ -50,8 +76,37 @@ class Report:
         summary = f"{len(self.rows) - len(failed) - len(opened)} pass, {len(failed)} fail, {len(opened)} open"
         print(f"  {summary}")
         for item, _, detail in opened:
-            print(f"  not yet checked: {item} ({detail})")
+            if item in getattr(self, "pending", {}):
+                print(f"  pending: {self.pending[item]}")
+            else:
+                print(f"  not yet checked: {item} ({detail})")
         return 1 if failed else 0
+
+
+def item_key(level, item):
+    return f"floorplan-{level}-" + "-".join(re.findall(r"[a-z0-9]+", item.lower()))
+
+
+def read_pending(path):
+    """Rows of the pending file as (key, reason); a row without a reason cannot be read."""
+    rows = []
+    try:
+        handle = open(path)
+    except FileNotFoundError:
+        return rows
+    with handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, *rest = line.split(None, 1)
+            reason = rest[0] if rest else ""
+            if ":" in key:
+                continue
+            if not reason.strip():
+                raise ValueError(f"{path}:{number}: {key} has no reason")
+            rows.append((key, reason.strip()))
+    return rows
 
 
 def layer_number(name):
@@ -308,6 +363,8 @@ def check(args):
 
     # scan chains
     check_scan(args, design, macros, lanes, report)
+
+    report.apply_pending(args.level, read_pending(args.pending))
     return report.show(f"{args.level}: {args.def_file}")
 
 
@@ -437,6 +494,7 @@ def main():
     parser.add_argument("--flow", required=True)
     parser.add_argument("--package", default="rtl/pcc_pkg.sv")
     parser.add_argument("--sync-pattern", default="first_stage")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     try:
         return check(args)

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Writes the small layouts on which the floorplan check is seen to pass and fail.
 
-Generated files in this folder (lane.lef, *.def, *_pins.txt, */settings.tcl)
-come from this script: python3 tests/cases/floorplan/make_cases.py
+Generated files in this folder (lane.lef, *.def, *_pins.txt, pending_*.txt,
+*/settings.tcl) come from this script: python3 tests/cases/floorplan/make_cases.py
 """
 
 import os
@@ -177,6 +177,17 @@ def main():
         "# Pin order of the small lane case",
         "north M5,M3 probe_data[0:1]",
         "west M4 scan_in[0] scan_out[0]", ""]))
+    # pending files: a sign-off row with a colon, which the check leaves
+    # alone, and rows of the check's own
+    signoff_row = "pcc_lane:timing  a sign-off row, which the floorplan check leaves alone"
+    pending = {
+        "pending_none.txt": [],
+        "pending_open.txt": [signoff_row, "floorplan-pcc_lane-routing-layers-flow  this case's settings reach M8"],
+        "pending_other.txt": [signoff_row, "floorplan-pcc-routing-layers-flow  a row of the other level"],
+        "pending_unknown.txt": ["floorplan-pcc_lane-aspect  a row that names no item of the check"],
+    }
+    for name, rows in pending.items():
+        write(name, "\n".join(["# Pending rows of a small case", *rows, ""]))
     for folder, top_layer in (("flow_good", "M7"), ("flow_bad", "M8"), ("flow_lane", "M6")):
         os.makedirs(os.path.join(HERE, folder), exist_ok=True)
         write(os.path.join(folder, "settings.tcl"),
