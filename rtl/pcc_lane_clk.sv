@@ -5,7 +5,9 @@
 // same taps of the top's reset pipeline. The logic resets assert with prst_n
 // and release RESET_STRETCH cycles after it rises, a few pclk2 edges after
 // the divider has started.
-module pcc_lane_clk (
+module pcc_lane_clk
+  import pcc_pkg::*;
+(
   input  logic pclk,
   input  logic rclk,
   input  logic sclk,
@@ -19,11 +21,6 @@ module pcc_lane_clk (
   output logic reset_pack_n,
   output logic reset_ring_n
 );
-
-  // Both must equal those in pcc_rst, so that the lanes' dividers start on
-  // the same pclk edge as the top's.
-  localparam int DIVIDER_HOLD = 4;
-  localparam int RESET_STRETCH = 16;
 
   logic [RESET_STRETCH-1:0] reset_delay;
   logic                     divider_hold;

@@ -2,7 +2,7 @@
 package pcc_pkg;
 
   // sizing parameter
-  localparam int GROUPS = 32;
+  localparam int GROUPS = 31;
 
   // probe bus
   localparam int LANES = 4;
@@ -50,6 +50,10 @@ package pcc_pkg;
   // stall defaults
   localparam int THRESHOLD_RESET = 120;
   localparam int HYSTERESIS_RESET = 8;
+
+  // reset pipeline, equal at both levels so every divider starts together
+  localparam int DIVIDER_HOLD = 4;
+  localparam int RESET_STRETCH = 16;
 
   // scan
   localparam int LANE_CHAINS = 8;

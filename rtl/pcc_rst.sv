@@ -5,7 +5,9 @@
 // lane's divider from its prst_n port through a delay line of the same length
 // in pcc_lane_clk, so all of them start on the same pclk edge. The logic
 // resets release RESET_STRETCH cycles after that tap rises.
-module pcc_rst (
+module pcc_rst
+  import pcc_pkg::*;
+(
   input  logic clock_pclk,
   input  logic clock_write,
   input  logic clock_read,
@@ -21,10 +23,6 @@ module pcc_rst (
   output logic ring_reset_sync_n,
   output logic reset_ring_n
 );
-
-  // Both must equal those in pcc_lane_clk.
-  localparam int DIVIDER_HOLD = 4;
-  localparam int RESET_STRETCH = 16;
 
   logic [RESET_STRETCH+1:0] reset_pipe;
   logic                     logic_release;
