@@ -1,0 +1,46 @@
+# Continuous integration: the README's test command is 'make ci'
+
+.PHONY: ci ci-flow check-place check-place-cases tools-present
+
+include tools/sim.mk
+
+# every command that the checks and the flow call
+tools-present:
+	@for tool in make python3 signoff verilator $(SYNTH) $(PNR) $(OPENROAD) $(POPPY); do \
+	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; exit 1; }; \
+	done
+
+# full-size flow as far as it goes today: both levels placed
+ci-flow: place-lane abstract-lane place-top
+
+# placed slack of every clock, misses only where signoff/pending lists them
+check-place:
+	@status=0; \
+	for level in pcc_lane pcc; do \
+	  python3 scripts/check_place.py --level $$level --summary build/$$level/4_place.summary || status=1; \
+	done; exit $$status
+
+# the same check on its own cases: a miss fails, a stale row fails, a listed miss is open
+check-place-cases:
+	@if python3 scripts/check_place.py --level pcc --summary tests/cases/place/summary_bad.txt --pending /dev/null; then \
+	  echo "check_place passed a negative slack"; exit 1; fi
+	@if python3 scripts/check_place.py --level pcc --summary tests/cases/place/summary_bad.txt \
+	  --pending tests/cases/place/pending_stale.txt; then echo "check_place passed a stale row"; exit 1; fi
+	@python3 scripts/check_place.py --level pcc --summary tests/cases/place/summary_bad.txt \
+	  --pending tests/cases/place/pending_open.txt | grep -q "pclk .*OPEN" || { echo "check_place missed a listed miss"; exit 1; }
+	@echo "check_place cases: 3 of 3 as expected"
+
+# Steps run in this order so that the longest, mutants, comes last; each
+# stops the run when it fails.
+ci:
+	$(MAKE) tools-present
+	$(MAKE) tests
+	$(MAKE) bench
+	$(MAKE) check-place-cases check-floorplan-cases
+	$(MAKE) ci-flow
+	$(MAKE) check-place
+	$(MAKE) check-floorplan
+	$(MAKE) early-lane
+	$(MAKE) early-top
+	$(MAKE) mutants
+	@echo "CI PASS"
