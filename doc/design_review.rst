@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements alone. Each
+finding below was shown with a concrete failing case; the table keeps the
+case, its severity, the fix that the plan now carries (or the reason for
+none) and the test or run that covers it. Rows R1 to R14 come from the first
+review, rows S1 to S5 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - At ``GROUPS`` = 32 a dense window is 76 bytes (88 after a run record)
+       against a 64-byte write port, so six dense windows filled a
+       three-word aligner and stalled with an empty FIFO.
+     - Output queue in the lane, sized from the densest window; its
+       occupancy counts in the fill.
+     - bench ``test=burst``, ``test=workload``
+   * - R2
+     - high
+     - The threshold (113) sat below the burst's fill peak (112 to 114 with a
+       late first read, two words already held, or one more pipeline stage).
+     - Two-word prefetch that reads as soon as a word is written; fill is
+       queue plus unread FIFO words; both inequalities written with the
+       final pipeline.
+     - bench ``test=burst`` (peak printed), ``test=stall``
+   * - R3
+     - high
+     - A tag made from the live sample count less a fixed delay gave the
+       same tag to every window after a stall.
+     - The step number travels with each sample through a pclk pipeline of
+       the lane's depth, and each window latches that of its first sample.
+     - bench ``test=gaps``, ``test=stall``
+   * - R4
+     - high
+     - With a toggling apply, a ring reset alone made the pclk side load the
+       shadow's reset values, and a pclk reset gave history-dependent
+       selects.
+     - Four-phase apply handshake; each side idles on its own reset; ring
+       reset keeps the active selects, pclk reset restores the defaults,
+       an apply during the pclk reset is refused.
+     - bench ``test=resets``
+   * - R5
+     - high
+     - A select change between the two crossbar stages sent a mixture of old
+       block and new index, and the change detector emitted false toggles.
+     - Each stage's select travels with its data; the change is marked in
+       the stream and the window after it is forced.
+     - bench ``test=apply``
+   * - R6
+     - medium
+     - A ring write in the first rclk cycle after reset reached nodes still
+       in reset, and a sample on the edge after ``prst_n`` fell reached a
+       register in reset.
+     - Valid and ready at both ring ports, ``ring_in_ready`` low until every
+       node is out of reset; ``stall`` high in reset and samples taken only
+       once it has fallen.
+     - bench ``test=resets``
+   * - R7
+     - rejected in part
+     - Port budgets computed against an absolute insertion delay.
+     - Rejected as stated, since budgets count from the mean clock arrival.
+       The stall register takes no lane signal directly, and the probe
+       inputs' hold is budgeted in the lane.
+     - sign-off timing, both modes and corners
+   * - R8
+     - medium
+     - Over the SRAMs only M6 runs east to west, and about 1,100 nets
+       crossed at the spine's west face.
+     - The first merger level sits under each lane pair, so about 662 nets
+       cross each side, and the band is sized from that count.
+     - top global route, congestion map in runs/
+   * - R9
+     - medium
+     - SRAM ``wclk`` late by 120 ps gave -159 ps of FIFO write hold.
+     - One-sided skew, SRAM write clocks 0 to 120 ps early.
+     - own skew script, flat hold at the fast corner
+   * - R10
+     - medium
+     - No utilization metric, and a lane area estimate that was too low.
+     - Metrics defined for each level; outline derived from the first
+       synthesis.
+     - own floorplan check in CI
+   * - R11
+     - medium
+     - The lane's pclk2 ports had no pclk2 at the boundary.
+     - The lane's reset carries the divider phase; lane-to-top pclk2 paths
+       get a multicycle of 2; flat timing is the reference.
+     - divider phase test, flat timing
+   * - R12
+     - low
+     - At ``GROUPS`` = 30 the tag started mid-byte.
+     - Map padded to whole bytes; sizes, queue and threshold are functions
+       of ``GROUPS``.
+     - model self-test, bench at the chosen ``GROUPS``
+   * - R13
+     - low
+     - A 32-bit run count wrapped after 2^32 idle windows.
+     - The count saturates, is sent, and a new run starts.
+     - proof or unit test of the saturation
+   * - R14
+     - low
+     - Generated clocks on the gate after the divider.
+     - Generated clocks at the divider flops.
+     - early sign-off of each level's constraints
+   * - S1
+     - high
+     - One lane alone, every group toggling, egress draining: the queue
+       fills (22 words) long before the fill reaches the threshold, and
+       words are lost without a stall.
+     - Queue stall at ``QUEUE_STALL`` words, above the burst's queue peak;
+       the queue deepened for the windows in flight; ``fifo_ready`` holds the
+       queue back when the FIFO is full.
+     - bench ``test=lone``
+   * - S2
+     - high
+     - ``probe_valid`` reaches the lane only at the change stage, so the lane
+       cannot put a select change on a window boundary, and a gap paired
+       samples taken under different selects.
+     - The first sample under new selects carries a tag; a change that lands
+       mid-window is marked (kind 0x02) and that window is forced.
+     - bench ``test=apply``
+   * - S3
+     - medium
+     - Flush could not send an odd last sample or a pending idle run, and an
+       apply with no samples arriving waited for ever.
+     - Single-sample record (kind 0x03); flush sends the run, the half
+       window and a pad; an apply closes a held half window at once.
+     - bench ``test=flush``
+   * - S4
+     - medium
+     - A ring reset during an apply cleared the shadow while the pclk side
+       was copying it.
+     - The shadow selects are not reset by the ring reset; a select write
+       during an apply is refused.
+     - bench ``test=resets``
+   * - S5
+     - medium
+     - At 62% top utilization the south band is about 37 um high, and only
+       about 650 horizontal tracks cross the SRAMs for some 662 nets.
+     - Open: the band is sized at floorplanning and judged at global route.
+     - top placement and global route

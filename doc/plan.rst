@@ -1,0 +1,439 @@
+Holzminden-PCC plan
+===================
+
+Holzminden-PCC takes the 4,096-bit probe bus of one quadrant of the
+emulation array at 1.5 GHz, keeps ``GROUPS`` groups of 8 nets in each of four
+lanes, and turns every pair of accepted samples into a compressed record.
+Records are packed into 512-bit words, buffered in SRAM FIFOs at the top and
+merged onto one 512-bit valid/ready egress at 375 MHz. When a lane's buffers
+fill past a threshold the block asks the array to stall. The block is built
+on ASAP7 and closed at the slow corner (SS, 0.63 V, 100 C) in two levels: the
+lane partition ``pcc_lane``, hardened once and placed four times, and the top
+``pcc``.
+
+This document is the specification. What is seen at the ports and registers
+is in the interface document (Holzminden-PCC interface), which the testbench
+and the reference model follow; this one derives the sizes, margins, clocks,
+resets and the floorplan behind it.
+
+Lane pipeline
+-------------
+
+Each lane sees 1,024 probe nets, 128 groups of 8. The crossbar picks
+``GROUPS`` of them by static 7-bit selects, the change stage marks the groups
+that differ from the previous accepted sample, and the window stage pairs
+accepted samples. From there on the lane runs on its own pclk2 and handles
+one window per pclk2 cycle: the packer counts toggles and folds idle windows
+into a run count, the compaction network moves the toggled bytes to the
+front, and the aligner appends the record to the byte stream and completes
+words into the output queue.
+
+The table gives each stage's latency in pclk cycles, counted from the
+cycle in which a window's second sample is on the lane's ``probe_data``
+port (cycle 0) to the pclk edge at which the stage's register takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Clock
+     - Latency (pclk)
+   * - input register
+     - ``pcc_lane``
+     - pclk
+     - 1
+   * - crossbar stage 1 (16:1 in each block of 16 groups)
+     - ``pcc_xbar``
+     - pclk
+     - 2
+   * - crossbar stage 2 (8:1 over the blocks)
+     - ``pcc_xbar``
+     - pclk
+     - 3
+   * - change, with valid, flush and step number
+     - ``pcc_change``
+     - pclk
+     - 4
+   * - window, held sample and slot registers
+     - ``pcc_window``
+     - pclk
+     - 5
+   * - window hand-off
+     - ``pcc_window``
+     - pclk2
+     - 5 or 6
+   * - packer
+     - ``pcc_packer``
+     - pclk2
+     - 7 or 8
+   * - compaction
+     - ``pcc_compact``
+     - pclk2
+     - 9 or 10
+   * - aligner, completed words
+     - ``pcc_align``
+     - pclk2
+     - 11 or 12
+   * - queue entry
+     - ``pcc_lane_queue``
+     - pclk2
+     - 13 or 14
+   * - ``fifo_valid``, ``fifo_data``
+     - ``pcc_lane_queue``
+     - pclk2
+     - 15 or 16
+   * - SRAM write at the top
+     - ``pcc_fifo``
+     - pclk2
+     - 17 or 18
+
+The lane's ``probe_valid``, ``probe_flush`` and ``stamp_value`` lag
+``probe_data`` by two cycles at the port and are registered at the lane's
+pins, so they meet the data in the change stage. The closing sample is in
+the change register during cycle 4. If that cycle ends on a pclk2 edge, the
+hand-off register takes the window at edge 5. Otherwise the window waits one
+cycle in the window's registers and is taken at edge 6. Every later stage is
+therefore 5 or 6 plus a multiple of 2, by pclk2 phase. The first queue write
+was measured at 13 and 14 pclk for the two phases in simulation of the lane.
+The figures hold with an empty queue and ``fifo_ready`` high. A flush that
+completes a third word in one aligner cycle sends that word one pclk2 cycle
+later.
+
+The write latency ``W``, from the pin cycle of a window's second sample to
+the SRAM write of the word that the window completes, is therefore 17 pclk
+when edge 5 is a pclk2 edge and 18 otherwise, with no contention. The pin
+to queue latency is ``L = 14`` at most.
+
+At the top, the step number and the valid and flush bits travel to each lane
+through two pclk registers, the read side adds the two-word prefetch and two
+merger levels, and a word written to an idle FIFO is offered at the egress
+14 to 16 pclk cycles (four pclk4 edges) after its SRAM write.
+
+Records and sizes
+-----------------
+
+The record formats are given in the interface document. With
+``M = ceil(GROUPS/4)`` map bytes, the largest data record is
+``R = M + 4 + 2 GROUPS`` bytes, a run record ``M + 4`` and a marker
+``M + 5``. The lane writes one 64-byte word per pclk2 cycle and makes at
+most one window per pclk2 cycle, so a lane whose densest record is longer
+than a word can run ahead of its write port. The output queue absorbs the
+difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GROUPS``
+     - M
+     - R (bytes)
+     - R/64
+     - growth per dense window (bytes)
+     - windows in a 128-word burst
+     - queue growth in the burst (words)
+   * - 16
+     - 4
+     - 40
+     - 0.63
+     - 0
+     - 205
+     - 0
+   * - 26
+     - 7
+     - 63
+     - 0.98
+     - 0
+     - 131
+     - 0
+   * - 28
+     - 7
+     - 67
+     - 1.05
+     - 3
+     - 123
+     - 6
+   * - 30
+     - 8
+     - 72
+     - 1.13
+     - 8
+     - 114
+     - 15
+   * - 31
+     - 8
+     - 74
+     - 1.16
+     - 10
+     - 111
+     - 18
+   * - 32
+     - 8
+     - 76
+     - 1.19
+     - 12
+     - 108
+     - 21
+   * - 34
+     - 9
+     - 81
+     - 1.27
+     - 17
+     - 102
+     - 28
+
+A run record needs an idle window ahead of it, which makes no bytes, so a
+run record never raises the sustained rate above one dense record per
+window. Markers come only with an apply or a flush.
+
+Output queue
+~~~~~~~~~~~~
+
+The queue's depth and its own stall level are derived in the package from
+``GROUPS``:
+
+* ``BURST_GROWTH``: the queue growth of a 128-word burst of the densest
+  windows, ``ceil(ceil(8192/R) (R - 64) / 64)`` words (18 at 31);
+* ``QUEUE_STALL = BURST_GROWTH + 2``, two words above it because the
+  aligner can complete two words in one cycle (20 at 31);
+* ``QUEUE_WORDS = QUEUE_STALL + ceil(16 (R - 64) / 64) + 3``, which adds the
+  growth of 16 dense windows still in flight after the queue stall rises
+  and a word of slack (26 at 31).
+
+The queue stall answers a case that the FIFO threshold alone misses. With
+only lane 0 active, every group toggling and the egress draining, the lane
+makes 1.16 words per pclk2 at 31 groups and writes one, so the queue grows
+by 0.16 word per pclk2. The merger gives the lone lane every pclk4 slot, so
+the FIFO grows by only 0.5 word per pclk2. The FIFO threshold would be
+reached after some 180 pclk2 cycles, with 29 words in the queue, which is
+more than it holds. The queue stall rises after about 125 pclk2 cycles
+instead.
+
+Stall threshold
+~~~~~~~~~~~~~~~
+
+A lane's fill is its queue occupancy plus the FIFO words not yet read into
+the prefetch buffer. ``stall`` rises when any lane's fill reaches
+``THRESHOLD`` or its queue reaches ``QUEUE_STALL``. ``THRESHOLD`` must meet
+two inequalities.
+
+The first keeps a 128-word burst from stalling. A burst from one lane, with
+the other three lanes busy, is written at one word per pclk2 while the merger
+serves the lane once every four pclk4 cycles, that is once every 8 pclk2.
+The prefetch takes the first two words at once. The lane may already hold
+two words when the burst starts. At ``GROUPS`` = 31 the burst takes 111
+windows, so the fill peaks at
+
+    128 + 2 - 2 - floor(111 / 8) = 115 words,
+
+and ``THRESHOLD`` must be at least 116.
+
+The second keeps every word once the stall has risen, with the egress
+blocked. After the crossing the lane still takes the samples in its
+pipeline, those that arrive while the stall reaches its port (4 pclk), and
+those of the array's reaction (2 pclk). With ``L`` pclk cycles from the
+probe pins to queue entry, that is ``N = L + 6`` pclk cycles, or ``N/2``
+windows of at most R bytes:
+
+    I = ceil(N R / 128) + 1 words.
+
+Because the FIFO holds the lane's queue back with ``fifo_ready``, the lane
+can store 128 + ``QUEUE_WORDS`` words, so
+
+    THRESHOLD - 1 + I <= 128 + QUEUE_WORDS.
+
+At ``GROUPS`` = 31 (R = 74 bytes, ``QUEUE_WORDS`` = 26) and L = 14, N is 20
+pclk cycles, so I = 13 words and ``THRESHOLD`` may be at most 142. A burst
+at 31 takes 111 windows, so the fill peaks at 115 and ``THRESHOLD`` must be
+at least 116. The reset value of ``THRESHOLD`` is 120, which leaves 4 words
+against the burst and 22 against loss, and the hysteresis is 8.
+
+The stall register follows the fill in three pclk stages. The fill is
+registered on the top's pclk2 from the lane's queue count, the FIFO write
+pointer and the word being written, then differenced with the read pointer
+(pclk), compared (pclk) and ORed into the stall register (pclk). Because the
+fill counts a word from its entry into the lane's queue, the stall reaches
+its port no later than the FIFO write of the word that crosses the
+threshold. The testbench measures this latency (``FIGURE
+stall_latency_pclk``) as the stall's first high cycle at the port less the
+FIFO write cycle ``W`` of the crossing word, and the specification's limit
+is 4.
+
+Clocks and dividers
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Runs
+   * - ``pclk``
+     - north-edge pin
+     - 666.6
+     - input, crossbar, change detectors, window, timestamp, stall
+   * - ``pclk2``
+     - divided by 2 in each lane and at the top
+     - 1,333.2
+     - packer, compaction, aligner, queue, FIFO writes
+   * - ``pclk4``
+     - divided by 4 at the top
+     - 2,666.4
+     - FIFO reads, merger, egress
+   * - ``rclk``
+     - west-edge pin, asynchronous
+     - 4,000
+     - configuration ring and registers
+   * - ``sclk``
+     - west-edge pin
+     - 10,000
+     - scan shift only
+
+pclk, pclk2 and pclk4 are one synchronous family. Each of the six dividers
+(one pclk2 flop in each lane, the top's 2-bit counter whose low bit is pclk2
+and whose high bit is pclk4) is held at zero while the pclk-family reset is
+asserted. The reset reaches every divider flop through the same number of
+registers from its synchronizer, so all six leave reset on the same pclk
+edge, and every pclk2 in the block is in phase. The lane's ``prst_n`` port is
+that pipelined reset, so the phase crosses the boundary with it. The
+constraints define a generated clock at each divider flop.
+
+Inside a lane, the lane's pclk2 ports are timed against its own generated
+pclk2. At the top, the lane's timing view expresses them against its pclk
+pin, so the lane-to-top pclk2 paths get a multicycle of 2. Its reason is the
+divider phase check, which shows in simulation from random start states that
+every divider leaves reset in the same phase. Flat timing across the
+hierarchy, with every divider's generated clock, is the reference for these
+paths.
+
+The FIFO write crossing (lane pclk2 launch to the SRAM's ``wclk``) closes on
+hold only if the skew is one-sided, because the SRAM's write hold is about
+55 ps after its 10% derate. The top's SRAM write clocks therefore arrive 0 to
+120 ps before the lanes' launch registers, never after. Every other
+top-to-lane crossing stays within 120 ps either way, and inside a lane within
+60 ps, between pclk and pclk2 too.
+
+Resets
+------
+
+Both resets are asynchronous active-low inputs on the west edge. Each is
+synchronized by two flops on its own clock, and every register behind it is
+reset synchronously. ASAP7's scan flops have no asynchronous reset, so this
+keeps every register a scan register.
+
+The pclk-family reset passes a two-flop synchronizer on pclk, then a
+pipeline that reaches the lanes' ``prst_n`` ports after two more registers
+and each divider after one register more, at the top and in every lane. The
+dividers run while the reset is asserted, so the pclk2 and pclk4 logic
+sees its synchronous reset on running edges. As the reset rises, each
+divider is held at zero for 4 pclk cycles (``DIVIDER_HOLD``) and then starts
+on the same pclk edge everywhere. The logic resets release 16 pclk cycles
+(``RESET_STRETCH``) after the pipeline's first tap, about 11 cycles after the
+dividers start, so every pclk2 register has seen its reset on at least four
+running pclk2 edges and every pclk4 register on two pclk4 edges.
+
+The minimum lengths in the interface document follow from this. Asserted,
+``prst_n`` reaches the logic of every domain after the synchronizer (2 pclk),
+the pipeline (3 pclk) and one edge of the slowest clock (pclk4, 4 pclk), so
+about 9 pclk cycles suffice; we specify 32 to leave room for the 12 pclk
+that ``egress_valid`` needs and for a handshake in flight to settle. The
+ring reset needs its synchronizer (2 rclk), the lane's own reset register
+(1 rclk) and one node stage, so we specify 8 rclk cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Figure
+   * - ``stall`` high after ``prst_n`` falls
+     - within 4 pclk
+   * - ``egress_valid`` low after ``prst_n`` falls
+     - within 12 pclk
+   * - ``stall`` low after ``prst_n`` rises, with no traffic
+     - 22 pclk
+   * - ``ring_in_ready`` high after ``rrst_n`` rises
+     - 4 rclk
+
+Each reset alone leaves the other domain running. The apply and flush
+handshakes cross between rclk and pclk, and each side returns to idle on
+its own reset without raising a request, so a reset of one side in the
+middle of a handshake completes it or drops it, never repeats it. The
+shadow selects are not reset, which keeps them stable while the pclk side
+copies them.
+
+Modes
+-----
+
+Two modes are timed. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1, and ``sclk`` reaches every register through a clock
+select at each clock root (pclk and rclk, and after every divider). Every
+register is a scan register. Each lane has 8 chains and the top has 8, 40 in
+all, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a rectangle of 2.5:1, long side north, because the array and
+the trace controller both abut the north edge. The four lanes stand in a row
+along the north edge in R0, none mirrored, so each lane's probe pins sit
+straight above its own input registers in the array's column order. Lanes 0
+and 1 are west of a central spine and lanes 2 and 3 east of it. The spine
+holds the pclk pin and clock root, the egress, ``stall`` and
+``egress_phase`` pins, the dividers, the second merger level, the step
+counter and the stall OR. A band along the south edge holds each lane's
+eight SRAMs under that lane, in pairs facing a shared pin channel (one of
+each pair mirrored), with the FIFO control and prefetch beside them and the
+first merger level under each lane pair. A strip of cell rows above the
+lanes carries the spine's nets to the lanes' north-edge control pins.
+
+Utilization is measured by our own floorplan check. For a lane it is the
+cell area over the lane's core. For the top it is the top's cell and SRAM
+area over the die's core less the lane footprints and the plain channels.
+
+Sizes
+~~~~~
+
+The lane's cells take about 15,900 um2 after placement at ``GROUPS`` = 31,
+so at 60% the lane's core is near 25,000 um2. Its outline is chosen so that
+the die comes out at 2.5:1: four lanes of width ``w`` and the 31 um spine
+and channels give a die ``4w + 45`` um wide, and the lane's height plus the
+band and the north strip give its height. That puts the lane at about
+141.5 x 183.1 um and the die at about 623 x 249 um.
+
+The spine must carry some 520 north pins on every second M5 and M7 track,
+which needs 31.1 um. The channels between lanes 0 and 1 and between lanes 2
+and 3 are 5.8 um, under the 12 um limit.
+
+ASAP7's horizontal layers are M2, M4, M6 and M8. Over the lanes the top has
+only vertical M7, and over the SRAMs (blocked to M4) only M6 runs east to
+west, so every horizontal top wire runs in the band. At placement, about 900
+nets cross the band's worst east-west cut (the 512 read bits of a lane pair,
+the merger's control and the lanes' west-edge ring and scan pins), against
+662 in the first estimate. The SRAMs leave 394 M6 tracks, and each um of
+cell rows above them adds about 22 tracks, so the band must be 58.8 um
+high. Trial global routes of the placed top overflowed by 615 tracks with a
+48 um band and by 3 with 58.8 um.
+
+The top's cells (about 3,200 um2 after synthesis) and SRAMs (8,989 um2)
+would fit in a band of 17 um at 62%, which is less than the SRAMs' own 33.6
+um height. The band is therefore sized from its wire count, and the top's
+starting utilization is 26.7% against the specification's 62%. This miss is
+listed as open in the sign-off pending list.
+
+Layers
+~~~~~~
+
+The lane routes signals on M2 to M6 and the top on M2 to M7. The lane's
+grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins are
+the M6 straps. The top keeps M8 and M9 for its grid.
+
+Power and IR drop
+-----------------
+
+The static drop limit of 3% per rail is shared out between the levels, since
+their drops add: 1.0% inside a lane and 2.0% at the top. Each SRAM is taken
+at 4 mW for the analysis. The lane's grid uses M1 and M2 rails with straps
+on M5 and M6, and its supply pins are the M6 straps. The top's grid adds M8
+and M9 straps over the whole die, which reach the lanes' M6 pins and the
+SRAMs' M4 supply stripes through M5 straps laid over each SRAM column. The
+sources are the bump positions over the top grid.
