@@ -28,3 +28,21 @@ proc write_stage {name} {
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def
 }
+
+# The ten worst paths of each clock, with the number of cells on each.
+proc write_worst_paths {file_name} {
+    set worst [open $file_name w]
+    puts $worst [format "%-7s %9s %6s  %s" clock slack_ps cells "start -> end"]
+    foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] {
+        set depth 0
+        foreach point [get_property $path points] {
+            if {[get_property [get_property $point pin] direction] eq "output"} {
+                incr depth
+            }
+        }
+        puts $worst [format "%-7s %9.1f %6d  %s -> %s" [get_name [get_property $path endpoint_clock]] \
+            [get_property $path slack] $depth [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    close $worst
+}

@@ -115,6 +115,7 @@ foreach clock [all_clocks] {
 }
 puts $report [format "%-24s %s" worst_slack_ps [expr {$worst_all eq "" ? "none" : [format %.1f $worst_all]}]]
 puts $report [format "%-24s %.1f" tns_ps $tns_all]
+puts $report [format "%-24s %.1f" worst_hold_ps [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 # Utilization by the plan's metric: standard cells and SRAMs over the core
 # less the lanes and the plain channels west of lanes 0, 1 and 3 and east of
@@ -245,6 +246,8 @@ puts $report [format "%-24s %d" band_worst_cut_nets $worst_demand]
 puts $report [format "%-24s %.0f" band_worst_cut_tracks $worst_tracks]
 puts $report [format "%-24s %.2f" band_worst_cut_ratio $worst_ratio]
 close $report
+
+write_worst_paths $build_dir/worst_paths.txt
 
 set timing $build_dir/4_place.timing
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $timing

@@ -32,21 +32,7 @@ report_checks -path_delay max -group_path_count 1 -format end >> $report
 report_tns >> $report
 report_wns >> $report
 
-# worst paths of each clock, with the cells on each
-set worst [open $build_dir/worst_paths.txt w]
-puts $worst [format "%-7s %9s %6s  %s" clock slack_ps cells "start -> end"]
-foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] {
-    set depth 0
-    foreach point [get_property $path points] {
-        if {[get_property [get_property $point pin] direction] eq "output"} {
-            incr depth
-        }
-    }
-    puts $worst [format "%-7s %9.1f %6d  %s -> %s" [get_name [get_property $path endpoint_clock]] \
-        [get_property $path slack] $depth [get_full_name [get_property $path startpoint]] \
-        [get_full_name [get_property $path endpoint]]]
-}
-close $worst
+write_worst_paths $build_dir/worst_paths.txt
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -82,6 +68,7 @@ dict for {clock slack} $clock_slack {
 }
 puts $summary [format "%-26s %.1f" worst_slack_ps [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $summary [format "%-26s %.1f" tns_ps [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $summary [format "%-26s %.1f" worst_hold_ps [expr {1e12 * [sta::worst_slack_cmd min]}]]
 puts $summary [format "%-26s %d" cells $cells]
 puts $summary [format "%-26s %.1f" cell_area_um2 $cell_area]
 puts $summary [format "%-26s %.1f" core_area_um2 $core_area]
