@@ -5,5 +5,5 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(BUILD_DIR)/4_place.def
 
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(BUILD_DIR)/place.png
