@@ -1,4 +1,4 @@
-// Self-test of the reference model against hand-computed words
+// Self-test of the reference model against words worked out apart from it
 module model_selftest;
   import pcc_pkg::*;
   import pcc_model_pkg::*;
@@ -138,7 +138,7 @@ module model_selftest;
     probe = '0;
     model = new();
     if (!$value$plusargs("case=%s", case_file))
-      case_file = "tests/cases/model_words.txt";
+      case_file = $sformatf("tests/cases/model_words_%0d.txt", GROUPS);
 
     // steps 0 to 3, lanes 0 and 1
     model.set_enable(4'b0011);
@@ -154,7 +154,7 @@ module model_selftest;
     set_group(0, 1, 8'h33);
     model.take(probe);
     set_group(0, 1, 8'h34);
-    set_group(0, 31, 8'h80);
+    set_group(0, GROUPS - 1, 8'h80);
     repeat (5)
       model.take(probe);
 
@@ -202,7 +202,7 @@ module model_selftest;
       errors++;
     end
     if (errors == 0)
-      $display("MODEL PASS: %0d words", checked);
+      $display("MODEL PASS: %0d words at GROUPS = %0d", checked, GROUPS);
     else
       $display("MODEL FAIL: %0d errors", errors);
     $finish;
