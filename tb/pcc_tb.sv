@@ -5,11 +5,11 @@ module pcc_tb;
   import pcc_model_pkg::*;
   import pcc_check_pkg::*;
 
-  // WRITE_LATENCY_PCLK counts pclk edges from a sample's edge at the probe
-  // pins to the FIFO write of the word that the sample completes, and the
-  // stall latency is measured from that write. MADE_LATENCY_MAX and
+  // The write latency W runs from the pin cycle of a window's second sample
+  // to the SRAM write of the word it completes: 17 pclk when the sample's
+  // edge 5 is a pclk2 edge, else 18. MADE_LATENCY_MAX and
   // DOWNSTREAM_WORDS_MAX are loose bounds for the fill estimates.
-  localparam int WRITE_LATENCY_PCLK = 18;
+  localparam int WRITE_LATENCY_PCLK2_EDGE = 17;
   localparam int STALL_LATENCY_LIMIT = 4;
   localparam int MADE_LATENCY_MAX = 48;
   localparam int DOWNSTREAM_WORDS_MAX = 8;
@@ -197,6 +197,17 @@ module pcc_tb;
 
   // last sample edge per completed word, for the latency measurement
   longint word_done_cycle [LANES][$];
+
+  // A sample driven in cycle c is on the pins until edge c + 1, which counts
+  // as its edge 1. The cycle in which egress_phase is high ends on a pclk4
+  // edge, and every other pclk edge from there is a pclk2 edge.
+  function automatic bit pclk2_edge(longint edge_number);
+    return ((edge_number - phase_last_cycle - 1) & 1) == 0;
+  endfunction
+
+  function automatic int write_latency(longint sample_cycle);
+    return pclk2_edge(sample_cycle + 5) ? WRITE_LATENCY_PCLK2_EDGE : WRITE_LATENCY_PCLK2_EDGE + 1;
+  endfunction
 
   function automatic probe_sample_t next_lane_data();
     probe_sample_t data = lane_data;
@@ -395,14 +406,17 @@ module pcc_tb;
     if (stall === 1'b1)
       stall_cycles++;
 
-    // estimate of the words in each FIFO and behind it
+    // Estimate of the words in each FIFO and behind it. Writes fall on pclk2
+    // edges, so at edge cycle the words of samples up to the last pclk2 edge
+    // less W are written.
     for (int lane = 0; lane < LANES; lane++) begin
       longint made = made_words(lane);
       longint lower;
       longint occupancy;
+      int lookback = pclk2_edge(cycle) ? WRITE_LATENCY_PCLK2_EDGE : WRITE_LATENCY_PCLK2_EDGE + 1;
       made_history[lane][cycle % 64] = made;
-      if (cycle - last_write_cycle[lane] >= 2 && cycle >= WRITE_LATENCY_PCLK
-          && written_estimate[lane] < made_history[lane][(cycle - WRITE_LATENCY_PCLK + 64) % 64]) begin
+      if (cycle - last_write_cycle[lane] >= 2 && cycle >= lookback
+          && written_estimate[lane] < made_history[lane][(cycle - lookback + 64) % 64]) begin
         written_estimate[lane]++;
         last_write_cycle[lane] = cycle;
       end

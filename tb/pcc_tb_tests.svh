@@ -79,7 +79,7 @@ endtask
 
 task automatic test_workload();
   int period = 2200;
-  int burst = 216;
+  int burst = 2 * BURST_WINDOWS;
   longint start_cycle;
   longint made_start [LANES];
   longint made_total;
@@ -184,11 +184,14 @@ task automatic test_stall();
           done = word_done_cycle[0][word];
           index = word;
         end
+      // The stall's first high cycle at the port, counted from the sample's
+      // pin cycle, less the write latency W of the word
       if (done >= 0) begin
-        int pin = int'(stall_rise_cycle - done - 1);
-        int latency = pin - WRITE_LATENCY_PCLK;
-        $display("stall trial %0d: word %0d completed at edge %0d (pclk2 phase %0d), stall at edge %0d, %0d pclk",
-                 trial, index, done + 1, (done + 1 - phase_last_cycle + 64) % 2, stall_rise_cycle, pin);
+        int pin = int'(stall_rise_cycle - done);
+        int write = write_latency(done);
+        int latency = pin - write;
+        $display("stall trial %0d: word %0d from the sample taken at edge %0d, edge 5 %0s pclk2, W %0d, stall high from cycle %0d, latency %0d pclk",
+                 trial, index, done + 1, pclk2_edge(done + 5) ? "on" : "off", write, pin, latency);
         if (pin > pin_max)
           pin_max = pin;
         if (latency > latency_max)
@@ -317,7 +320,7 @@ task automatic test_burst();
     stall_start = stall_cycles;
     lane_mode[0] = MODE_DENSE;
     traffic_on = 1;
-    wait_pclk(216);
+    wait_pclk(2 * BURST_WINDOWS);
     lane_mode[0] = MODE_IDLE;
     wait_pclk(300);
     traffic_on = 0;
