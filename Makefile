@@ -158,3 +158,4 @@ clean-lane clean-top: clean-%:
 	rm -rf $(B)/synth* $(B)/1_* $(B)/2_* $(B)/3_* $(B)/4_* $(B)/5_* $(B)/$(D).lef* $(B)/$(D)_*.lib $(B)/*.png $(B)/worst_paths.txt
 
 include mk/ci.mk
+include mk/verify.mk
