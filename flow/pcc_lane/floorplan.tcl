@@ -128,9 +128,9 @@ dict for {name placed} $ports {
 # die of (4w + 57) x (h + 66), and 2.5:1 asks for w = 0.625 h + 27.3. The
 # lane's own margins are 1.08 um east and west and 1.35 um (five rows) north
 # and south, so its core width is 0.625 times the core height plus 26.8 um,
-# and the core holds the cells, scan flops included, at 60%. For 15,124 um2
-# of cells that solves to a core of 139.6 x 180.6 um and a top die near
-# 624 x 250 um. The width also gives every north pin two tracks' room: pins
+# and the core holds the cells, scan flops included, at 60%. For 14,172 um2
+# of cells that solves to a core of 135.4 x 174.4 um and a top die of
+# 607 x 243 um. The width also gives every north pin two tracks' room: pins
 # alternate between two layers, so each layer holds a pin every 0.216 um
 # (six M3 tracks), which 1,059 pins fill at 114.5 um.
 set site_width 0.054
