@@ -125,18 +125,16 @@ dict for {name placed} $ports {
 # plain channels and the east one of about 5.8 um each, and the 31 um spine)
 # and about 66 um of height (its margins, the 59 um band that its wire count
 # needs, and the 5.4 um north strip). A lane die of w x h thus gives a top
-# die of (4w + 57) x (h + 66), and 2.5:1 asks for w = 0.625 h + 27.3. The
-# lane's own margins are 1.08 um east and west and 1.35 um (five rows) north
-# and south, so its core width is 0.625 times the core height plus 26.8 um,
-# and the core holds the cells, scan flops included, at 60%. For 14,172 um2
-# of cells that solves to a core of 135.4 x 174.4 um and a top die of
-# 607 x 243 um. The width also gives every north pin two tracks' room: pins
-# alternate between two layers, so each layer holds a pin every 0.216 um
-# (six M3 tracks), which 1,059 pins fill at 114.5 um.
+# die of (4w + 57) x (h + 66), and 2.5:1 asks for w = 0.625 h + 27.3. With
+# the lane's own margins of 1.08 um, its core width is 0.625 times the core
+# height plus 26.4 um, and the core holds the cells, scan flops included, at
+# 60%. For 14,172 um2 of cells that solves to a core of 135.4 x 174.4 um and
+# a top die of 607 x 243 um. The width also gives every north pin two tracks'
+# room: pins alternate between two layers, so each layer holds a pin every
+# 0.216 um (six M3 tracks), which 1,059 pins fill at 114.5 um.
 set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
-set core_margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set layer_pitch 0.216
 set utilization 0.60
 set top_aspect 2.5
@@ -150,7 +148,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$cell_area / $utilization}]
 set slope [expr {$top_aspect / 4}]
-set offset [expr {($top_aspect * (2 * $core_margin_y + $top_extra_height) - $top_extra_width) / 4 - 2 * $core_margin}]
+set offset [expr {($top_aspect * (2 * $core_margin + $top_extra_height) - $top_extra_width) / 4 - 2 * $core_margin}]
 set height [expr {(sqrt($offset * $offset + 4 * $slope * $core_area) - $offset) / (2 * $slope)}]
 set rows [expr {int(round($height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
@@ -161,7 +159,7 @@ set sites [expr {max(int(ceil($core_area / $core_height / $site_width)), $pin_si
 set core_width [expr {$sites * $site_width}]
 
 set lane_width [expr {$core_width + 2 * $core_margin}]
-set lane_height [expr {$core_height + 2 * $core_margin_y}]
+set lane_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cell area %.1f um2, %d north pins, core %.3f x %.3f um (%d rows of %d sites), utilization %.1f%%" \
     $cell_area $north_count $core_width $core_height $rows $sites \
     [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
