@@ -134,6 +134,12 @@ band-route-%: place-%
 early-lane early-top: early-%: place-%
 	signoff run signoff/$(D).toml --early $(B)/4_place.def --out build/early/$(D)
 
+# trial global route of the placed lane, for the crossbar's congestion
+.PHONY: trial-route-lane
+trial-route-lane: trial-route-%: place-%
+	$(layout_env) $(call pnr_run,$(F)/trial_route.tcl,$(B)/4_trial_route.log) > /dev/null
+	@grep -A12 'Final congestion report' $(B)/4_trial_route.log
+
 # floorplan, scan and threshold checks of both levels' placed layouts
 check_lefs = $(TECH_LEF) $(CELL_LEFS) $(pcc_MACRO_LEFS)
 
