@@ -119,7 +119,7 @@ review, rows S1 to S5 from a second one.
      - Queue stall at ``QUEUE_STALL`` words, above the burst's queue peak;
        the queue deepened for the windows in flight; ``fifo_ready`` holds the
        queue back when the FIFO is full.
-     - bench ``test=lone``
+     - bench ``test=queue``
    * - S2
      - high
      - ``probe_valid`` reaches the lane only at the change stage, so the lane
