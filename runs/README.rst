@@ -1,0 +1,171 @@
+Runs
+====
+
+Each row is a run that decided something, with the record that tells its
+cause and fix. Every run is at the slow corner (SS, 0.63 V, 100 C) with ideal
+clocks and placement parasitics, scan flops and the RTL's clock gates in
+place, and the functional constraints with their 5% derates and clock
+uncertainties. Slacks are WNS / TNS in ps, and hold is the worst hold slack
+over all clocks. Overflow is the total of a trial global route where one
+was run. No run has reached detailed routing, so there is no DRC count yet.
+Area is the standard-cell area after placement, and utilization follows the
+project's metric (cells over the core for the lane, cells and SRAMs over the
+core less lanes and plain channels for the top). Every top figure rests on
+the lane's abstract and on the SRAMs' typical-only view, so it is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit, target
+     - Level, stage
+     - pclk
+     - pclk2
+     - pclk4
+     - rclk
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Util.
+   * - `Lane's first placement <lane_first_place.rst>`_
+     - ef73f3d, place-lane
+     - lane, placed
+     - +57 / 0
+     - +36 / 0
+     - n/a
+     - not kept
+     - -7.3
+     - not run
+     - n/a
+     - 15,859
+     - 63.0%
+   * - `Band for 662 nets <top_band.rst>`_
+     - 50ec7c8, place-top and band route
+     - top, trial route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 615
+     - n/a
+     - not kept
+     - 38.6% at start
+   * - `Band for 900 nets <top_band.rst>`_
+     - bbd0120, place-top and band route
+     - top, trial route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 3
+     - n/a
+     - not kept
+     - 30.7% at start
+   * - `Divider polarity <divider_polarity.rst>`_
+     - 222d3fa and earlier, early sign-off
+     - both, constraints
+     - stopped
+     - stopped
+     - stopped
+     - stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Reset net of the top <top_reset_net.rst>`_
+     - ae1b8b5, place-top
+     - top, placed
+     - -441.8 / -13,185.5
+     - +444.7 / 0
+     - +443.4 / 0
+     - +328.3 / 0
+     - not kept
+     - not run
+     - n/a
+     - 4,859.0
+     - 34.9%
+   * - `Reset net of the top <top_reset_net.rst>`_
+     - 57e4505, place-top
+     - top, placed
+     - -3.4 / -3.4
+     - +431.2 / 0
+     - +430.8 / 0
+     - +275.9 / 0
+     - not kept
+     - not run
+     - n/a
+     - 4,860.2
+     - 34.9%
+   * - `Outline for 2.5:1 <outline.rst>`_, before
+     - 57e4505, place-lane
+     - lane, placed
+     - +33.5 / 0
+     - +136.8 / 0
+     - n/a
+     - +1,243.5 / 0
+     - not kept
+     - not run
+     - n/a
+     - 15,894.0
+     - 63.0%
+   * - `Outline for 2.5:1 <outline.rst>`_, after
+     - 116e31e, place-lane
+     - lane, placed
+     - +39.4 / 0
+     - +138.7 / 0
+     - n/a
+     - +1,253.9 / 0
+     - not kept
+     - not run
+     - n/a
+     - 15,881.8
+     - 63.0%
+   * - `Outline for 2.5:1 <outline.rst>`_, after
+     - 116e31e, place-top
+     - top, placed
+     - +76.1 / 0
+     - +425.8 / 0
+     - +385.9 / 0
+     - +407.6 / 0
+     - not kept
+     - not run
+     - n/a
+     - 4,878.2
+     - 30.4%
+   * - `Lane, final placement <lane_final_place.rst>`_
+     - e50cdd1, place-lane and trial-route-lane
+     - lane, placed
+     - +54.3 / 0
+     - +96.4 / 0
+     - n/a
+     - +1,241.2 / 0
+     - -9.6
+     - 0
+     - n/a
+     - 14,912.5
+     - 63.1%
+   * - `Top, final placement <top_final_place.rst>`_
+     - e50cdd1, place-top and band-route-top
+     - top, placed
+     - +50.0 / 0
+     - +375.6 / 0
+     - +385.4 / 0
+     - +178.5 / 0
+     - -7.5
+     - 4
+     - n/a
+     - 4,936.3
+     - 31.4%
+
+The placements up to 0289423 are at ``GROUPS`` = 32, and those from
+8928635 on at 31. The final rows were made by ``make place-lane
+abstract-lane place-top band-route-top`` at e50cdd1, and the lane's
+overflow by ``make trial-route-lane``. Their pictures are
+`pcc_lane_place.png <pcc_lane_place.png>`_ and
+`pcc_place.png <pcc_place.png>`_. The scripts and tools that run each step
+are listed in tools/README.rst.
