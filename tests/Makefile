@@ -1,4 +1,4 @@
-# Own tests: reference model self-test, divider phase check, run count saturation
+# Own tests: reference model self-test, divider phase check, counters at their limits, crossbar sweep
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OUT ?= $(ROOT)/build/tb/tests
 
@@ -19,13 +19,16 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 TOP_FILES := $(RTL) macros/fakeregfile_128x64.sv $(call sim_library,$(KIT_CELLS))
 PHASE_FILES := $(TOP_FILES) tests/divider_phase_tb.sv
 PHASE_SEEDS := 1 2 3 4 5 6
-SATURATION_FILES := $(TOP_FILES) tests/run_saturation_tb.sv
+LIMITS_FILES := $(TOP_FILES) tests/counter_limits_tb.sv
+XBAR_FILES := rtl/pcc_pkg.sv rtl/pcc_xbar.sv tests/xbar_sweep_tb.sv
 
 .PHONY: all model-cases model-cases-bad model-selftest model-selftest-bad model-selftest-32 \
-  divider-phase divider-phase-bad run-saturation run-saturation-bad
+  divider-phase divider-phase-bad divider-phase-bad-free counter-limits counter-limits-bad-run counter-limits-bad-step \
+  xbar-sweep xbar-sweep-bad
 
 all: model-cases model-cases-bad model-selftest model-selftest-bad model-selftest-32 \
-  divider-phase divider-phase-bad run-saturation run-saturation-bad
+  divider-phase divider-phase-bad divider-phase-bad-free counter-limits counter-limits-bad-run counter-limits-bad-step \
+  xbar-sweep xbar-sweep-bad
 
 $(OUT):
 	mkdir -p $@
@@ -77,16 +80,43 @@ divider-phase-bad: | $(OUT)
 	grep -q "lane 1 pclk2 is . where the top's is" $(OUT)/divider_phase_bad.log
 	grep -q "DIVIDER PHASE FAIL" $(OUT)/divider_phase_bad.log
 
-# A run count deposited near 2^32 - 1 leaves the egress as a saturated run
-# record and a new run.
-run-saturation: | $(OUT)
-	cd $(ROOT) && $(call sim_run,$(SATURATION_FILES),run_saturation_tb,) > $(OUT)/run_saturation.log 2>&1
-	grep -q "RUN SATURATION PASS" $(OUT)/run_saturation.log
-	grep "^record" $(OUT)/run_saturation.log
+# A lane divider that is never held after reset must be reported out of phase.
+divider-phase-bad-free: | $(OUT)
+	cd $(ROOT) && if $(call sim_run_random,$(PHASE_FILES),divider_phase_tb,+seed=1 +free_run,1,pcc) > $(OUT)/divider_phase_bad_free.log 2>&1; then \
+	  echo "divider phase check passed a divider that is never held"; exit 1; fi
+	grep -q "lane 0 pclk2 is . where the top's is" $(OUT)/divider_phase_bad_free.log
+	grep -q "DIVIDER PHASE FAIL" $(OUT)/divider_phase_bad_free.log
 
-# With the packer's limit flag held low the count wraps, and the check must fail.
-run-saturation-bad: | $(OUT)
-	cd $(ROOT) && if $(call sim_run,$(SATURATION_FILES),run_saturation_tb,+inject) > $(OUT)/run_saturation_bad.log 2>&1; then \
-	  echo "run saturation check passed a wrapped count"; exit 1; fi
-	grep -q "saturated run .*, expected ffffffff" $(OUT)/run_saturation_bad.log
-	grep -q "RUN SATURATION FAIL" $(OUT)/run_saturation_bad.log
+# A run count deposited near 2^32 - 1 leaves the egress as a saturated run
+# record and a new run, and the tags follow the step number across its carry
+# and its wrap.
+counter-limits: | $(OUT)
+	cd $(ROOT) && $(call sim_run,$(LIMITS_FILES),counter_limits_tb,) > $(OUT)/counter_limits.log 2>&1
+	grep -q "COUNTER LIMITS PASS" $(OUT)/counter_limits.log
+	grep "^byte" $(OUT)/counter_limits.log
+
+# With the packer's limit flag held low the run count wraps, and the check must fail.
+counter-limits-bad-run: | $(OUT)
+	cd $(ROOT) && if $(call sim_run,$(LIMITS_FILES),counter_limits_tb,+inject=run) > $(OUT)/counter_limits_bad_run.log 2>&1; then \
+	  echo "counter limits check passed a wrapped run count"; exit 1; fi
+	grep -q "saturated run .*, expected ffffffff" $(OUT)/counter_limits_bad_run.log
+	grep -q "COUNTER LIMITS FAIL" $(OUT)/counter_limits_bad_run.log
+
+# With the step counter's carry flag held low the high half stands still, and the check must fail.
+counter-limits-bad-step: | $(OUT)
+	cd $(ROOT) && if $(call sim_run,$(LIMITS_FILES),counter_limits_tb,+inject=step) > $(OUT)/counter_limits_bad_step.log 2>&1; then \
+	  echo "counter limits check passed a step number without its carry"; exit 1; fi
+	grep -q "data record tag fffe0000, expected ffff0000" $(OUT)/counter_limits_bad_step.log
+	grep -q "COUNTER LIMITS FAIL" $(OUT)/counter_limits_bad_step.log
+
+# Every slot of the crossbar on every group, each bit low and high.
+xbar-sweep: | $(OUT)
+	cd $(ROOT) && $(call sim_run,$(XBAR_FILES),xbar_sweep_tb,) > $(OUT)/xbar_sweep.log 2>&1
+	grep -q "XBAR SWEEP PASS: $$(( 256 * $(GROUPS) )) slot values" $(OUT)/xbar_sweep.log
+
+# A stage 1 select of slot 4 tied high must be reported.
+xbar-sweep-bad: | $(OUT)
+	cd $(ROOT) && if $(call sim_run,$(XBAR_FILES),xbar_sweep_tb,+inject) > $(OUT)/xbar_sweep_bad.log 2>&1; then \
+	  echo "crossbar sweep passed a stuck select"; exit 1; fi
+	grep -q "slot 4 on group [0-9]*: .*, expected" $(OUT)/xbar_sweep_bad.log
+	grep -q "XBAR SWEEP FAIL" $(OUT)/xbar_sweep_bad.log

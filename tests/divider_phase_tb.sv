@@ -127,6 +127,10 @@ module divider_phase_tb;
     void'($urandom(seed));
     inject = $test$plusargs("inject");
 
+    // a lane divider that is never held runs on through every reset
+    if ($test$plusargs("free_run"))
+      force dut.g_lane[0].u_lane.u_clk.divider_run = 1'b1;
+
     // both resets from power-up, then pulses of the pclk-family reset
     #0.1;
     start_state = dividers();
