@@ -23,6 +23,10 @@ PNR := laypnr
 PNR_THREADS := 4
 PNR_FLAGS := -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# The tree builder's own bound on skew, in ps: the lane's budget of 60 less a
+# reserve for routing and for the gap between estimate and extraction.
+CTS_ARGS := -max_skew 40
+
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR) $(PNR_FLAGS) -log $(2) $(1)
 
