@@ -2,6 +2,8 @@
 #
 #   make place-lane       synthesis, floorplan, power grid and placement of the lane
 #   make abstract-lane    the lane's LEF and Liberty at three corners for the top
+#   make route-lane       the lane's clock trees, global and detailed route (cts-lane,
+#                         groute-lane and route-lane stop after each)
 #   make synth-top        the top's netlist, with the lane as a black box
 #   make early-top        early sign-off of the top's placement
 #
@@ -124,6 +126,31 @@ abstract_command = $(call abstract_corner,slow,$(SLOW_LIBS)) && \
 abstract-%: place-%
 	$(call stage,$(B)/$(D).lef,$(abstract_inputs),$(layout_settings),$(abstract_command))
 
+# clock trees, with timing repaired against them
+cts_inputs = $(B)/4_place.odb $(F)/cts.tcl flow/common.tcl flow/stage_reports.tcl $($(D)_LAYOUT_LIBS) $(SDC)
+cts_command = $(layout_env) CTS_ARGS='$(CTS_ARGS)' $(call pnr_run,$(F)/cts.tcl,$(B)/5_cts.log) > /dev/null
+
+cts-%: place-%
+	$(call stage,$(B)/5_cts.odb,$(cts_inputs),$(layout_settings) $(CTS_ARGS),$(cts_command))
+	@cat $(B)/5_cts.summary
+
+# global route and its congestion picture
+groute_inputs = $(B)/5_cts.odb $(F)/groute.tcl flow/common.tcl flow/stage_reports.tcl $($(D)_LAYOUT_LIBS) $(SDC)
+groute_command = $(layout_env) $(call pnr_run,$(F)/groute.tcl,$(B)/6_groute.log) > /dev/null && \
+  $(layout_env) $(call picture_run,flow/congestion_picture.tcl,$(B)/6_groute_picture.log) > /dev/null
+
+groute-%: cts-%
+	$(call stage,$(B)/6_groute.odb,$(groute_inputs),$(layout_settings),$(groute_command))
+	@cat $(B)/6_groute.summary
+
+# detailed route, fill and the routed timing
+route_inputs = $(B)/6_groute.odb $(F)/route.tcl flow/common.tcl flow/stage_reports.tcl $($(D)_LAYOUT_LIBS) $(SDC)
+route_command = $(layout_env) $(call pnr_run,$(F)/route.tcl,$(B)/7_route.log) > /dev/null
+
+route-%: groute-%
+	$(call stage,$(B)/7_route.odb,$(route_inputs),$(layout_settings),$(route_command))
+	@cat $(B)/7_route.summary
+
 # trial global route of the placed top, for the band's congestion
 band-route-%: place-%
 	$(layout_env) $(call pnr_run,$(F)/band_route.tcl,$(B)/4_band_route.log) > /dev/null
@@ -161,7 +188,7 @@ check-floorplan-cases:
 clean: clean-lane clean-top
 
 clean-lane clean-top: clean-%:
-	rm -rf $(B)/synth* $(B)/1_* $(B)/2_* $(B)/3_* $(B)/4_* $(B)/5_* $(B)/$(D).lef* $(B)/$(D)_*.lib $(B)/*.png $(B)/worst_paths.txt
+	rm -rf $(B)/synth* $(B)/1_* $(B)/2_* $(B)/3_* $(B)/4_* $(B)/5_* $(B)/6_* $(B)/7_* $(B)/$(D).lef* $(B)/$(D)_*.lib $(B)/*.png $(B)/worst_paths.txt
 
 include mk/ci.mk
 include mk/verify.mk

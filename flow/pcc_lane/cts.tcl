@@ -1,0 +1,124 @@
+# Lane clock trees for pclk, pclk2 and rclk, and repair behind them
+
+source flow/common.tcl
+source flow/stage_reports.tcl
+
+read_db $build_dir/4_place.odb
+read_constraints
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# clock roots under the pin
+# The placer pulls the clock selects and the divider toward the scan and
+# reset pins on the west edge, some 95 um from pclk's pin in the middle of
+# the north edge, and both trees then start there. We move pclk's select,
+# the divider with its toggle gate and pclk2's select under the pin first.
+set block [ord::get_db_block]
+set divider [$block findInst [get_full_name [get_cells -of_objects [divider_output u_clk.divided_clock*]]]]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc drives_clock_pins {inst} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "CLK"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# The divider is clocked far earlier than the registers around it, so its
+# run flop, whose output reaches the divider's D through the toggle gate in
+# one pclk cycle, goes with it.
+set toggle [driver_of [[$divider findITerm D] getNet]]
+set roots [list [driver_of [[$divider findITerm CLK] getNet]] $divider $toggle]
+foreach input [$toggle getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set source [driver_of [$input getNet]]
+        if {$source ne "NULL" && $source ni $roots && [string match SDFH* [[$source getMaster] getName]]} {
+            lappend roots $source
+        }
+    }
+}
+foreach load [[[$divider findITerm QN] getNet] getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && $inst ni $roots && [drives_clock_pins $inst]} {
+        lappend roots $inst
+    }
+}
+
+set pin_box [[$block findBTerm pclk] getBBox]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set x [expr {[$pin_box xCenter] - 2 * $dbu}]
+set y [expr {[$core yMax] - 4 * $dbu}]
+foreach inst $roots {
+    puts "clock root [$inst getName] ([[$inst getMaster] getName]) moved from [$inst getLocation]"
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+detailed_placement
+estimate_parasitics -placement
+
+set cells_before [count_instances]
+
+# tree
+# The tree is built of SLVT buffers, because pclk2's registers sit behind
+# the divider and a clock gate and every pclk register is padded to them.
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  {*}$::env(CTS_ARGS)
+
+set tree_cells [expr {[count_instances] - $cells_before}]
+report_cts -out_file $build_dir/5_cts.tree
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only now, so the constraints are read again behind the tree.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+write_clock_summary $build_dir/5_cts_tree.summary {pclk pclk2 rclk}
+
+# repair
+# The probe inputs have a zero minimum input delay, so their first registers
+# take hold delay here.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+
+# legalization
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set report $build_dir/5_cts.timing
+report_clock_skew > $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
+write_worst_paths $build_dir/5_cts_worst_paths.txt
+
+write_clock_summary $build_dir/5_cts.summary {pclk pclk2 rclk}
+set summary [open $build_dir/5_cts.summary a]
+puts $summary [format "%-28s %d" tree_cells $tree_cells]
+puts $summary [format "%-28s %d" repair_cells [expr {[count_instances] - $cells_before - $tree_cells}]]
+close $summary
+
+write_stage 5_cts

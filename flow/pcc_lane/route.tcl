@@ -1,0 +1,92 @@
+# Lane detailed route, antenna check, fill and the routed timing
+
+source flow/common.tcl
+source flow/stage_reports.tcl
+
+proc summary_values {file_name pattern} {
+    set values {}
+    set summary [open $file_name]
+    foreach line [split [read $summary] \n] {
+        if {[string match $pattern [lindex $line 0]]} {
+            lappend values [lindex $line 1]
+        }
+    }
+    close $summary
+    return $values
+}
+
+# gate on the global route
+# A detailed route takes far longer than the global one and can't mend what
+# the global route left, so it starts only without overflow and with setup
+# missed by 3% of pclk's period (20 ps) at most.
+set overflow [summary_values $build_dir/6_groute.summary overflow_edges]
+set worst_setup [tcl::mathfunc::min {*}[summary_values $build_dir/6_groute.summary setup_wns_ps.*]]
+if {$overflow != 0} {
+    error "route: the global route has overflow on $overflow gcell edges"
+}
+if {$worst_setup < -20} {
+    error "route: setup misses by $worst_setup ps after the global route"
+}
+
+read_db $build_dir/6_groute.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# route
+set_routing_layers -signal M2-M6 -clock M4-M6
+global_route
+detailed_route -output_drc $build_dir/7_route.drc -verbose 1
+
+# antennas
+set antenna_nets [check_antennas -report_file $build_dir/7_route.antenna]
+if {$antenna_nets > 0} {
+    repair_antennas
+    detailed_route -output_drc $build_dir/7_route.drc -verbose 1
+    set antenna_nets [check_antennas -report_file $build_dir/7_route.antenna]
+}
+
+# fill
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+set report $build_dir/7_route.timing
+report_clock_skew > $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
+write_worst_paths $build_dir/7_route_worst_paths.txt
+
+# Each violation in the router's report begins with its type.
+set violations 0
+if {[file exists $build_dir/7_route.drc]} {
+    set drc [open $build_dir/7_route.drc]
+    foreach line [split [read $drc] \n] {
+        if {[string match "violation type*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $drc
+}
+
+set block [ord::get_db_block]
+set wire_length 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        incr wire_length [$wire getLength]
+    }
+}
+
+write_clock_summary $build_dir/7_route.summary {pclk pclk2 rclk}
+set summary [open $build_dir/7_route.summary a]
+puts $summary [format "%-28s %d" drc_violations $violations]
+puts $summary [format "%-28s %s" antenna_nets $antenna_nets]
+puts $summary [format "%-28s %.0f" wire_length_um [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+close $summary
+
+write_stage 7_route
