@@ -251,12 +251,12 @@ The stall register follows the fill in three pclk stages. The fill is
 registered on the top's pclk2 from the lane's queue count, the FIFO write
 pointer and the word being written, then differenced with the read pointer
 (pclk), compared (pclk) and ORed into the stall register (pclk). Because the
-fill counts a word from its entry into the lane's queue, the stall reaches
-its port no later than the FIFO write of the word that crosses the
-threshold. The testbench measures this latency (``FIGURE
-stall_latency_pclk``) as the stall's first high cycle at the port less the
-FIFO write cycle ``W`` of the crossing word, and the specification's limit
-is 4.
+fill counts a word from its entry into the lane's queue, two pclk2 cycles
+before its FIFO write, most of these stages overlap the word's way to the
+FIFO. The testbench measures the latency (``FIGURE stall_latency_pclk``) as
+the stall's first high cycle at the port less the FIFO write cycle ``W`` of
+the crossing word, and the specification's limit is 4. The stall run
+measured 1 pclk cycle (``make bench`` at ``GROUPS`` = 31).
 
 Clocks and dividers
 -------------------
