@@ -29,6 +29,7 @@ module pcc_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_SPACED = 3;
 
   // clocks
   real pclk_period;
@@ -160,6 +161,8 @@ module pcc_tb;
   // egress
   int ready_mode;
   int ready_percent;
+  int ready_spacing;
+  longint pclk4_edges;
   longint egressed [LANES];
   longint egress_words;
   bit egress_seen_phase;
@@ -352,10 +355,12 @@ module pcc_tb;
     egress_last_phase = (egress_phase === 1'b1);
     if (egress_phase !== 1'b1)
       return;
+    pclk4_edges++;
 
     case (ready_mode)
       READY_NEVER: ready = 0;
       READY_RANDOM: ready = int'($urandom % 100) < ready_percent;
+      READY_SPACED: ready = pclk4_edges % ready_spacing == 0;
       default: ready = 1;
     endcase
     egress_ready <= ready;
@@ -945,6 +950,8 @@ module pcc_tb;
     lane_data = '0;
     ready_mode = READY_ALWAYS;
     ready_percent = 100;
+    ready_spacing = 1;
+    pclk4_edges = 0;
     egress_words = 0;
     egress_seen_phase = 0;
     phase_last_cycle = 0;

@@ -733,7 +733,8 @@ task automatic test_reset_sweep();
 endtask
 
 // ---------------------------------------------------------------------
-// overflow: the array ignores the stall with the egress blocked
+// overflow: the array ignores the stall with the egress blocked, then
+// trickling
 
 task automatic test_overflow();
   bit [15:0] value;
@@ -747,8 +748,24 @@ task automatic test_overflow();
   obey_stall = 0;
   traffic_on = 1;
   wait_pclk(500);
+
+  // The egress takes a word in every fourth pclk4 cycle while lane 0 makes
+  // words faster, so the full queue moves on by a read or two at a time and
+  // loses words at each entry it stops at. Short runs of back-to-back grants
+  // between the spells shift the entries it stops at. The values are random,
+  // so no two words are alike and a word put in the wrong place is seen.
+  lane_mode[0] = MODE_RANDOM;
+  lane_rate[0] = 64000;
+  ready_spacing = 4;
+  for (int grants = 1; grants <= 3; grants++) begin
+    ready_mode = READY_SPACED;
+    wait_pclk(700);
+    ready_mode = READY_ALWAYS;
+    wait_pclk(4 * grants);
+  end
   traffic_on = 0;
   obey_stall = 1;
+  ready_mode = READY_NEVER;
   if (stall_rise_cycle == rise_before)
     bench_error("no stall while lane 0 overflowed");
   reg_read(TOP_NODE, REG_OVERFLOW, value);
