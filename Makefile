@@ -135,13 +135,14 @@ cts-%: place-%
 	@cat $(B)/5_cts.summary
 
 # global route and its congestion picture
-groute_inputs = $(B)/5_cts.odb $(F)/groute.tcl flow/common.tcl flow/stage_reports.tcl $($(D)_LAYOUT_LIBS) $(SDC)
+groute_inputs = $(B)/5_cts.odb $(F)/groute.tcl flow/common.tcl flow/stage_reports.tcl \
+  scripts/congestion_picture.py $($(D)_LAYOUT_LIBS) $(SDC)
 groute_command = $(layout_env) $(call pnr_run,$(F)/groute.tcl,$(B)/6_groute.log) > /dev/null && \
-  $(layout_env) $(call picture_run,flow/congestion_picture.tcl,$(B)/6_groute_picture.log) > /dev/null
+  python3 scripts/congestion_picture.py $(B)/6_groute.guide $(B)/groute_congestion.png > $(B)/6_groute.picture
 
 groute-%: cts-%
 	$(call stage,$(B)/6_groute.odb,$(groute_inputs),$(layout_settings),$(groute_command))
-	@cat $(B)/6_groute.summary
+	@cat $(B)/6_groute.summary $(B)/6_groute.picture
 
 # detailed route, fill and the routed timing
 route_inputs = $(B)/6_groute.odb $(F)/route.tcl flow/common.tcl flow/stage_reports.tcl $($(D)_LAYOUT_LIBS) $(SDC)

@@ -36,7 +36,11 @@ proc spread {values} {
 proc clock_slacks {delay} {
     set result [dict create]
     foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
-        dict set result [get_name [get_property $path endpoint_clock]] [list [get_property $path slack] 0.0]
+        set clock [get_name [get_property $path endpoint_clock]]
+        set slack [get_property $path slack]
+        if {![dict exists $result $clock] || $slack < [lindex [dict get $result $clock] 0]} {
+            dict set result $clock [list $slack 0.0]
+        }
     }
     foreach path [find_timing_paths -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 -slack_max 0] {
         set clock [get_name [get_property $path endpoint_clock]]

@@ -58,6 +58,11 @@ foreach load [[[$divider findITerm QN] getNet] getITerms] {
     }
 }
 
+# Every pclk2 register waits for the divider's clock to output delay, and
+# pclk's registers are padded to match, so the divider gets the strongest
+# scan flop, in SLVT.
+replace_cell [$divider getName] SDFHx4_ASAP7_75t_SL
+
 set pin_box [[$block findBTerm pclk] getBBox]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]

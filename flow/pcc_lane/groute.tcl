@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # Overflow is accepted here so that the reports are written; the detailed
 # route refuses a global route that has any.
 set_routing_layers -signal M2-M6 -clock M4-M6
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -guide_file $build_dir/6_groute.guide \
   -congestion_report_file $build_dir/6_groute.congestion
 estimate_parasitics -global_routing
 

@@ -38,6 +38,70 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 global_route
 detailed_route -output_drc $build_dir/7_route.drc -verbose 1
 
+# Timing takes the extracted wires only once they are read back as SPEF.
+proc extract {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
+    read_spef $::build_dir/$name.spef
+}
+
+proc placed_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $cells
+}
+
+# timing on extracted wires, before the hold round
+extract 7_route_first
+write_clock_summary $build_dir/7_route_first.summary {pclk pclk2 rclk}
+
+# hold round
+# Hold is repaired once more on the extracted wires, which differ from the
+# estimates that the earlier repairs used. Only the cells that this adds,
+# moves or resizes lose their wires before the incremental route.
+set before [placed_cells]
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+
+# The repair leaves a few probe inputs whose port drives the register alone.
+# Each gets one buffer at its D pin a round, while setup keeps 30 ps for it.
+set padded 0
+for {set round 0} {$round < 2} {incr round} {
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+        if {$setup < 30} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+          -buffer_name hold_pad_$padded -net_name hold_pad_net_$padded
+        incr padded
+    }
+}
+puts "hold round: $padded buffers put in by hand"
+detailed_placement
+set block [ord::get_db_block]
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "hold round: $touched cells added, moved or resized"
+global_route -end_incremental
+detailed_route -output_drc $build_dir/7_route.drc -verbose 1
+
 # antennas
 set antenna_nets [check_antennas -report_file $build_dir/7_route.antenna]
 if {$antenna_nets > 0} {
@@ -47,13 +111,19 @@ if {$antenna_nets > 0} {
 }
 
 # fill
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each gap is filled with cells of its neighbours' threshold implant.
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract 7_route
 
 set report $build_dir/7_route.timing
 report_clock_skew > $report
@@ -86,6 +156,7 @@ write_clock_summary $build_dir/7_route.summary {pclk pclk2 rclk}
 set summary [open $build_dir/7_route.summary a]
 puts $summary [format "%-28s %d" drc_violations $violations]
 puts $summary [format "%-28s %s" antenna_nets $antenna_nets]
+puts $summary [format "%-28s %d" hold_round_cells $touched]
 puts $summary [format "%-28s %.0f" wire_length_um [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
 close $summary
 
