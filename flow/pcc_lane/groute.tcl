@@ -23,7 +23,7 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >>
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
 write_worst_paths $build_dir/6_groute_worst_paths.txt
 
-# Every entry of the congestion report is one gcell edge with overflow.
+# Every entry of the congestion report is one gcell with overflow.
 set overflow 0
 if {[file exists $build_dir/6_groute.congestion]} {
     set congestion [open $build_dir/6_groute.congestion]
@@ -37,7 +37,7 @@ if {[file exists $build_dir/6_groute.congestion]} {
 
 write_clock_summary $build_dir/6_groute.summary {pclk pclk2 rclk}
 set summary [open $build_dir/6_groute.summary a]
-puts $summary [format "%-28s %d" overflow_edges $overflow]
+puts $summary [format "%-28s %d" overflow_gcells $overflow]
 close $summary
 
 write_stage 6_groute

@@ -19,10 +19,14 @@ proc summary_values {file_name pattern} {
 # A detailed route takes far longer than the global one and can't mend what
 # the global route left, so it starts only without overflow and with setup
 # missed by 3% of pclk's period (20 ps) at most.
-set overflow [summary_values $build_dir/6_groute.summary overflow_edges]
-set worst_setup [tcl::mathfunc::min {*}[summary_values $build_dir/6_groute.summary setup_wns_ps.*]]
+set overflow [summary_values $build_dir/6_groute.summary overflow_gcells]
+set setup_slacks [summary_values $build_dir/6_groute.summary setup_wns_ps.*]
+if {[llength $overflow] != 1 || ![llength $setup_slacks]} {
+    error "route: no overflow or setup figures in the global route's summary"
+}
+set worst_setup [tcl::mathfunc::min {*}$setup_slacks]
 if {$overflow != 0} {
-    error "route: the global route has overflow on $overflow gcell edges"
+    error "route: the global route has overflow in $overflow gcells"
 }
 if {$worst_setup < -20} {
     error "route: setup misses by $worst_setup ps after the global route"
