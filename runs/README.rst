@@ -7,8 +7,10 @@ clocks and placement parasitics, scan flops and the RTL's clock gates in
 place, and the functional constraints with their 5% derates and clock
 uncertainties. Slacks are WNS / TNS in ps, and hold is the worst hold slack
 over all clocks. Overflow is the total of a trial global route where one
-was run. No run has reached detailed routing, so there is no DRC count yet.
-Area is the standard-cell area after placement, and utilization follows the
+was run. The routed lane differs in that its clocks are propagated through
+the built trees, its slacks come from the flow's own extraction, its DRC
+count is the router's and its area is taken after routing.
+Area is otherwise the standard-cell area after placement, and utilization follows the
 project's metric (cells over the core for the lane, cells and SRAMs over the
 core less lanes and plain channels for the top). Every top figure rests on
 the lane's abstract and on the SRAMs' typical-only view, so it is an
@@ -149,6 +151,18 @@ estimate.
      - n/a
      - 14,912.5
      - 63.1%
+   * - `Lane, clock trees and routing <lane_route.rst>`_
+     - 44993cd, route-lane
+     - lane, routed
+     - -2.2 / -3.3
+     - +2.6 / 0
+     - n/a
+     - +1,225.2 / 0
+     - -0.9
+     - 0
+     - 0
+     - 15,458.6
+     - 65.4%
    * - `Top, final placement <top_final_place.rst>`_
      - e50cdd1, place-top and band-route-top
      - top, placed
