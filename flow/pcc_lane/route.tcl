@@ -67,7 +67,7 @@ write_clock_summary $build_dir/7_route_first.summary {pclk pclk2 rclk}
 # moves or resizes lose their wires before the incremental route.
 set before [placed_cells]
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 
 # The repair leaves a few probe inputs whose port drives the register alone.
 # Each gets one buffer at its D pin a round, while setup keeps 30 ps for it.
