@@ -47,7 +47,7 @@ review, rows S1 to S5 from a second one.
      - Four-phase apply handshake; each side idles on its own reset; ring
        reset keeps the active selects, pclk reset restores the defaults,
        an apply during the pclk reset is refused.
-     - bench ``test=resets``
+     - bench ``test=resets``, ``test=reset_sweep``
    * - R5
      - high
      - A select change between the two crossbar stages sent a mixture of old
@@ -77,12 +77,13 @@ review, rows S1 to S5 from a second one.
        crossed at the spine's west face.
      - The first merger level sits under each lane pair, so about 662 nets
        cross each side, and the band is sized from that count.
-     - top global route, congestion map in runs/
+     - trial global route of the placed top (overflow 4), record in runs/
    * - R9
      - medium
      - SRAM ``wclk`` late by 120 ps gave -159 ps of FIFO write hold.
      - One-sided skew, SRAM write clocks 0 to 120 ps early.
-     - own skew script, flat hold at the fast corner
+     - own skew script and flat hold at the fast corner, not run yet (no
+       clock tree at the top)
    * - R10
      - medium
      - No utilization metric, and a lane area estimate that was too low.
@@ -94,7 +95,7 @@ review, rows S1 to S5 from a second one.
      - The lane's pclk2 ports had no pclk2 at the boundary.
      - The lane's reset carries the divider phase; lane-to-top pclk2 paths
        get a multicycle of 2; flat timing is the reference.
-     - divider phase test, flat timing
+     - divider phase test (``make tests``); flat timing not run yet
    * - R12
      - low
      - At ``GROUPS`` = 30 the tag started mid-byte.
@@ -105,7 +106,8 @@ review, rows S1 to S5 from a second one.
      - low
      - A 32-bit run count wrapped after 2^32 idle windows.
      - The count saturates, is sent, and a new run starts.
-     - proof or unit test of the saturation
+     - own test ``make -C tests counter-limits`` (run count forced near
+       2^32 - 1, saturated record checked at the egress)
    * - R14
      - low
      - Generated clocks on the gate after the divider.
@@ -141,10 +143,14 @@ review, rows S1 to S5 from a second one.
        was copying it.
      - The shadow selects are not reset by the ring reset; a select write
        during an apply is refused.
-     - bench ``test=resets``
+     - bench ``test=reset_sweep``, ``test=resets``
    * - S5
      - medium
      - At 62% top utilization the south band is about 37 um high, and only
        about 650 horizontal tracks cross the SRAMs for some 662 nets.
-     - Open: the band is sized at floorplanning and judged at global route.
-     - top placement and global route
+     - Open. The band is sized from the nets that cross it (about 900 at
+       placement) to 58.8 um, which a trial global route carries, and the
+       top's utilization (31.4%) is listed as a miss. Splitting the read
+       words into halves was not taken, since the band would still exceed
+       the SRAMs' height and stay far below 62%.
+     - top placement and trial global route (runs/)
