@@ -152,17 +152,17 @@ estimate.
      - 14,912.5
      - 63.1%
    * - `Lane, clock trees and routing <lane_route.rst>`_
-     - 44993cd, route-lane
+     - a234f3a, route-lane
      - lane, routed
-     - -2.2 / -3.3
-     - +2.6 / 0
+     - -2.2 / -3.4
+     - +2.8 / 0
      - n/a
      - +1,225.2 / 0
      - -0.9
      - 0
      - 0
-     - 15,458.6
-     - 65.4%
+     - 15,410.6
+     - 65.2%
    * - `Top, final placement <top_final_place.rst>`_
      - e50cdd1, place-top and band-route-top
      - top, placed

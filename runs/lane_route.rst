@@ -1,10 +1,10 @@
 Lane, clock trees and routing
 =============================
 
-Run: 44993cd, ``make route-lane`` (the clock tree stage from e90aaeb, whose
+Run: a234f3a, ``make route-lane`` (the clock tree stage from e90aaeb, whose
 tree script is the same), at ``GROUPS`` = 31, from the final placement.
 Stage times were 46 s for the trees and their repair, 13 s for the global
-route and 42 s for the detailed route with its hold round and fill.
+route and 56 s for the detailed route with its hold round and fill.
 
 Clock trees
 -----------
@@ -93,12 +93,13 @@ Detailed route
 --------------
 
 The detailed route ends with no violations and no antenna violations, on
-875,006 um of wire. Timing on the extracted wires (the platform's rules)
+874,566 um of wire. Timing on the extracted wires (the platform's rules)
 still missed hold by 32.7 ps at probe inputs whose port drives the register
 directly, which hold repair had left alone. The route stage therefore repairs
 hold once more on the extracted wires, buffers the last three such inputs by
-hand at their D pins, and routes again incrementally (832 cells added, moved
-or resized). From ``build/pcc_lane/7_route_worst_paths.txt``::
+hand at their D pins, and routes again incrementally (158 cells added, moved
+or resized). A first version of the round aimed 5 ps past hold and touched
+832 cells for the same slacks. From ``build/pcc_lane/7_route_worst_paths.txt``::
 
    clock    slack_ps  cells  start -> end
    pclk         -2.2      4  probe_data[900] -> probe_nets[900]$_DFF_P_/D
@@ -127,7 +128,7 @@ or resized). From ``build/pcc_lane/7_route_worst_paths.txt``::
      - 16.5
      - 26.2
      - 21.8
-     - 21.8
+     - 21.9
    * - rclk insertion (ps)
      - 233 to 237
      - 244 to 248
@@ -137,12 +138,12 @@ or resized). From ``build/pcc_lane/7_route_worst_paths.txt``::
      - -0.5 / -1.3
      - -10.2 / -181.4
      - -2.0 / -2.0
-     - -2.2 / -3.3
+     - -2.2 / -3.4
    * - pclk2 setup WNS
      - +25.9
      - +24.4
      - +22.3
-     - +2.6
+     - +2.8
    * - rclk setup WNS
      - +1,225.6
      - +1,211.7
@@ -152,15 +153,15 @@ or resized). From ``build/pcc_lane/7_route_worst_paths.txt``::
      - -32.4 / -111.0
      - -35.8 / -132.7
      - -32.7 / -142.0
-     - -0.9 / -1.6
+     - -0.9 / -1.0
    * - Hold WNS (pclk2, rclk)
      - +20.8, +62.6
      - +18.5, +52.4
      - +19.0, +33.9
-     - +28.6, +34.0
+     - +24.0, +34.0
 
-The routed lane has 87,472 cells (without taps, fill and decaps) on
-15,458.6 um2, 65.4% of the core, and 5.6% of its cells are SLVT.
+The routed lane has 86,826 cells (without taps, fill and decaps) on
+15,410.6 um2, 65.2% of the core, and 5.6% of its cells are SLVT.
 
 The divider on the scan chain
 -----------------------------
@@ -184,7 +185,9 @@ Open
   0.9 ps. Their window is narrow because the input budget counts from the
   mean clock arrival, and 5% of the 450 ps insertion either way comes off
   both ends.
-* The hold round's padding took pclk2's setup slack from 22 to 2.6 ps.
+* The hold round resized the buffer that ``prst_n`` shares among its loads
+  from BUFx3 in SLVT to BUFx2 in RVT, for hold at the other loads, and so
+  took the pclk2 reset register's setup slack from 22.3 to 2.8 ps.
 * The lane's 457 ps leaves the top about 190 ps of the 650 ps pclk budget.
   The next step down is a larger clock gate on the queue's branches.
 * The figures are the flow's own, on OpenROAD's extraction. Sign-off's
