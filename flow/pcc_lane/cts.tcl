@@ -11,7 +11,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # The placer pulls the clock selects and the divider toward the scan and
 # reset pins on the west edge, some 95 um from pclk's pin in the middle of
 # the north edge, and both trees then start there. We move pclk's select,
-# the divider with its toggle gate and pclk2's select under the pin first.
+# the divider with its toggle gate and run flop, and pclk2's select under
+# the pin first.
 set block [ord::get_db_block]
 set divider [$block findInst [get_full_name [get_cells -of_objects [divider_output u_clk.divided_clock*]]]]
 
