@@ -1,6 +1,6 @@
 # Continuous integration: the README's test command is 'make ci'
 
-.PHONY: ci ci-flow check-place check-place-cases tools-present
+.PHONY: ci ci-flow ci-route check-place check-place-cases check-route check-route-cases tools-present
 
 include tools/sim.mk
 
@@ -12,6 +12,24 @@ tools-present:
 
 # full-size flow as far as it goes today: both levels placed
 ci-flow: place-lane abstract-lane place-top
+
+# The lane goes on through its clock tree and detailed routing; the top is
+# placed only, since its routing waits for a routed lane's views.
+ci-route: route-lane
+
+# routed slack, DRC and antenna counts of the lane, misses only where signoff/pending lists them
+check-route:
+	python3 scripts/check_route.py --level pcc_lane --summary build/pcc_lane/7_route.summary
+
+# the same check on its own cases
+check-route-cases:
+	@if python3 scripts/check_route.py --level pcc_lane --summary tests/cases/route/summary_bad.txt --pending /dev/null; then \
+	  echo "check_route passed a negative slack and a DRC count"; exit 1; fi
+	@if python3 scripts/check_route.py --level pcc_lane --summary tests/cases/route/summary_bad.txt \
+	  --pending tests/cases/route/pending_stale.txt; then echo "check_route passed a stale row"; exit 1; fi
+	@python3 scripts/check_route.py --level pcc_lane --summary tests/cases/route/summary_bad.txt \
+	  --pending tests/cases/route/pending_open.txt > /dev/null || { echo "check_route failed listed misses"; exit 1; }
+	@echo "check_route cases: 3 of 3 as expected"
 
 # placed slack of every clock, misses only where signoff/pending lists them
 check-place:
@@ -36,9 +54,11 @@ ci:
 	$(MAKE) tools-present
 	$(MAKE) tests
 	$(MAKE) bench
-	$(MAKE) check-place-cases check-floorplan-cases
+	$(MAKE) check-place-cases check-route-cases check-floorplan-cases
 	$(MAKE) ci-flow
 	$(MAKE) check-place
+	$(MAKE) ci-route
+	$(MAKE) check-route
 	$(MAKE) check-floorplan
 	$(MAKE) early-lane
 	$(MAKE) early-top
