@@ -1,5 +1,6 @@
 # Simulator for the project's own tests (Poppy, four-state)
 POPPY ?= poppy
+SIMULATOR := $(POPPY)
 
 # $(call sim_run,FILES,TOP,PLUSARGS)
 sim_run = $(POPPY) sim $(1) --top $(2) $(3)
