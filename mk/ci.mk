@@ -6,7 +6,7 @@ include tools/sim.mk
 
 # every command that the checks and the flow call
 tools-present:
-	@for tool in make python3 signoff verilator $(SYNTH) $(PNR) $(OPENROAD) $(POPPY); do \
+	@for tool in make python3 signoff verilator $(SYNTH) $(PNR) $(OPENROAD) $(SIMULATOR); do \
 	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; exit 1; }; \
 	done
 
