@@ -4,7 +4,7 @@ Holzminden-PCC interface
 This document gives what is seen at the ports and registers of the concentrator
 (`pcc`) and of its lane partition (`pcc_lane`). It is complete enough to verify
 from: the testbench and the reference model are written from it and from the
-plan. Sizes follow from the sizing parameter ``GROUPS`` (now 32), set in
+plan. Sizes follow from the sizing parameter ``GROUPS`` (now 31), set in
 ``rtl/pcc_pkg.sv``. A byte count written as a formula holds for any ``GROUPS``
 in 16 to 34.
 

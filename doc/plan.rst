@@ -94,8 +94,14 @@ pins, so they meet the data in the change stage. The closing sample is in
 the change register during cycle 4. If that cycle ends on a pclk2 edge, the
 hand-off register takes the window at edge 5. Otherwise the window waits one
 cycle in the window's registers and is taken at edge 6. Every later stage is
-therefore 5 or 6 plus a multiple of 2, by pclk2 phase. The first queue write
-was measured at 13 and 14 pclk for the two phases in simulation of the lane.
+therefore 5 or 6 plus a multiple of 2, by pclk2 phase.
+
+Note that in RTL simulation the divided clocks come from flops and so rise
+a delta cycle after pclk. A pclk register feeding a pclk2 register then
+passes its new value on a shared edge, and in the phase where edge 5 is not
+a pclk2 edge the window reaches the queue two cycles early (queue entry at
+12, SRAM write at 16). The records are the same in both cases; the table
+gives the hardware's timing, which the routed netlist is held to.
 The figures hold with an empty queue and ``fifo_ready`` high. A flush that
 completes a third word in one aligner cycle sends that word one pclk2 cycle
 later.
@@ -256,7 +262,9 @@ before its FIFO write, most of these stages overlap the word's way to the
 FIFO. The testbench measures the latency (``FIGURE stall_latency_pclk``) as
 the stall's first high cycle at the port less the FIFO write cycle ``W`` of
 the crossing word, and the specification's limit is 4. The stall run
-measured 1 pclk cycle (``make bench`` at ``GROUPS`` = 31).
+measured 1 pclk cycle (``make bench`` at ``GROUPS`` = 31) in the phase that
+simulates as the hardware runs, and -1 in the other, which the simulation
+advances by two cycles as noted above.
 
 Clocks and dividers
 -------------------
