@@ -101,7 +101,7 @@ a delta cycle after pclk. A pclk register feeding a pclk2 register then
 passes its new value on a shared edge, and in the phase where edge 5 is not
 a pclk2 edge the window reaches the queue two cycles early (queue entry at
 12, SRAM write at 16). The records are the same in both cases; the table
-gives the hardware's timing, which the routed netlist is held to.
+gives the timing with real clock trees, as static timing sees it.
 The figures hold with an empty queue and ``fifo_ready`` high. A flush that
 completes a third word in one aligner cycle sends that word one pclk2 cycle
 later.
