@@ -183,3 +183,6 @@ overflow by ``make trial-route-lane``. Their pictures are
 `pcc_lane_place.png <pcc_lane_place.png>`_ and
 `pcc_place.png <pcc_place.png>`_. The scripts and tools that run each step
 are listed in tools/README.rst.
+
+The choice of ``GROUPS`` from the first synthesis is recorded in
+`groups.rst <groups.rst>`_.
