@@ -36,6 +36,18 @@ proc read_constraints {} {
     set_wire_rc -clock -layer M5
 }
 
+# In shift mode the router's timer infers a clock-gating check where a
+# clock select takes sclk beside a divider's output, which sclk clocks too;
+# it misses by some 5 ns and would send hold padding into the divided
+# clocks' roots. The sign-off's timer infers no such check, and the selects
+# are static in either mode, so the shift-mode ECO drops the inferred
+# checks. The shift balance keeps them: the check ends the divider's data
+# path at the select, which would otherwise reach the registers' clock pins
+# and stand in their arrival figures.
+proc drop_inferred_gating_checks {} {
+    set_disable_inferred_clock_gating [get_cells *]
+}
+
 # Extracted wires, read for every corner of the session. The kit has one set
 # of extraction rules.
 proc read_parasitics {file_name} {

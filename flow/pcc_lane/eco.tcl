@@ -1,13 +1,16 @@
-# Lane ECO on the routed database: the last setup and hold misses
+# Lane ECO on the routed database, after the shift-mode one: the last
+# functional setup and hold misses
 
 source flow/common.tcl
 source flow/stage_reports.tcl
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_shift.odb
 set ::clock_tree_built 1
+# The wires are read before the constraints, whose port budgets take as
+# reference the register nearest the mean clock arrival as timed then.
+read_parasitics $build_dir/7_shift.spef
 read_constraints
 set_propagated_clock [all_clocks]
-read_parasitics $build_dir/7_route.spef
 
 proc placed_cells {} {
     set cells [dict create]

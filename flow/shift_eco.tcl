@@ -1,0 +1,188 @@
+# Shift-mode hold ECO on a level's routed database
+#
+# The flow repairs timing in the functional mode. In shift mode sclk reaches
+# every register through the clock selects, whose trees differ in depth, so
+# register pairs that share a tree in the functional mode, and the scan
+# inputs, can miss hold there. This session reads the shift-mode SDC, pads
+# the hold misses at both corners, away from the functional mode's critical
+# endpoints (flow/critical_endpoints.tcl), and routes the new cells; the
+# functional ECO runs after it on the result.
+
+source flow/common.tcl
+
+set routing_layers [dict create pcc_lane {M2-M6 M4-M6} pcc {M2-M7 M4-M7}]
+if {![dict exists $routing_layers $design]} {
+    error "shift eco: no routing layers for $design"
+}
+lassign [dict get $routing_layers $design] signal_layers clock_layers
+
+read_db $build_dir/7_route.odb
+set ::clock_tree_built 1
+# The wires are read before the constraints, whose port budgets take as
+# reference the register nearest the mean clock arrival as timed then.
+read_parasitics $build_dir/7_route.spef
+read_constraints
+drop_inferred_gating_checks
+set_propagated_clock [all_clocks]
+
+proc placed_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $cells
+}
+
+# Worst hold slack and the count of missing endpoints, over both corners.
+proc hold_figures {} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        error "shift eco: no hold paths"
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set missing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+    return [list $worst $missing]
+}
+
+# Nets on the functional mode's critical paths take no shift-mode buffer;
+# their misses stay for the report.
+set protected_pins {}
+set protected_nets {}
+set critical [open $build_dir/7_route.critical]
+foreach line [split [read $critical] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line kind name
+    set pin [get_pins $name]
+    if {$kind eq "endpoint"} {
+        lappend protected_pins [get_full_name $pin]
+    } elseif {$kind ne "path"} {
+        error "shift eco: unknown line in 7_route.critical: $line"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        lappend protected_nets [get_full_name $net]
+    }
+}
+close $critical
+set protected_nets [lsort -unique $protected_nets]
+if {[llength $protected_nets]} {
+    set_dont_touch [get_nets $protected_nets]
+}
+puts "shift eco: [llength $protected_nets] nets of [llength $protected_pins] functional endpoints kept"
+
+lassign [hold_figures] hold_before missing_before
+puts "shift eco: before, hold [format %.1f $hold_before] ps on $missing_before endpoints"
+
+# edits
+remove_fillers
+set before [placed_cells]
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+
+# What repair leaves takes one buffer at the endpoint a round; sclk's
+# period leaves setup far from binding in this mode.
+set padded 0
+for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $paths]} {
+        break
+    }
+    foreach path $paths {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port] || [get_full_name $pin] in $protected_pins} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+          -buffer_name shift_hold_pad_$padded -net_name shift_hold_pad_net_$padded
+        incr padded
+    }
+}
+puts "shift eco: $padded hold buffers put in by hand"
+
+if {[llength $protected_nets]} {
+    unset_dont_touch [get_nets $protected_nets]
+}
+
+# Unchanged cells are locked, so legalization moves only the new ones.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "shift eco: $touched cells added, moved or resized"
+
+# route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -end_incremental
+detailed_route -output_drc $build_dir/7_shift.drc -verbose 1
+
+set antenna_nets [check_antennas -report_file $build_dir/7_shift.antenna]
+if {$antenna_nets > 0} {
+    repair_antennas
+    detailed_route -output_drc $build_dir/7_shift.drc -verbose 1
+    set antenna_nets [check_antennas -report_file $build_dir/7_shift.antenna]
+}
+
+# fill
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# The database is written before the extraction, which drops the router's
+# patches from it.
+write_stage 7_shift
+extract_to $build_dir/7_shift.spef
+
+lassign [hold_figures] hold_after missing_after
+set kept_missing 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    if {[get_full_name [get_property $path endpoint]] in $protected_pins} {
+        incr kept_missing
+    }
+}
+puts "shift eco: after, hold [format %.1f $hold_after] ps on $missing_after endpoints"
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/7_shift.timing
+
+set summary [open $build_dir/7_shift.summary w]
+puts $summary [format "%-28s %.1f" shift_hold_before_ps $hold_before]
+puts $summary [format "%-28s %d" shift_hold_missing_before $missing_before]
+puts $summary [format "%-28s %.1f" shift_hold_after_ps $hold_after]
+puts $summary [format "%-28s %d" shift_hold_missing_after $missing_after]
+puts $summary [format "%-28s %d" shift_hold_missing_kept $kept_missing]
+puts $summary [format "%-28s %d" shift_eco_cells $touched]
+puts $summary [format "%-28s %d" shift_hand_buffers $padded]
+puts $summary [format "%-28s %s" antenna_nets $antenna_nets]
+close $summary
