@@ -46,8 +46,6 @@ pcc_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 pcc_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD_ROOT)/pcc_lane/pcc_lane.lef
 pcc_LAYOUT_LIBS := $(BUILD_ROOT)/pcc_lane/pcc_lane_slow.lib
 pcc_LAYOUT_FAST_LIBS := $(BUILD_ROOT)/pcc_lane/pcc_lane_fast.lib
-# The top buffers its bare ports by its own procedure; the lane by buffer_ports.
-pcc_PORT_SCRIPTS := flow/port_buffers.tcl
 
 # The stem of a stage target names the level: place-lane works on pcc_lane.
 D = $(design_$*)
@@ -115,7 +113,7 @@ pdn-%: floorplan-%
 	$(call stage,$(B)/3_pdn.odb,$(pdn_inputs),$(layout_settings),$(pdn_command))
 
 # placement, its reports and a picture
-place_inputs = $(B)/3_pdn.odb $(F)/place.tcl flow/common.tcl flow/scan_chains.tcl $($(D)_PORT_SCRIPTS) flow/picture.tcl \
+place_inputs = $(B)/3_pdn.odb $(F)/place.tcl flow/common.tcl flow/scan_chains.tcl flow/picture.tcl \
   $($(D)_LAYOUT_LIBS) $(SDC)
 place_command = $(layout_env) $(call pnr_run,$(F)/place.tcl,$(B)/4_place.log) > /dev/null && \
   $(layout_env) PICTURE_STAGE=4_place PICTURE_NAME=place $(call picture_run,flow/picture.tcl,$(B)/4_place_picture.log) > /dev/null
@@ -152,19 +150,23 @@ route-%: groute-%
 	$(call stage,$(B)/7_route.odb,$(route_inputs),$(layout_settings),$(route_command))
 	@cat $(B)/7_route.summary
 
-# ECO on the routed database: shift-mode hold first, then the functional
-# misses
-eco_inputs = $(B)/7_route.odb $(B)/7_route.spef flow/critical_endpoints.tcl flow/shift_eco.tcl $($(D)_PORT_SCRIPTS) constraints/$(D).shift.sdc $(F)/eco.tcl \
+# ECO on the routed database. The lane pads shift-mode hold first, away
+# from the functional critical paths, and then mends the functional misses;
+# the top mends only the functional ones, since its shift-mode pass broke
+# functional setup in trial and stays open.
+eco_inputs_lane = flow/critical_endpoints.tcl flow/shift_eco.tcl constraints/$(D).shift.sdc
+eco_inputs = $(B)/7_route.odb $(B)/7_route.spef $(eco_inputs_$*) $(F)/eco.tcl \
   $(wildcard $(F)/tree_reports.tcl) flow/common.tcl flow/stage_reports.tcl \
   $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC)
-eco_command = $(layout_env) $(fast_env) $(call pnr_run,flow/critical_endpoints.tcl,$(B)/7_critical.log) > /dev/null && \
+eco_shift_lane = $(layout_env) $(fast_env) $(call pnr_run,flow/critical_endpoints.tcl,$(B)/7_critical.log) > /dev/null && \
   $(layout_env) $(fast_env) SDC_FILE=constraints/$(D).shift.sdc \
     $(call pnr_run,flow/shift_eco.tcl,$(B)/7_shift.log) > /dev/null && \
-  $(layout_env) $(fast_env) $(call pnr_run,$(F)/eco.tcl,$(B)/8_eco.log) > /dev/null
+  cat $(B)/7_shift.summary &&
+eco_command = $(eco_shift_$*) $(layout_env) $(fast_env) $(call pnr_run,$(F)/eco.tcl,$(B)/8_eco.log) > /dev/null
 
 eco-%: route-%
 	$(call stage,$(B)/8_eco.odb,$(eco_inputs),$(layout_settings),$(eco_command))
-	@cat $(B)/7_shift.summary $(B)/8_eco.summary
+	@cat $(B)/8_eco.summary
 
 # final views: database, DEF, netlist, extracted wires and GDS
 last_stage_lane := 8_eco

@@ -425,46 +425,16 @@ foreach {name select others timed tree_lead} $trees loads $loads_of {
 # registers beside the dividers
 # The dividers are clocked at the root and the registers around them near
 # the target, some 550 ps later. The run flop drives the dividers' next
-# state and takes the reset pipeline from registers in the middle of the
-# spine, some 130 um away. It is hung on the tree net nearby whose arrival
-# is nearest to two thirds of the way from the dividers to the target,
-# while the short paths from the dividers take hold buffers. egress_phase's
-# register, which takes the dividers' state too, was hung there as well,
-# 109 ps before the other port registers, which the port skew limit of the
-# specification does not allow; it now stays on the tree.
+# state and egress_phase's register takes the dividers' state, while both
+# also take the reset pipeline from registers in the middle of the spine,
+# some 130 um away. Each is hung on the tree net nearby whose arrival is
+# nearest to two thirds of the way from the dividers to the target: hung
+# midway, egress_phase missed setup from the reset pipeline by 25 ps on the
+# global route, while the short paths from the dividers take hold buffers.
 set hang_target [expr {[get_property [pin_of [lindex $dividers 0] CLK] arrival_max_rise] \
   + 0.67 * ($target - [get_property [pin_of [lindex $dividers 0] CLK] arrival_max_rise])}]
 set padding_names [lmap name $padding {[$block findInst $name] getName}]
-# A reader that drives an output port stays on the tree, since the port's
-# budget counts from the mean of the port registers (egress_phase); its hold
-# from the dividers is padded after the repairs, below.
-proc drives_port {inst} {
-    set net [output_net $inst]
-    for {set step 0} {$step < 6 && $net ne "NULL"} {incr step} {
-        if {[llength [$net getBTerms]]} {
-            return 1
-        }
-        set next NULL
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && ([string match BUF* [$master getName]] || [string match INV* [$master getName]])} {
-                set next [output_net [$iterm getInst]]
-            }
-        }
-        set net $next
-    }
-    return 0
-}
-set port_readers {}
-set neighbours [list $run_flop]
-foreach reader [divider_readers $dividers] {
-    if {[drives_port $reader]} {
-        lappend port_readers $reader
-    } elseif {$reader ni $neighbours} {
-        lappend neighbours $reader
-    }
-}
-puts "cts: port registers behind the dividers: [lmap reader $port_readers {$reader getName}]"
+set neighbours [lsort -unique [concat [list $run_flop] [divider_readers $dividers]]]
 foreach register $neighbours {
     set box [$register getBBox]
     set best ""
@@ -522,49 +492,6 @@ repair_timing -setup
 retime
 repair_timing -hold -hold_margin 0
 
-# side inputs of the port registers behind the dividers
-# Such a register takes the dividers' state, clocked at the root some
-# 550 ps before it, and the reset pipeline, whose setup binds, in one gate,
-# so repair can't pad its D pin. Buffers go before the last gate input on
-# the hold path whose setup keeps 60 ps more than the hold it lacks, until
-# hold keeps 15 ps at both corners.
-set side_buffers 0
-foreach reader $port_readers {
-    set endpoint [pin_of $reader D]
-    while {$side_buffers < 120} {
-        set paths [find_timing_paths -path_delay min -to $endpoint -slack_max 15]
-        if {![llength $paths]} {
-            break
-        }
-        set path [lindex $paths 0]
-        set lacking [expr {15 - [get_property $path slack]}]
-        set pins {}
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
-                lappend pins $pin
-            }
-        }
-        set chosen ""
-        foreach pin [lreverse [lrange $pins 1 end-1]] {
-            set setup_paths [find_timing_paths -path_delay max -through $pin]
-            if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] >= 60 + $lacking} {
-                set chosen $pin
-                break
-            }
-        }
-        if {$chosen eq ""} {
-            error "cts: no gate input on the hold path to [get_full_name $endpoint] keeps setup for padding"
-        }
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $chosen \
-          -buffer_name divider_side_pad -net_name divider_side_pad_net
-        incr side_buffers
-        estimate_parasitics -placement
-    }
-    set slack [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
-    puts [format "cts: %s hold %.1f ps after %d side buffers" [$reader getName] $slack $side_buffers]
-}
-
 # legalization
 detailed_placement
 check_placement -verbose
@@ -582,7 +509,6 @@ write_pin_summary $build_dir/5_cts.summary
 set summary [open $build_dir/5_cts.summary a]
 puts $summary [format "%-28s %d" tree_cells $tree_cells]
 puts $summary [format "%-28s %d" repair_cells [expr {[count_instances] - $cells_before - $tree_cells}]]
-puts $summary [format "%-28s %d" divider_side_buffers $side_buffers]
 close $summary
 
 write_stage 5_cts

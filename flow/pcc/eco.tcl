@@ -1,17 +1,14 @@
-# Top ECO on the routed database, after the shift-mode one: the last
-# functional setup and hold misses
+# Top ECO on the routed database: the last setup and hold misses
 
 source flow/common.tcl
 source flow/stage_reports.tcl
 source $flow_dir/tree_reports.tcl
 
-read_db $build_dir/7_shift.odb
+read_db $build_dir/7_route.odb
 set ::clock_tree_built 1
-# The wires are read before the constraints, whose port budgets take as
-# reference the register nearest the mean clock arrival as timed then.
-read_parasitics $build_dir/7_shift.spef
 read_constraints
 set_propagated_clock [all_clocks]
+read_parasitics $build_dir/7_route.spef
 
 proc placed_cells {} {
     set cells [dict create]
@@ -89,12 +86,6 @@ for {set round 0} {$round < 8} {incr round} {
     }
 }
 puts "eco: $merged buffers before merging gates"
-
-# Every switching port keeps a buffer of its own, in case a repair has
-# taken one away.
-source flow/port_buffers.tcl
-set port_buffers [buffer_bare_ports {pclk rclk sclk} BUFx4_ASAP7_75t_R]
-puts "eco: $port_buffers port buffers"
 
 # Unchanged cells are locked, so legalization moves only the new and
 # resized ones.
@@ -184,7 +175,6 @@ puts $summary [format "%-28s %d" drc_violations $violations]
 puts $summary [format "%-28s %s" antenna_nets $antenna_nets]
 puts $summary [format "%-28s %d" eco_cells $touched]
 puts $summary [format "%-28s %d" merge_buffers $merged]
-puts $summary [format "%-28s %d" port_buffers $port_buffers]
 puts $summary [format "%-28s %.1f" setup_before_ps $setup_before]
 puts $summary [format "%-28s %.1f" hold_before_ps $hold_before]
 close $summary

@@ -82,12 +82,6 @@ repair_timing -setup
 # A second pass sizes them.
 repair_timing -setup
 
-# port buffers
-# Every switching port meets a buffer first; the repairs above leave some
-# input ports on logic and some outputs read inside.
-source flow/port_buffers.tcl
-puts "place: [buffer_bare_ports {pclk rclk sclk} BUFx4_ASAP7_75t_R] port buffers"
-
 # legalization
 detailed_placement
 optimize_mirroring
