@@ -48,8 +48,26 @@ module pcc_clk (
       divider_n <= 2'b11;
   end
 
+  // egress_phase comes from a copy of the run flag and the count, held in
+  // registers of its own. The divider's registers are clocked at the root
+  // of the pclk tree, ahead of every other register, and egress_phase's
+  // register, which drives a port, must be clocked with the other port
+  // registers: reading the divider itself, it had to sit between the two,
+  // 109 ps from their mean against a limit of 33 ps. The copy is kept from
+  // being merged into the divider's registers, which it equals.
+  (* keep *) logic       phase_run;
+  (* keep *) logic [1:0] phase_n;
+
   always_ff @(posedge clock_pclk) begin
-    egress_phase <= divider_enable && (!divider_run || (divider_n == 2'b10));
+    phase_run <= divider_enable;
+    if (phase_run)
+      phase_n <= phase_n + 2'b01;
+    else
+      phase_n <= 2'b11;
+  end
+
+  always_ff @(posedge clock_pclk) begin
+    egress_phase <= divider_enable && (!phase_run || (phase_n == 2'b10));
   end
 
   // divided roots

@@ -425,12 +425,14 @@ foreach {name select others timed tree_lead} $trees loads $loads_of {
 # registers beside the dividers
 # The dividers are clocked at the root and the registers around them near
 # the target, some 550 ps later. The run flop drives the dividers' next
-# state and egress_phase's register takes the dividers' state, while both
-# also take the reset pipeline from registers in the middle of the spine,
-# some 130 um away. Each is hung on the tree net nearby whose arrival is
+# state and takes the reset pipeline from registers in the middle of the
+# spine, some 130 um away, as does any other register that reads the
+# dividers' state. Each is hung on the tree net nearby whose arrival is
 # nearest to two thirds of the way from the dividers to the target: hung
-# midway, egress_phase missed setup from the reset pipeline by 25 ps on the
-# global route, while the short paths from the dividers take hold buffers.
+# midway, such a register (egress_phase's, when it read the dividers)
+# missed setup from the reset pipeline by 25 ps on the global route, while
+# the short paths from the dividers take hold buffers. egress_phase now
+# reads a copy of the count on the ordinary tree (the RTL's clock unit).
 set hang_target [expr {[get_property [pin_of [lindex $dividers 0] CLK] arrival_max_rise] \
   + 0.67 * ($target - [get_property [pin_of [lindex $dividers 0] CLK] arrival_max_rise])}]
 set padding_names [lmap name $padding {[$block findInst $name] getName}]
