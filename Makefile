@@ -112,9 +112,10 @@ pdn_command = $(layout_env) $(call pnr_run,$(F)/pdn.tcl,$(B)/3_pdn.log) > /dev/n
 pdn-%: floorplan-%
 	$(call stage,$(B)/3_pdn.odb,$(pdn_inputs),$(layout_settings),$(pdn_command))
 
-# placement, its reports and a picture
+# placement, its reports and a picture; the top buffers its bare ports
+place_extra_top := flow/port_buffers.tcl
 place_inputs = $(B)/3_pdn.odb $(F)/place.tcl flow/common.tcl flow/scan_chains.tcl flow/picture.tcl \
-  $($(D)_LAYOUT_LIBS) $(SDC)
+  $($(D)_LAYOUT_LIBS) $(SDC) $(place_extra_$*)
 place_command = $(layout_env) $(call pnr_run,$(F)/place.tcl,$(B)/4_place.log) > /dev/null && \
   $(layout_env) PICTURE_STAGE=4_place PICTURE_NAME=place $(call picture_run,flow/picture.tcl,$(B)/4_place_picture.log) > /dev/null
 
@@ -122,11 +123,16 @@ place-%: pdn-%
 	$(call stage,$(B)/4_place.odb,$(place_inputs),$(layout_settings),$(place_command))
 	@cat $(B)/4_place.summary
 
-# clock trees, with timing repaired against them
-cts_inputs = $(B)/4_place.odb $(F)/cts.tcl $(wildcard $(F)/tree_reports.tcl) flow/shift_balance.tcl constraints/$(D).shift.sdc flow/common.tcl flow/stage_reports.tcl $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC)
+# clock trees, with timing repaired against them, and then sclk balanced in
+# shift mode: over the lane's clock selects, and at the top from its pin to
+# the selects and the lanes, by the lane's shift-mode view
+shift_script_lane := flow/shift_balance.tcl
+shift_script_top := flow/pcc/shift_tree.tcl
+shift_view_top = $(BUILD_ROOT)/pcc_lane/pcc_lane_shift_slow.lib
+cts_inputs = $(B)/4_place.odb $(F)/cts.tcl $(wildcard $(F)/tree_reports.tcl) $(shift_script_$*) constraints/$(D).shift.sdc flow/common.tcl flow/stage_reports.tcl $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC) $(shift_view_$*)
 cts_command = $(layout_env) $(fast_env) CTS_ARGS='$(CTS_ARGS)' $(call pnr_run,$(F)/cts.tcl,$(B)/5_cts.log) > /dev/null \
-  && $(layout_env) $(fast_env) SDC_FILE=constraints/$(D).shift.sdc \
-    $(call pnr_run,flow/shift_balance.tcl,$(B)/5_shift.log) > /dev/null
+  && $(layout_env) $(fast_env) SDC_FILE=constraints/$(D).shift.sdc LANE_SHIFT_VIEW='$(shift_view_$*)' \
+    $(call pnr_run,$(shift_script_$*),$(B)/5_shift.log) > /dev/null
 
 cts-%: place-%
 	$(call stage,$(B)/5_cts.odb,$(cts_inputs),$(layout_settings) $(CTS_ARGS),$(cts_command))
@@ -150,19 +156,17 @@ route-%: groute-%
 	$(call stage,$(B)/7_route.odb,$(route_inputs),$(layout_settings),$(route_command))
 	@cat $(B)/7_route.summary
 
-# ECO on the routed database. The lane pads shift-mode hold first, away
-# from the functional critical paths, and then mends the functional misses;
-# the top mends only the functional ones, since its shift-mode pass broke
-# functional setup in trial and stays open.
-eco_inputs_lane = flow/critical_endpoints.tcl flow/shift_eco.tcl constraints/$(D).shift.sdc
-eco_inputs = $(B)/7_route.odb $(B)/7_route.spef $(eco_inputs_$*) $(F)/eco.tcl \
+# ECO on the routed database. Each level pads shift-mode hold first, away
+# from the functional critical paths, and then mends the functional misses.
+eco_inputs = $(B)/7_route.odb $(B)/7_route.spef flow/critical_endpoints.tcl flow/shift_eco.tcl \
+  flow/shift_selects.tcl constraints/$(D).shift.sdc $(F)/eco.tcl \
   $(wildcard $(F)/tree_reports.tcl) flow/common.tcl flow/stage_reports.tcl \
   $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC)
-eco_shift_lane = $(layout_env) $(fast_env) $(call pnr_run,flow/critical_endpoints.tcl,$(B)/7_critical.log) > /dev/null && \
+eco_command = $(layout_env) $(fast_env) $(call pnr_run,flow/critical_endpoints.tcl,$(B)/7_critical.log) > /dev/null && \
   $(layout_env) $(fast_env) SDC_FILE=constraints/$(D).shift.sdc \
     $(call pnr_run,flow/shift_eco.tcl,$(B)/7_shift.log) > /dev/null && \
-  cat $(B)/7_shift.summary &&
-eco_command = $(eco_shift_$*) $(layout_env) $(fast_env) $(call pnr_run,$(F)/eco.tcl,$(B)/8_eco.log) > /dev/null
+  cat $(B)/7_shift.summary && \
+  $(layout_env) $(fast_env) $(call pnr_run,$(F)/eco.tcl,$(B)/8_eco.log) > /dev/null
 
 eco-%: route-%
 	$(call stage,$(B)/8_eco.odb,$(eco_inputs),$(layout_settings),$(eco_command))
@@ -189,13 +193,16 @@ final-%:
 	$(call stage,$(B)/final.gds,$(final_inputs),$(layout_settings) $(CELL_GDS),$(final_command))
 
 # the routed lane's LEF, and Liberty at the slow, typical and fast corners,
-# each corner in a session of its own
-abstract_inputs = $(B)/final.odb $(B)/final.spef $(F)/abstract.tcl flow/common.tcl $(SDC)
+# each corner in a session of its own, and a shift-mode view at the slow
+# corner for the top's scan clock balance
+abstract_inputs = $(B)/final.odb $(B)/final.spef $(F)/abstract.tcl flow/common.tcl $(SDC) constraints/$(D).shift.sdc
 abstract_corner = $(layout_env) CORNER=$(1) LIB_FILES='$(2)' \
   $(call pnr_run,$(F)/abstract.tcl,$(B)/10_abstract_$(1).log) > /dev/null
 abstract_command = $(call abstract_corner,slow,$(SLOW_LIBS)) && \
   $(call abstract_corner,typical,$(call corner_libs,TT)) && \
-  $(call abstract_corner,fast,$(call corner_libs,FF))
+  $(call abstract_corner,fast,$(call corner_libs,FF)) && \
+  $(layout_env) CORNER=slow VIEW_MODE=shift SDC_FILE=constraints/$(D).shift.sdc \
+    $(call pnr_run,$(F)/abstract.tcl,$(B)/10_abstract_shift_slow.log) > /dev/null
 
 abstract-%: final-%
 	$(call stage,$(B)/$(D).lef,$(abstract_inputs),$(layout_settings),$(abstract_command))

@@ -79,6 +79,42 @@ puts "shift eco: before, hold [format %.1f $hold_before] ps on $missing_before e
 remove_fillers
 set before [placed_cells]
 global_route -start_incremental
+
+# routed balance
+# The clock tree stage balances sclk over the clock selects on placement
+# estimates, and routing moves them apart: on the lane of 53df3c3's flow
+# the select with most registers came 12 ps ahead of the other two at the
+# slow corner, which moved the port budgets' reference register with it
+# and left probe inputs 5 ps short of shift-mode hold in the whole sign-off.
+# A select more than 8 ps ahead of the latest takes one SLVT BUFx2 at its
+# sclk pins at a time, some 15 ps. Only shift mode times these pins. The
+# top balances its selects together with the lanes at the clock tree stage
+# and keeps that distribution from repairs, so this is the lane's alone.
+set block [ord::get_db_block]
+source flow/shift_selects.tcl
+set balance_buffers 0
+set balance_rounds [expr {$design eq "pcc_lane" ? 4 : 0}]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set means [mean_by_select]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set moved 0
+    dict for {select mean} $means {
+        puts [format "shift eco: select %s at %.1f ps, latest %.1f ps" [$select getName] $mean $latest]
+        if {$latest - $mean > 8} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [sclk_pins $select] \
+              -buffer_name sclk_routed_delay -net_name sclk_routed_delay_net
+            incr balance_buffers
+            incr moved
+        }
+    }
+    if {!$moved} {
+        break
+    }
+}
+set means [mean_by_select]
+set select_spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+puts [format "shift eco: %d buffers at the selects, spread %.1f ps" $balance_buffers $select_spread]
+
 repair_timing -hold -hold_margin 5
 
 # What repair leaves takes one buffer at the endpoint a round; sclk's
@@ -92,6 +128,11 @@ for {set round 0} {$round < 4} {incr round} {
     foreach path $paths {
         set pin [get_property $path endpoint]
         if {[get_property $pin is_port] || [get_full_name $pin] in $protected_pins} {
+            continue
+        }
+        # an endpoint whose net lies on a kept path is kept too
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [get_full_name $net] in $protected_nets} {
             continue
         }
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
@@ -169,7 +210,9 @@ extract_to $build_dir/7_shift.spef
 lassign [hold_figures] hold_after missing_after
 set kept_missing 0
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    if {[get_full_name [get_property $path endpoint]] in $protected_pins} {
+    set pin [get_property $path endpoint]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[get_full_name $pin] in $protected_pins || ($net ne "" && [get_full_name $net] in $protected_nets)} {
         incr kept_missing
     }
 }
@@ -184,5 +227,7 @@ puts $summary [format "%-28s %d" shift_hold_missing_after $missing_after]
 puts $summary [format "%-28s %d" shift_hold_missing_kept $kept_missing]
 puts $summary [format "%-28s %d" shift_eco_cells $touched]
 puts $summary [format "%-28s %d" shift_hand_buffers $padded]
+puts $summary [format "%-28s %d" select_balance_buffers $balance_buffers]
+puts $summary [format "%-28s %.1f" select_spread_ps $select_spread]
 puts $summary [format "%-28s %s" antenna_nets $antenna_nets]
 close $summary

@@ -1,14 +1,17 @@
-# Top ECO on the routed database: the last setup and hold misses
+# Top ECO on the routed database, after the shift-mode one: the last
+# functional setup and hold misses
 
 source flow/common.tcl
 source flow/stage_reports.tcl
 source $flow_dir/tree_reports.tcl
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_shift.odb
 set ::clock_tree_built 1
+# The wires are read before the constraints, whose port budgets take as
+# reference the register nearest the mean clock arrival as timed then.
+read_parasitics $build_dir/7_shift.spef
 read_constraints
 set_propagated_clock [all_clocks]
-read_parasitics $build_dir/7_route.spef
 
 proc placed_cells {} {
     set cells [dict create]
@@ -37,6 +40,53 @@ puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold
 remove_fillers
 set before [placed_cells]
 global_route -start_incremental
+
+# surplus hold buffers
+# The stages before this one repaired hold with the port budgets' reference
+# register chosen before the wires were read, and left some probe inputs
+# with more hold buffers than they need: on the flow of this commit one
+# probe input to a lane kept 31 ps of hold at the fast corner and missed
+# setup by 8.5 ps behind seven of them. On a setup miss, a hold buffer of
+# the path goes while the endpoint keeps 20 ps of hold, about one and a half
+# buffers at the fast corner, and the net that is left loses its wires.
+set block [ord::get_db_block]
+set surplus 0
+set surplus_nets {}
+for {set round 0} {$round < 4} {incr round} {
+    set removed 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 3] {
+        set endpoint [get_property $path endpoint]
+        set hold_paths [find_timing_paths -path_delay min -to $endpoint]
+        if {![llength $hold_paths] || [get_property [lindex $hold_paths 0] slack] < 20} {
+            continue
+        }
+        set buffer ""
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell ne "" && [string match hold* [get_full_name $cell]]
+                && [string match BUF* [get_property $cell ref_name]]} {
+                set buffer [get_full_name $cell]
+            }
+        }
+        if {$buffer eq ""} {
+            continue
+        }
+        set inst [$block findInst $buffer]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            continue
+        }
+        set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+        remove_buffers $buffer
+        lappend surplus_nets {*}$nets
+        incr surplus
+        incr removed
+    }
+    if {!$removed} {
+        break
+    }
+}
+puts "eco: $surplus surplus hold buffers removed"
+
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 3
 
@@ -56,7 +106,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_
 puts "eco: $padded hold buffers put in by hand"
 
 # Where a hold path meets a setup-critical one in a gate, repair can't pad
-# the endpoint (egress_phase takes the dividers' state and the reset
+# the endpoint (a register that takes the dividers' state and the reset
 # pipeline in one AND). A buffer goes instead before the last gate input on
 # the hold path whose own setup keeps 60 ps, one a round.
 set merged 0
@@ -119,6 +169,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach name [lsort -unique $surplus_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 puts "eco: $touched cells added, moved or resized"
 
 # route
@@ -175,6 +231,7 @@ puts $summary [format "%-28s %d" drc_violations $violations]
 puts $summary [format "%-28s %s" antenna_nets $antenna_nets]
 puts $summary [format "%-28s %d" eco_cells $touched]
 puts $summary [format "%-28s %d" merge_buffers $merged]
+puts $summary [format "%-28s %d" surplus_hold_buffers $surplus]
 puts $summary [format "%-28s %.1f" setup_before_ps $setup_before]
 puts $summary [format "%-28s %.1f" hold_before_ps $hold_before]
 close $summary

@@ -82,6 +82,13 @@ repair_timing -setup
 # A second pass sizes them.
 repair_timing -setup
 
+# port buffers
+# Every switching port meets a buffer first; the repairs above leave some
+# input ports on logic and some outputs read inside. sclk gets its own at
+# the clock tree stage, with its distribution.
+source flow/port_buffers.tcl
+puts "place: [buffer_bare_ports {pclk rclk sclk} BUFx4_ASAP7_75t_R] port buffers"
+
 # legalization
 detailed_placement
 optimize_mirroring

@@ -2,13 +2,15 @@
 
 # The lane's own tree from its clock pin to its registers, as its timing view
 # gives it: the earliest and the latest register, in ps, at the slew that
-# the pin sees. A view without the figure fails the read, because the top's
+# the pin sees, from the functional view among the libraries or from the
+# view given. A view without the figure fails the read, because the top's
 # balance is built on it.
-proc lane_view_insertion {pin_name {slew 0}} {
-    set view ""
-    foreach lib $::env(LIB_FILES) {
-        if {[string match *pcc_lane_*.lib $lib]} {
-            set view $lib
+proc lane_view_insertion {pin_name {slew 0} {view ""}} {
+    if {$view eq ""} {
+        foreach lib $::env(LIB_FILES) {
+            if {[string match *pcc_lane_*.lib $lib]} {
+                set view $lib
+            }
         }
     }
     if {$view eq ""} {
