@@ -486,13 +486,30 @@ the M6 straps. The top keeps M8 and M9 for its grid.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8902160, the last change to ``rtl/``. Every
-change since has been to the bench, the constraints and the flow. The
+The RTL was frozen at commit 8902160. Until 43a4ece, listed below, every
+change was to the bench, the constraints and the flow. The
 outline that goes with it is the one that the utilization check gives on
 the routed layouts: a die of 606.96 x 243.00 um (2.50:1) and a lane of
 137.59 x 176.58 um, at 68.5% in the lane and 38.2% at the top by our own
 metric. From here on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 43a4ece
+     - ``egress_phase`` reads a run flag and count of its own, on the
+       ordinary pclk tree, instead of the divider's registers (the clock
+       unit, ``pcc_clk``)
+     - the top's first whole sign-off, check clocks: ``egress_phase``'s
+       register stood 109 ps from the mean of the port registers against
+       a limit of 33 ps, because it read registers clocked at the root of
+       the tree
 
 Power and IR drop
 -----------------

@@ -127,3 +127,31 @@ the audit three times its hour. The gate-level failure on the synthesized
 netlist was traced to the bench's stream checker, which dropped the right
 reading of an apply followed by a flush; it is fixed (0fb181f) and not yet
 rerun under sign-off.
+
+Fourth run
+----------
+
+Run: ``signoff run signoff/pcc_lane.toml -j 8 --record`` from a clean
+checkout of 897a696, on the lane routed by the flow of 53df3c3 (the
+shift-mode ECO on the routed database, away from the functional critical
+paths). About 47 minutes, alone on the machine but for 4-thread layout
+trials. Verdict: FAIL, 19 checks passed. Every check passed its own items;
+what failed was shift-mode hold at the slow and fast corners, and the
+pending rows whose misses are gone (the run asks for each to be removed).
+
+.. code-block:: text
+
+   FAIL  slack        hold/shift/SS: -0.004776 ns (at least 0), probe_data[227] to probe_nets[227]$_DFF_P_/D; 4 of 45662 endpoints miss, by 0.01114 ns in all
+   FAIL  slack        hold/shift/FF: -0.000433 ns (at least 0), probe_data[374] to probe_nets[374]$_DFF_P_/D; 1 of 45662 endpoints miss
+   FAIL  slack        pending/hold/shift/TT: nothing fails under the pending row: remove the row
+   FAIL  gatesim      pending/synth/test=gaps, pending/final/*: nothing fails under the pending rows
+   FAIL  routing, clocks, sdc, constrained, exceptions: nothing fails under their pending rows
+   PASS  bench, coverage, equiv, crossings, lvs, rtl, parasitics, electrical, corners, drc, mutants, power, ir
+
+Functional setup was +15.4 ps and power 28.3 mW (``runs/signoff.csv``).
+The shift-mode misses, 58.5 ps on 16 endpoints in the third run, are down
+to 4.8 ps on four probe inputs. Their reference register, which the port
+budgets take at the mean sclk arrival, stood behind the select with most
+registers, which routing had left 12 ps ahead of the other two; the probe
+registers stand behind another. The flow since dc66710 brings the selects
+back together on the routed wires before the shift-mode ECO.

@@ -1,23 +1,4 @@
 name,figure,value
-pcc_lane,bench_downstream_words,5
-pcc_lane,bench_egress_words_per_pclk4,0.973
-pcc_lane,bench_lost_words,596
-pcc_lane,bench_offered_words_per_pclk4,0.978
-pcc_lane,bench_peak_fifo_words,72
-pcc_lane,bench_queue_stall_fifo_words,65
-pcc_lane,bench_stall_cycles,0
-pcc_lane,bench_stall_latency_pclk,1
-pcc_lane,bench_stall_pin_latency_pclk,18
-pcc_lane,bench_words_after_crossing,60
-pcc_lane,cell_area_um2,16078.5
-pcc_lane,core_area_um2,23622
-pcc_lane,die_area_um2,24296
-pcc_lane,hold_slack_ns,-0.058509
-pcc_lane,period_ns,0.6666
-pcc_lane,power_mw,28.2202
-pcc_lane,setup_slack_ns,0.025558
-pcc_lane,synth_cells,71774
-pcc_lane,wire_length_um,940115
 pcc,bench_downstream_words,5
 pcc,bench_egress_words_per_pclk4,0.973
 pcc,bench_lost_words,596
@@ -42,3 +23,26 @@ pcc,setup_slack_ns,0.003486
 pcc,synth_cells,15089
 pcc,timed_endpoints,34945
 pcc,wire_length_um,730544
+pcc_lane,bench_downstream_words,5
+pcc_lane,bench_egress_words_per_pclk4,0.973
+pcc_lane,bench_lost_words,596
+pcc_lane,bench_offered_words_per_pclk4,0.978
+pcc_lane,bench_peak_fifo_words,72
+pcc_lane,bench_queue_stall_fifo_words,65
+pcc_lane,bench_stall_cycles,0
+pcc_lane,bench_stall_latency_pclk,1
+pcc_lane,bench_stall_pin_latency_pclk,18
+pcc_lane,bench_words_after_crossing,60
+pcc_lane,cell_area_um2,16389.6
+pcc_lane,core_area_um2,23622
+pcc_lane,die_area_um2,24296
+pcc_lane,excepted_endpoints,476
+pcc_lane,exceptions,14
+pcc_lane,hold_slack_ns,-0.004776
+pcc_lane,max_delays_ns,5.3666
+pcc_lane,period_ns,0.6666
+pcc_lane,power_mw,28.3344
+pcc_lane,setup_slack_ns,0.01543
+pcc_lane,synth_cells,71774
+pcc_lane,timed_endpoints,92446
+pcc_lane,wire_length_um,946208
