@@ -48,6 +48,7 @@ proc hold_figures {} {
 # their misses stay for the report.
 set protected_pins {}
 set protected_nets {}
+set path_pins [dict create]
 set critical [open $build_dir/7_route.critical]
 foreach line [split [read $critical] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} {
@@ -55,6 +56,7 @@ foreach line [split [read $critical] \n] {
     }
     lassign $line kind name
     set pin [get_pins $name]
+    dict set path_pins [get_full_name $pin] 1
     if {$kind eq "endpoint"} {
         lappend protected_pins [get_full_name $pin]
     } elseif {$kind ne "path"} {
@@ -130,13 +132,24 @@ for {set round 0} {$round < 4} {incr round} {
         if {[get_property $pin is_port] || [get_full_name $pin] in $protected_pins} {
             continue
         }
-        # an endpoint whose net lies on a kept path is kept too
+        # An endpoint on a kept net but off every kept path takes its
+        # buffer on a branch of its own, which leaves the kept path's pins
+        # on the net: the net is opened for it and kept again. On the
+        # lane of dc66710's flow one such endpoint, a synchronizer's first
+        # stage, missed shift-mode hold by 3.7 ps in the whole sign-off.
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && [get_full_name $net] in $protected_nets} {
+        set kept_net [expr {$net ne "" && [get_full_name $net] in $protected_nets}]
+        if {$kept_net && [dict exists $path_pins [get_full_name $pin]]} {
             continue
+        }
+        if {$kept_net} {
+            unset_dont_touch $net
         }
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
           -buffer_name shift_hold_pad_$padded -net_name shift_hold_pad_net_$padded
+        if {$kept_net} {
+            set_dont_touch $net
+        }
         incr padded
     }
 }

@@ -380,16 +380,22 @@ set lane_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =
 # pins came 22 ps earlier than these placement estimates, the pclk
 # registers 17 ps later and the pclk2 and pclk4 registers 23 ps earlier.
 # With pclk 20 ps ahead of the lanes here and the divided clocks 20 ps
-# behind, every family routes to some 20 ps after the lanes, and the top's
-# pclk registers, whose spread grows to some 40 ps, stay under the 650 ps
-# that the specification allows.
+# behind, every family routed to some 20 ps after the lanes. On the flow of
+# dc66710 the pclk registers routed 30 ps earlier than estimated here and
+# 26 ps ahead of the lanes, so that the top's port budgets, which count
+# from its own registers' mean, stood 26 ps ahead of the flat mean, and the
+# probe inputs missed flat setup by 39 ps. pclk now starts 15 ps behind the
+# lanes here and routes to some 6 ps behind them (a trial build, flat
+# setup -4.2 ps at the probe inputs). The top's pclk registers, whose
+# spread grows to some 40 ps, stay under the 650 ps that the specification
+# allows.
 # The SRAM trees lead the lanes' latest register by 40 ps, which routed to
 # some 60 ps. For the write clocks that is near the middle of the window
 # that the write hold allows (0 to 120 ps early). On the read side the lead
 # keeps the read address clear of the SRAMs' hold, and the 218 ps from the
 # read clock to the data keep the prefetch's.
 set lead 40
-set pclk_trail -20
+set pclk_trail 15
 set divided_trail 20
 set launches {}
 foreach pin $lane_pins {
