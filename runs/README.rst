@@ -199,12 +199,37 @@ estimate.
      - 0
      - n/a
      - 38.2%
+   * - `Lane, sclk balance and shift-mode ECO <sclk_tree.rst>`_
+     - 5f25b7b, final-lane (flow's timing over both corners)
+     - lane, routed
+     - +5.1 / 0
+     - +3.7 / 0
+     - n/a
+     - +1,145.3 / 0
+     - +9.3
+     - 0
+     - 0
+     - 16,436.8 (sign-off, fifth run)
+     - 69.6%
+   * - `Top, sclk distribution and shift-mode ECO <sclk_tree.rst>`_
+     - 5f25b7b, final-top (flow's timing over both corners)
+     - top, routed
+     - +7.5 / 0
+     - +172.1 / 0
+     - +184.1 / 0
+     - +165.8 / 0
+     - +2.4
+     - 0
+     - 0
+     - n/a
+     - 38.7%
 
-The two routed rows come from one ``make final-top`` at 55cb98a (the lane
-first), timed by the flow on its own extraction at the slow and fast
-corners together, with clocks propagated; hold there is the worst over
-both corners. Their pictures are `pcc_lane_route.png <pcc_lane_route.png>`_
-and `pcc_route.png <pcc_route.png>`_. The lane's area is the sign-off's
+The 55cb98a routed rows come from one ``make final-top`` at 55cb98a (the
+lane first), and the 5f25b7b rows from one at 5f25b7b, timed by the flow on
+its own extraction at the slow and fast corners together, with clocks
+propagated; hold there is the worst over both corners. The pictures of the
+5f25b7b layouts are `pcc_lane_route.png <pcc_lane_route.png>`_ and
+`pcc_route.png <pcc_route.png>`_. The lane's area is the sign-off's
 cell area of its third whole run, and the utilizations are the own check's
 on the final DEFs. Whole sign-off runs, IR drop, the equivalence proofs,
 the scan flush, the own checks and the mutants have records of their own:

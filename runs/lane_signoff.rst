@@ -155,3 +155,31 @@ budgets take at the mean sclk arrival, stood behind the select with most
 registers, which routing had left 12 ps ahead of the other two; the probe
 registers stand behind another. The flow since dc66710 brings the selects
 back together on the routed wires before the shift-mode ECO.
+
+Fifth run
+---------
+
+A run on the lane of dc66710's flow was stopped after its slack check,
+which missed shift-mode hold by 3.7 ps at one synchronizer's first stage
+(``u_cfg.u_ack_sync``), whose net lay on a kept functional path; the flow
+of 5f25b7b pads such endpoints on a branch of their own.
+
+Run: ``signoff run signoff/pcc_lane.toml -j 8 --record`` from a clean
+checkout of 5f25b7b, on the lane that its flow builds. 49 minutes, alone on
+the machine but for 4-thread layout builds of the top and the own checks.
+Verdict: **SIGNOFF PASS**, 26 checks passed, none failed; frozen, macros,
+antenna, rebuilt, levels, goals, faults and record not applicable.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS pcc_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Figures (``runs/signoff.csv``): setup +12.3 ps, hold +7.6 ps over every
+mode and corner, power 28.3 mW, cell area 16,436.8 um2, 947,669 um of wire.

@@ -33,16 +33,16 @@ pcc_lane,bench_stall_cycles,0
 pcc_lane,bench_stall_latency_pclk,1
 pcc_lane,bench_stall_pin_latency_pclk,18
 pcc_lane,bench_words_after_crossing,60
-pcc_lane,cell_area_um2,16389.6
+pcc_lane,cell_area_um2,16436.8
 pcc_lane,core_area_um2,23622
 pcc_lane,die_area_um2,24296
 pcc_lane,excepted_endpoints,476
 pcc_lane,exceptions,14
-pcc_lane,hold_slack_ns,-0.004776
+pcc_lane,hold_slack_ns,0.007632
 pcc_lane,max_delays_ns,5.3666
 pcc_lane,period_ns,0.6666
-pcc_lane,power_mw,28.3344
-pcc_lane,setup_slack_ns,0.01543
+pcc_lane,power_mw,28.3497
+pcc_lane,setup_slack_ns,0.012302
 pcc_lane,synth_cells,71774
 pcc_lane,timed_endpoints,92446
-pcc_lane,wire_length_um,946208
+pcc_lane,wire_length_um,947669
