@@ -41,6 +41,16 @@ remove_fillers
 set before [placed_cells]
 global_route -start_incremental
 
+# Tap cells stay where the floorplan put them. The shift-mode ECO before
+# this one hands them back unlocked, and this session's repairs moved some
+# in the spine (the top's second whole sign-off: 29 n-wells with no tap).
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 # surplus hold buffers
 # The stages before this one repaired hold with the port budgets' reference
 # register chosen before the wires were read, and left some probe inputs
@@ -137,6 +147,37 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "eco: $merged buffers before merging gates"
 
+# Ports wired straight to a lane's pin take a buffer of their own: the
+# sign-off counts the lane's pin as logic (scan_in[8], which meets lane 0's
+# scan_in[0] next to the pin, in its second whole run), and the placement's
+# port buffers leave hardened blocks alone.
+set block_port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {pclk rclk sclk}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+        continue
+    }
+    set on_blocks 1
+    foreach iterm $iterms {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set on_blocks 0
+        }
+    }
+    if {!$on_blocks} {
+        continue
+    }
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name block_port_buffer_$block_port_buffers -net_name block_port_net_$block_port_buffers]
+    set_dont_touch $buffer
+    puts "eco: port buffer at [$bterm getName]"
+    incr block_port_buffers
+}
+puts "eco: $block_port_buffers ports buffered ahead of the lanes"
+
 # Unchanged cells are locked, so legalization moves only the new and
 # resized ones.
 set block [ord::get_db_block]
@@ -149,7 +190,8 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]
+        && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
         $inst setPlacementStatus PLACED
     }
 }
@@ -232,6 +274,7 @@ puts $summary [format "%-28s %s" antenna_nets $antenna_nets]
 puts $summary [format "%-28s %d" eco_cells $touched]
 puts $summary [format "%-28s %d" merge_buffers $merged]
 puts $summary [format "%-28s %d" surplus_hold_buffers $surplus]
+puts $summary [format "%-28s %d" block_port_buffers $block_port_buffers]
 puts $summary [format "%-28s %.1f" setup_before_ps $setup_before]
 puts $summary [format "%-28s %.1f" hold_before_ps $hold_before]
 close $summary
