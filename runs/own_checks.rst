@@ -312,3 +312,31 @@ counts the top's two dividers on no chain, as on the second run. The SLVT
 shares were 6.8% and 3.1%, and the divider, slew and phase checks passed.
 No pending rows exist yet for the flat timing misses, so ``own-checks``
 fails on them.
+
+Final views of 5f25b7b
+----------------------
+
+Run: ``make own-checks`` on the final views that the flow of 5f25b7b builds
+(the lane that signs off in its fifth whole run, and its top). Verdicts:
+flat timing OPEN, clock trees PASS, utilization OPEN, SLVT PASS, clock-path
+slew PASS, divider clocks PASS, divider phase PASS.
+
+- Flat timing: functional setup misses only at two outputs, -19.5 ps at
+  ``stall`` and -11.7 ps at ``egress_phase`` (their budgets count from the
+  flat mean pclk arrival, which the lanes' registers set, and the top's
+  output registers are clocked some 13 ps after the lanes'); the probe
+  inputs meet it (+3.5 ps), and functional hold is met at both corners
+  (+10.5 ps at the fast one). Shift-mode hold: 1,088 (slow) and 2,235
+  (fast) endpoints; the worst, near -5 ns, are the clock-gating checks that
+  the router's timer infers at the clock selects; outside them -47.9 ps
+  (lane 0's probe inputs, ``egress_data`` outputs).
+- Clock trees: pclk insertion at most 607.2 ps (limit 650), pclk2 600.5 ps
+  and pclk4 620.9 ps (limit 765); skew in a lane at most 28.1 ps (limit 60);
+  top to lane at crossings at most 51.2 ps (limit 120); FIFO write clock
+  53.4 to 74.0 ps before the launch (allowed 0 to 120).
+- Utilization: lane 69.6% (58 to 70), top 38.7% (listed).
+- SLVT: lane 3.6%, top 6.7%.
+
+The equivalence proofs (``make equiv``) and the scan flush (``make
+scan-flush``: 8 of 8 chains in the lane, 40 of 40 at the top with its
+lanes) passed on the same views.

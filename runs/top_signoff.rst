@@ -41,3 +41,89 @@ Causes, not yet mended:
 * gatesim: the bench's stream checker, fixed at 0fb181f after this run's
   checkout.
 * levels: the lane's own whole runs have not passed.
+
+Second run
+----------
+
+Run: ``signoff run signoff/pcc.toml -j 8 --record`` from a clean checkout
+of f853c05, on the top of 5f25b7b's flow around the lane that signed off in
+its fifth whole run. 42 minutes. Verdict: FAIL, 25 checks passed, among
+them slack (36 of 36 items: functional and shift-mode setup and hold at
+every corner), clocks (egress_phase's port skew is gone), gatesim, levels
+(the lane's passing run) and the three goals.
+
+.. code-block:: text
+
+   FAIL  placement    taps: 2575 cells lie on a well with no tap cell: FILLER_817_5332 at (289.008, 221.67), ...
+   FAIL  lvs          wells: 29 n-wells reach no tap (fill every row): 303.507,228.69 um, ...
+   FAIL  electrical   port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[8]
+   FAIL  ir           drop/VSS: 2.074 % (at most 2), 14.5 mV at clkbuf_leaf_30_early_wclk_root (582.066, 3.24)
+
+Figures: setup +2.0 ps, hold +9.1 ps over every mode and corner, power
+352.8 mW, 15,110 cells after synthesis, cell area 8,182.8 um2.
+
+Causes:
+
+* Taps and wells: the shift-mode ECO, new at the top, hands every locked
+  cell back unlocked, the tap cells too, and the functional ECO's repairs
+  then moved tap cells of the spine out of their rows. The top's ECO now
+  keeps them locked (0be6b51).
+* scan_in[8] is wired straight to lane 0's scan_in[0]; the placement's
+  port buffers leave hardened blocks alone, and the sign-off counts the
+  block's pin as logic. The top's ECO now buffers such ports (0be6b51).
+  A trial of these two changes passed placement, electrical, lvs and slack
+  under ``signoff run --only``.
+* IR drop: the worst VSS pins are on the lowest row (y = 3.24 um) of the
+  channel between lane 3's SRAM columns 6 and 7, 18 um below the lowest
+  bumps, where two leaf buffers of the SRAMs' write clock and two
+  rebuffers sit; the rows beside it read about 10 mV. The first run read
+  12.5 mV at the same place. Raising the lowest 4 um of cells by 4 um in
+  the ECO made it worse (2.39%, 16.7 mV at a read-clock leaf buffer of the
+  same channel, trial build): the channels between SRAMs draw through the
+  few M5 straps that cross them, wherever their cells stand.
+
+Third run
+---------
+
+Run: ``signoff run signoff/pcc.toml -j 8 --record`` from a clean checkout
+of 0be6b51, on the top that its flow builds (tap cells kept locked in the
+ECO, ``scan_in[8]`` buffered). 41 minutes. Verdict: FAIL, 28 checks
+passed; only ir failed, at the same place and figure as in the second run.
+
+.. code-block:: text
+
+   FAIL  ir           drop/VSS: 2.074 % (at most 2), 14.5 mV at clkbuf_leaf_30_early_wclk_root (582.066, 3.24)
+   PASS  placement, electrical, lvs, slack (36 of 36), clocks, drc, gatesim, levels, goals and the rest
+
+Figures: setup +1.8 ps, hold +8.9 ps over every mode and corner, power
+352.8 mW, cell area 8,183.2 um2.
+
+A trial build with M5 straps every 5.4 um instead of 10.8 um over the
+top's cells dropped 1.49% (VDD) and 1.67% (VSS) under ``signoff run
+--only power,ir``, and passed slack, clocks, electrical and placement
+under ``--only``; that grid is the flow's from c4f9f66.
+
+Fourth run
+----------
+
+Run: ``signoff run signoff/pcc.toml -j 8 --record`` from a clean checkout
+of c4f9f66, on the top that its flow builds (M5 straps every 5.4 um) around
+the lane of the lane's fifth run. 42 minutes. Verdict: **SIGNOFF PASS**, 29
+checks passed, none failed; frozen, antenna, rebuilt, faults and record not
+applicable.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS pcc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures (``runs/signoff.csv``): setup +9.8 ps and hold +10.8 ps, worst
+over both modes and every corner (shift-mode hold +11.0 ps at the fast
+corner); power 352.7 mW; IR drop 1.50% (VDD, 10.5 mV) and 1.67% (VSS,
+11.7 mV), both at SRAMs; cell area 7,993.4 um2; 731,529 um of wire. The
+lanes are read by their timing views and their own runs, so paths inside
+them are not in these slacks; flat timing across both levels is our own
+check (``runs/own_checks.rst``), last run on the views of 5f25b7b.
