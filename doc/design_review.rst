@@ -5,7 +5,9 @@ The plan was reviewed by reading it against the requirements alone. Each
 finding below was shown with a concrete failing case; the table keeps the
 case, its severity, the fix that the plan now carries (or the reason for
 none) and the test or run that covers it. Rows R1 to R14 come from the first
-review, rows S1 to S5 from a second one.
+review, rows S1 to S5 from a second one, and rows T1 to T4 from a review of
+the revised limits, which added die-area goals for both levels and set the
+top's planned cell count.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +156,43 @@ review, rows S1 to S5 from a second one.
        words into halves was not taken, since the band would still exceed
        the SRAMs' height and stay far below 62%.
      - top placement and trial global route (runs/)
+   * - T1
+     - high
+     - The outline that the starting utilizations give is about 124,600
+       um2 for the top at 2.5:1, 558 x 223 um. Lanes of 24,300 um2 each
+       are then 125 x 194 um, which leaves about 22 um for the band under
+       them, the north strip and the margins. A south band of SRAMs needs
+       their 33.6 um height alone, so it can't reach that outline.
+     - Open. The die-area goal and the 62% target stay listed as misses
+       with the best figure; the band is made as low as its wires allow
+       (see T2 and the plan, section Sizes).
+     - ``make place-top`` (``2_floorplan.log``, ``4_place.summary``)
+   * - T2
+     - medium
+     - The floorplan took its band height from a fixed count of 900
+       crossing nets, measured once on an early placement, so the band
+       did not follow the placed design and carried no stated margin.
+     - The placement writes the band's cut profile (``4_place.band``),
+       counting only nets with a pin below the lanes, and the floorplan
+       sizes the band from the worst cut of a named placement with 10%
+       margin, which the script states.
+     - ``make place-top`` (``4_place.band``, ``band_worst_cut_*`` in
+       ``4_place.summary``); runs/top_outline.rst
+   * - T3
+     - low
+     - The requirements' 320,000 cells could be read as synthesized cells,
+       which come to about 302,000 (71,774 a lane, 15,110 at the top).
+     - The plan states that they are placed cells: 83,192 a lane and
+       32,380 at the top with 36 macros after placement, 365,000 in all,
+       taps left out.
+     - ``make place-lane``, ``make place-top`` (``4_place.summary``,
+       ``4_place.def``)
+   * - T4
+     - low
+     - The top's planned cell count in the limits (68,000) was twice the
+       requirements' estimate, not the synthesized size that the size
+       check compares against 1.5 times the setting.
+     - The limits now plan 30,200 cells for the top, twice its
+       synthesized 15,110, as a planning figure of the size check; the
+       lane's stays at 144,000.
+     - sign-off check size; ``make synth-top`` (``synth.counts``)

@@ -456,6 +456,14 @@ and channels give a die ``4w + 45`` um wide, and the lane's height plus the
 band and the north strip give its height. That puts the lane at about
 141.5 x 183.1 um and the die at about 623 x 249 um.
 
+The requirements' 320,000 cells are placed cells. After placement at
+``GROUPS`` = 31 a lane holds 83,192 cells and the top 32,380 cells and 36
+macros, taps left out, which makes 365,000 in all (``make place-lane`` on the
+flow of 5f25b7b, ``make place-top`` on that of c4f9f66). The top's estimate
+of 34,000 is thus within 5% of its placed count. Synthesis gives 71,774
+cells a lane and 15,110 at the top, and the limits plan 144,000 and 30,200
+as the settings of the size check, which allows 1.5 times the setting.
+
 The spine must carry some 520 north pins on every second M5 and M7 track,
 which needs 31.1 um. The channels between lanes 0 and 1 and between lanes 2
 and 3 are 5.8 um, under the 12 um limit.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 68000
+cells = 30200
 
 [limits]
 ir_drop_pct = 2.0
@@ -82,3 +82,7 @@ min = 0.95
 [[goal]]
 figure = "bench_stall_latency_pclk"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 124600

@@ -32,3 +32,7 @@ name = "sclk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+[[goal]]
+figure = "die_area_um2"
+max = 24400
