@@ -114,25 +114,95 @@ left out.
 Reset of early_forced (20)
 --------------------------
 
-The mutant's ``early_forced`` differs from the RTL's for one pclk cycle at
-most, after the first edge on which the window sees ``reset_probe_n`` low,
-and only if a sample closes a window under an apply on that edge. That
-never happens with ``probe_valid`` held low in reset. The last sample the
-pins can carry is the one taken on the edge that first sees ``prst_n`` low.
-It reaches the window on the fifth edge, while the reset reaches the window
-on the sixth (two edges in the synchronizer, two in the top's pipeline, one
-in the lane).
+The mutant's ``early_forced`` takes ``slot_forced`` on every pclk edge, in
+reset too. The window's first edge in reset clears ``held`` and
+``apply_owed``, so ``slot_forced`` is 0 from then on until the logic leaves
+reset. The mutant's register can therefore differ from the RTL's only in the
+pclk cycle after that first edge, and only if ``slot_forced`` is 1 on it.
+That takes a held sample, an owed or tagged apply, and a second sample that
+closes the window on that very edge.
 
-A copy of ``pcc_window.sv`` with the mutant and a few ``$display`` lines
-(not kept) measured this in the resets and reset_sweep runs. No sample
-reached the window on or after its first edge in reset. Where traffic ran
-into the reset, the window's first edge in reset followed its last sample
-by:
+The paths from the pins decide when that second sample would have to come.
+Counting pclk edges from the one on which the top's synchronizer first takes
+``prst_n`` low (edge 0):
 
 .. list-table::
    :header-rows: 1
 
-   * - Gap (pclk cycles)
+   * - Path
+     - Registers on the way
+     - Edge on which the window acts
+   * - ``prst_n``
+     - synchronizer's second stage, two pipeline taps (the lane's ``prst_n``),
+       the lane's ``reset_probe_n``
+     - 5, the window's first edge in reset
+   * - a sample taken on edge ``n``
+     - ``lane_valid``, the lane's input register, the change stage
+     - ``n + 4``
+
+So only a sample taken on edge 1 reaches the window on its first edge in
+reset. Edge 1 samples ``probe_valid`` a whole pclk cycle after edge 0 has
+seen ``prst_n`` low, and the interface says that ``probe_valid`` must be
+held at 0 in reset. No input within the interface can make ``slot_forced``
+high on that edge, and under such input the mutant's ``early_forced`` equals
+the RTL's in every cycle. The count is of edges of whatever clock drives the
+pclk logic, so it holds in shift mode too. From the all-ones start of the
+sign-off's mutant runs the valid registers' power-up values act like samples
+taken before edge 0, so the same count applies. The mutant is equivalent at
+every port for any input that keeps to the reset rules.
+
+Runs, on the RTL of 168f5a9: copies of ``pcc_window.sv`` and
+``pcc_ring_node.sv`` held both mutants behind plusargs that switch them on
+in lane 0 alone, with ``$display`` monitors added, and stood in for the RTL
+files in a Verilator build of the bench (the sign-off's bench files and
+flags, with the kit's cell models for the clock gates) and of a small
+harness of the top. Neither the copies nor the harness are kept. All twelve
+bench runs, with ``+verilator+seed+1 +verilator+rand+reset+1``, passed with
+the RTL and with each mutant. In none of them did a sample reach any lane's
+window on or after its first edge in reset.
+
+The harness then did what the interface forbids. With no traffic it applied
+lane 0's selects, so an apply was owed, sent one sample, and sent its
+partner on edge ``p`` of a pclk-family reset, for ``p`` from -2 to 3. Each
+``p`` ran twice, once with the window's first edge in reset on a pclk2 edge
+and once off it, and the run ended with traffic and a flush of every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``p``
+     - Partner at the window on its first edge in reset
+     - ``slot_forced`` there
+   * - -2 to 0
+     - no, it closed the window one or more edges earlier
+     - 0
+   * - 1
+     - yes
+     - 1
+   * - 2, 3
+     - no, the change stage was already in reset
+     - 0
+
+Even at ``p`` = 1 nothing showed. Every top port, lane 0's FIFO, queue and
+ring outputs and lane 0's ``item_forced`` were traced on each of the 2,814
+pclk cycles from the first apply to the end, with the words folded to 32
+bits, and the traces of the RTL and the mutant were identical. The pclk2
+hand-off is the only reader of ``early_forced``. In simulation the divided
+clock rises a delta after pclk (Holzminden-PCC plan, section Lane pipeline),
+so in one phase the hand-off took the mutant's value on the trigger edge
+itself, with ``reset_pack_n`` already low, and in the other its next edge
+came after the value had gone. With real clock trees, where both clocks take
+values from before a shared edge, the hand-off can take the value only if
+the edge after the trigger is a pclk2 edge, and then ``reset_pack_n`` has
+fallen two pclk cycles earlier, with ``reset_probe_n``.
+
+For reference, the bench of 18f750f brought traffic this close to a reset in
+the resets and reset_sweep runs (a gap of 1 is a sample taken on edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap from the last sample to the window's first edge in reset (pclk cycles)
      - Resets
    * - 1
      - 17
@@ -143,66 +213,101 @@ by:
    * - 4
      - 1
 
-Even a sample one cycle later, which the interface does not allow, would
-not show. The pclk2 hand-off takes ``early_forced`` only on pclk2 edges, and
-``reset_pack_n`` comes from the same release as ``reset_probe_n``, so the
-next pclk2 edge after the window's first edge in reset finds the hand-off in
-reset too. We found no stimulus within the interface's reset rules that
-brings the difference to a port, so the mutant stays a survivor.
-
 Reset of answering (107)
 ------------------------
 
-The node's ``answering`` flag differs only on the rclk edge on which the
-node's reset takes hold, and only if the node takes a request with hop 0 on
-that edge. The mutant then performs that request in reset. A read changes
-nothing, and an ``APPLY`` is lost because the apply request is held in
-reset, so only a ``SELECT`` write can show.
+A node sets ``answering`` on an edge on which it takes a request with hop 0
+(``answer_next``), and the register file beside it performs the request in
+the next cycle. The mutant's ``answering`` takes ``answer_next`` in reset
+too. A node takes a frame only while ``in_ready`` is high, and its first
+edge in reset (call it T) clears ``in_ready``, so ``answer_next`` can be 1
+in reset only on T. The mutant's flag therefore differs from the RTL's only
+in the rclk cycle after T, and only if the node takes a hop-0 request on T.
+For lane 0 that is a request that the top's node passed on in the cycle
+before.
 
-A copy of the bench (not kept) wrote one ``SELECT`` of lane 0 through the
-ring, queued ``k`` rclk cycles after ``rrst_n`` fell, and read it back after
-the reset:
+In that cycle the lane's register file sees the access. A read changes
+nothing. An ``APPLY`` is lost, because ``apply_request`` is held in reset on
+the next edge. A ``SELECT`` write is performed unless an apply is in
+progress. The response goes into the frame register, but ``out_valid`` is
+held at 0 in reset and the next frame the node takes overwrites it, so it
+never leaves the node. From T + 1 on ``in_ready`` is low and ``answer_next``
+is 0, and the node's state equals the RTL's apart from that frame register.
+The one lasting difference is a ``SELECT`` value written by a request that
+the ring took while the reset was coming in.
+
+The harness above set ``SELECT[5]`` of lane 0 to 0x11, then held ``rrst_n``
+low for 8 rclk cycles while it offered a write of 0x22 to it at ``ring_in``,
+from the ``j``-th rclk edge after the one on which the synchronizer first
+took ``rrst_n`` low. After the release it read ``SELECT[5]`` back:
 
 .. list-table::
    :header-rows: 1
 
-   * - k
+   * - ``j``
+     - Write taken at ``ring_in``
      - Response
-     - Real RTL
+     - RTL
      - Mutant
-   * - 0
-     - lost
-     - written
-     - written
    * - 1
+     - on edge 1
      - lost
-     - written
-     - written
+     - 0x22
+     - 0x22
    * - 2
+     - on edge 2, then by lane 0's node on T
      - lost
-     - not written
-     - written
+     - 0x11
+     - 0x22
    * - 3
+     - on edge 3, the top node's first edge in reset
      - lost
-     - not written
-     - not written
+     - 0x11
+     - 0x11
    * - 4, 5
      - after the release
-     - written
-     - written
+     - 0x22, done
+     - 0x22
+     - 0x22
 
-So the RTL itself lets some writes whose response is lost take effect, and
-which ones depends on the depth of the ring reset's synchronizer. The
-interface says that ``rrst_n`` is synchronized inside the block and that
-``ring_in_ready`` falls within 4 rclk cycles. It does not say what happens
-to a write that a ring reset cuts. A check that fails the mutant at
-``k = 2`` would fix the synchronizer's depth, which the interface leaves
-open, so the bench has none. The interface would first have to say which
-cut writes take effect.
+The RTL itself performs the write taken on edge 1, one cycle earlier,
+because that request's access falls on T, where ``answering`` still holds
+its value from before the reset.
+
+Two more sets of runs looked for another way in:
+
+* An ``APPLY`` and the ``SELECT`` write back to back, with the ring reset
+  0 to 9 rclk cycles after the ``APPLY`` was offered. At 1, lane 0's node
+  took the write on T, and with both the RTL and the mutant ``SELECT[5]``
+  read 0x11 and the active select was 0x11. The pclk side copies the shadow
+  about 3 pclk cycles (2 ns) after the request rises, and the acknowledge is
+  back two rclk edges later. The node can take its next request three rclk
+  cycles after an ``APPLY`` at the earliest, so the mutant's write on T + 1
+  finds the shadow copied and the apply still busy, and is refused.
+* The write at ``j`` = 2 with ``rrst_n`` held low for 1 to 8 rclk cycles.
+  With 1 cycle, below the interface's minimum of 8, the mutant sent the
+  response ``10500022`` out of ``ring_out`` after the reset and the RTL sent
+  nothing. From 2 cycles on neither answered, and only ``SELECT[5]`` differed.
+
+So within the interface the mutant shows only in whether a write that the
+ring took on the second rclk edge of a ring reset takes effect. The
+interface lets ``ring_in_ready`` stay high for up to 4 rclk cycles after
+``rrst_n`` falls and says that the reset clears the ring nodes. It does not
+say what becomes of a write taken in that time, and the RTL performs the one
+taken on edge 1 but not the one on edge 2. A check that fails the mutant
+would have to expect exactly that split, which fixes the depth of the ring
+reset's path to lane 0's node (two synchronizer stages and the lane's reset
+register), and the interface leaves that to the block. The bench therefore
+has no such check. The interface would first have to say which cut writes
+take effect.
+
+The bench reaches this corner only at the top's node. In the reset_sweep run
+one request, a read of ``FLUSH``, reached the top's node on its first edge in
+reset, and none reached lane 0's node in any run.
 
 Note that the bench's register model takes a lost ``SELECT`` write as not
 done. No run sends one across a ring reset today, but a run that did would
-fail on the real RTL at ``k = 0`` and ``k = 1``.
+fail on the real RTL for a write taken on edge 1.
 
 Bench check
 -----------
@@ -226,3 +331,11 @@ Not checked
 The new parts of the resets and ring runs have not been run on the
 netlists (gate simulation), nor under the sign-off's coverage and mutants
 checks.
+
+The arguments for mutants 20 and 107 count clock edges and hold in shift
+mode too, apart from the apply timing in the first of 107's further runs,
+which is that of the functional clocks. The harness ran in the functional
+mode only. The mutants were written by hand from the
+sign-off's descriptions, and the sign-off's own mutated netlist was not run
+in the harness. The bench is unchanged by this analysis, so the sign-off's
+mutants check was not run again.
