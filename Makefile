@@ -251,3 +251,4 @@ include mk/verify.mk
 include mk/signoff.mk
 include mk/scan.mk
 include mk/equiv.mk
+include mk/handoff.mk

@@ -56,7 +56,7 @@ ci:
 	$(MAKE) tests four-state
 	$(MAKE) bench
 	$(MAKE) coverage
-	$(MAKE) check-place-cases check-route-cases check-floorplan-cases four-state-cases signoff-cases
+	$(MAKE) check-place-cases check-route-cases check-floorplan-cases four-state-cases signoff-cases handoff-cases
 	$(MAKE) ci-flow
 	$(MAKE) check-place
 	$(MAKE) check-route

@@ -1,0 +1,5 @@
+VERSION 5.8 ;
+MACRO pcc
+  CLASS BLOCK ;
+  SIZE 10 BY 4 ;
+END pcc
