@@ -12,6 +12,10 @@ HANDOFF_STAGES ?= abstract-lane final-top
 LANE_BUILD = $(BUILD_ROOT)/pcc_lane
 TOP_BUILD = $(BUILD_ROOT)/pcc
 
+# timing sessions of each level
+HANDOFF_SESSIONS := $(foreach level,pcc_lane pcc,$(foreach mode,func shift,$(foreach corner,slow fast,$(level)/$(mode)_$(corner))))
+HANDOFF_TIMING = $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_DIR)/timing/$(session).summary)
+
 handoff: $(HANDOFF_STAGES)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory handoff-views && \
@@ -79,22 +83,30 @@ handoff-spef:
 	cp $(TOP_BUILD)/final.spef $(HANDOFF_DIR)/spef/pcc.spef
 
 # Constraints as sign-off reads them, with common.sdc, which each sources
-# from its own folder
+# from its own folder. common.sdc sources the sign-off's own helper, which
+# is not copied, so the SDC that each slow-corner session wrote back, with
+# every port budget resolved to its reference register, goes beside them.
 HANDOFF_SDC := constraints/common.sdc $(foreach level,pcc_lane pcc,$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
+HANDOFF_WRITTEN_SDC := $(foreach level,pcc_lane pcc,$(foreach mode,func shift,written/$(level).$(mode).sdc))
 
-handoff-sdc:
-	@mkdir -p $(HANDOFF_DIR)/sdc
+handoff-sdc: $(HANDOFF_TIMING)
+	@mkdir -p $(HANDOFF_DIR)/sdc/written
 	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/
+	@for level in pcc_lane pcc; do for mode in func shift; do \
+	  cp $(HANDOFF_DIR)/timing/$$level/$${mode}_slow.sdc $(HANDOFF_DIR)/sdc/written/$$level.$$mode.sdc || exit 1; \
+	done; done
 
-# the top's pin table, checked against its pin-order file
+# each level's pin table, checked against its pin-order file, and the
+# top's outline
 handoff-pins:
 	@mkdir -p $(HANDOFF_DIR)/pins
+	python3 scripts/pin_table.py --def $(LANE_BUILD)/final.def --pins flow/pcc_lane/pins.txt \
+	  --out $(HANDOFF_DIR)/pins/pcc_lane_pins.txt | tee $(HANDOFF_DIR)/pins/pcc_lane_pins.check; exit $${PIPESTATUS[0]}
 	python3 scripts/pin_table.py --def $(TOP_BUILD)/final.def --pins flow/pcc/pins.txt \
-	  --out $(HANDOFF_DIR)/pins/pcc_pins.txt | tee $(HANDOFF_DIR)/pins/pcc_pins.check; exit $${PIPESTATUS[0]}
+	  --out $(HANDOFF_DIR)/pins/pcc_pins.txt --outline $(HANDOFF_DIR)/pins/pcc_outline.txt \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_BUILD)/pcc_lane.lef | tee $(HANDOFF_DIR)/pins/pcc_pins.check; exit $${PIPESTATUS[0]}
 
 # each level's timing, one mode and corner a session
-HANDOFF_SESSIONS := $(foreach level,pcc_lane pcc,$(foreach mode,func shift,$(foreach corner,slow fast,$(level)/$(mode)_$(corner))))
-HANDOFF_TIMING = $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_DIR)/timing/$(session).summary)
 
 handoff-timing: $(HANDOFF_TIMING)
 
@@ -139,7 +151,7 @@ handoff-divider:
 HANDOFF_VIEWS = gds/pcc_lane.gds gds/pcc.gds lef/pcc_lane.lef lef/pcc.lef \
   $(foreach view,slow typical fast shift_slow,lib/pcc_lane_$(view).lib) lib/pcc_slow.lib lib/pcc_fast.lib \
   $(foreach level,pcc_lane pcc,verilog/$(level).v verilog/$(level).pg.v spef/$(level).spef) \
-  $(patsubst constraints/%,sdc/%,$(HANDOFF_SDC)) pins/pcc_pins.txt \
+  $(patsubst constraints/%,sdc/%,$(HANDOFF_SDC)) $(addprefix sdc/,$(HANDOFF_WRITTEN_SDC)) pins/pcc_lane_pins.txt pins/pcc_pins.txt pins/pcc_outline.txt \
   $(foreach session,$(HANDOFF_SESSIONS),$(foreach kind,summary groups paths ports sdc,timing/$(session).$(kind))) \
   $(foreach session,func_slow func_fast shift_slow shift_fast,$(foreach kind,summary paths worst sdc,timing/flat/$(session).$(kind))) \
   divider/phase.txt divider/clocks.txt divider/generated_clocks.txt
