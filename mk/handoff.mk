@@ -1,7 +1,7 @@
 # Hand-off views of both levels for chip integration
 
 .PHONY: handoff handoff-views handoff-gds handoff-lef handoff-lib handoff-netlists handoff-spef \
-  handoff-sdc handoff-pins handoff-timing handoff-flat handoff-divider handoff-check handoff-cases
+  handoff-sdc handoff-pins handoff-bumps handoff-timing handoff-flat handoff-divider handoff-check handoff-cases
 
 HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
 
@@ -24,7 +24,7 @@ handoff: $(HANDOFF_STAGES)
 # One router session at a time.
 .NOTPARALLEL: handoff-views
 handoff-views: handoff-gds handoff-lef handoff-lib handoff-netlists handoff-spef handoff-sdc \
-  handoff-pins handoff-timing handoff-flat handoff-divider
+  handoff-pins handoff-bumps handoff-timing handoff-flat handoff-divider
 	$(MAKE) --no-print-directory handoff-check
 
 # a router session on one level's final database
@@ -106,6 +106,11 @@ handoff-pins:
 	  --out $(HANDOFF_DIR)/pins/pcc_pins.txt --outline $(HANDOFF_DIR)/pins/pcc_outline.txt \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_BUILD)/pcc_lane.lef | tee $(HANDOFF_DIR)/pins/pcc_pins.check; exit $${PIPESTATUS[0]}
 
+# the top's supply bumps, placed as the sign-off's sources are
+handoff-bumps:
+	@mkdir -p $(HANDOFF_DIR)/power
+	python3 scripts/bumps.py --def $(TOP_BUILD)/final.def --list $(HANDOFF_DIR)/power/pcc_bumps.txt
+
 # each level's timing, one mode and corner a session
 
 handoff-timing: $(HANDOFF_TIMING)
@@ -151,7 +156,7 @@ handoff-divider:
 HANDOFF_VIEWS = gds/pcc_lane.gds gds/pcc.gds lef/pcc_lane.lef lef/pcc.lef \
   $(foreach view,slow typical fast shift_slow,lib/pcc_lane_$(view).lib) lib/pcc_slow.lib lib/pcc_fast.lib \
   $(foreach level,pcc_lane pcc,verilog/$(level).v verilog/$(level).pg.v spef/$(level).spef) \
-  $(patsubst constraints/%,sdc/%,$(HANDOFF_SDC)) $(addprefix sdc/,$(HANDOFF_WRITTEN_SDC)) pins/pcc_lane_pins.txt pins/pcc_pins.txt pins/pcc_outline.txt \
+  $(patsubst constraints/%,sdc/%,$(HANDOFF_SDC)) $(addprefix sdc/,$(HANDOFF_WRITTEN_SDC)) pins/pcc_lane_pins.txt pins/pcc_pins.txt pins/pcc_outline.txt power/pcc_bumps.txt \
   $(foreach session,$(HANDOFF_SESSIONS),$(foreach kind,summary groups paths ports sdc,timing/$(session).$(kind))) \
   $(foreach session,func_slow func_fast shift_slow shift_fast,$(foreach kind,summary paths worst sdc,timing/flat/$(session).$(kind))) \
   divider/phase.txt divider/clocks.txt divider/generated_clocks.txt

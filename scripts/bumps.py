@@ -156,6 +156,7 @@ def main():
     parser.add_argument("--toml", help="sign-off configuration whose [power] sources are replaced")
     parser.add_argument("--vsrc", help="prefix of source files for the router's own drop analysis")
     parser.add_argument("--volts", type=float, default=0.7)
+    parser.add_argument("--list", help="table of the bumps, net and centre in um, to write")
     args = parser.parse_args()
 
     settings = read_bump_settings(args.grid)
@@ -171,6 +172,13 @@ def main():
     print(f"bumps: every pad covers at least {fewest} straps of its net")
     for net in NETS:
         print(f"bumps: {len(points[net])} {net} points on {args.layer}")
+
+    if args.list:
+        with open(args.list, "w") as handle:
+            handle.write(f"# {note}\n# pad centres in um, south row first\n")
+            handle.write(f"{'net':<4} {'x_um':>8} {'y_um':>8}\n")
+            for net, x, y in bumps:
+                handle.write(f"{net:<4} {x:8.3f} {y:8.3f}\n")
 
     if args.toml:
         update_toml(args.toml, toml_lines(points, args.layer, note))
