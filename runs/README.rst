@@ -238,7 +238,8 @@ the scan flush, the own checks and the mutants have records of their own:
 `lane_signoff.rst <lane_signoff.rst>`_, `top_signoff.rst
 <top_signoff.rst>`_, `ir.rst <ir.rst>`_, `equiv.rst <equiv.rst>`_,
 `scan_flush.rst <scan_flush.rst>`_, `own_checks.rst <own_checks.rst>`_ and
-`mutants.rst <mutants.rst>`_.
+`mutants.rst <mutants.rst>`_, and the hand-off views for chip integration in
+`handoff.rst <handoff.rst>`_.
 
 The placements up to 0289423 are at ``GROUPS`` = 32, and those from
 8928635 on at 31. The final rows were made by ``make place-lane

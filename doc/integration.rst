@@ -1,0 +1,417 @@
+Holzminden-PCC integration
+==========================
+
+Holzminden-PCC is placed in the chip as one hard block, ``pcc``, with its
+four lanes (``pcc_lane``) and 32 SRAMs inside it. It takes the probe bus of
+one quadrant of the emulation array on its north edge, sends compressed
+words to the trace controller on the same edge, and takes its ring, scan
+and reset pins on the west edge. Everything the chip needs from it is
+built by ``make handoff`` into ``build/handoff/``.
+
+The figures below come from the hand-off run recorded in Hand-off views
+(``make handoff HANDOFF_STAGES=`` at 4eaa769, on the build of c4f9f66's
+flow) unless another run is named. Note that the outline may still change,
+because the height of the top's band is being reworked. Sizes and pin
+positions should be taken from ``pins/pcc_outline.txt`` and
+``pins/pcc_pins.txt`` of the latest hand-off, which the target writes from
+the final DEF, and not from this document.
+
+Outline and orientation
+-----------------------
+
+The block is a rectangle of about 2.5:1 with its long side north. It must
+be placed in R0, because both the array and the trace controller abut the
+north edge and the probe pins follow the array's column order from west to
+east. In the hand-off run the outline file read:
+
+.. code-block:: text
+
+   die 0.000 0.000 606.960 243.000 (606.96 x 243.00, 2.50:1)
+   lane0 g_lane\[0\].u_lane R0 6.912 59.904 144.504 236.484
+   lane3 g_lane\[3\].u_lane R0 462.528 59.904 600.120 236.484
+   srams 32 within 7.488 1.128 599.560 34.728
+   spine 287.928 to 319.104 (31.176 wide)
+   north strip 236.484 to 243.000 (6.516 high)
+
+The four lanes stand in a row under the north edge, lanes 0 and 1 west of
+the spine and lanes 2 and 3 east of it. The SRAMs and the FIFO logic fill
+the band along the south edge. The block's origin is its south-west
+corner.
+
+Pins
+----
+
+Every signal pin is on the north or the west edge. There are no pins on
+the south or east edge, and the supply pins are the M9 straps (see Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Contents, in order
+   * - north
+     - 4,616
+     - M5, M7
+     - ``probe_data`` of lanes 0 and 1, the spine, ``probe_data`` of lanes
+       2 and 3
+   * - west
+     - 154
+     - M4, M6
+     - scan pins and ``sclk``, then the resets, ``rclk`` and ``ring_in``,
+       then ``ring_out``, from south to north
+
+The spine holds, from west to east, ``egress_data[0:255]``,
+``probe_valid``, ``stall``, ``egress_phase``, ``pclk``, ``egress_valid``,
+``egress_lane[0:1]``, ``egress_ready`` and ``egress_data[256:511]``. Each
+of lane ``i``'s probe pins stands straight above the lane's own pin, so
+``probe_data[1024*i]`` is the westmost pin of its lane and
+``probe_data[1024*i+1023]`` the eastmost. The pin shapes are 0.024 x 0.084 um
+on M5, 0.032 x 0.070 um on M7, 0.084 x 0.024 um on M4 and 0.070 x 0.032 um
+on M6, each touching the die edge.
+
+``pins/pcc_pins.txt`` lists every pin in the order of the block's pin-order
+file, that is ``probe_data`` in the array's column order and
+``egress_data`` in the controller's bit order. Each row gives the index,
+the pin, its direction, edge, region, layer and the centre of its shape in
+um. The comment lines at the top give the die and, for each line of the
+pin-order file, its edge, pin count, layers and span along the edge:
+
+.. code-block:: text
+
+   #   north lane0   1024  M5,M7      8.076 to   143.340  probe_data[0] .. probe_data[1023]
+   #   north spine    520  M5,M7    289.020 to   318.012  egress_data[0] .. egress_data[511]
+   #   west  band      83  M4,M6     35.856 to    48.144  scan_in[0] .. scan_en
+       1  probe_data[0]      input  north lane0  M5        8.076   242.958
+
+The hand-off fails if any pin is missing, unplanned, on another edge or
+layer than planned, or out of order along its edge. The lane's own table,
+``pins/pcc_lane_pins.txt``, is checked the same way.
+
+North edge
+~~~~~~~~~~
+
+The array and the trace controller both abut the north edge
+(Holzminden-PCC plan, section Floorplan). The probe bus enters over the
+lanes, and ``probe_valid``, ``pclk``, ``stall``, ``egress_phase`` and the
+egress pins enter at the spine. The pins reach at most 0.084 um into the
+block, and nothing of the chip may be placed or routed over the block (see
+Layers and keep-outs), so the abutting blocks meet the pins at the edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Notes
+   * - ``pclk``
+     - north pin, spine
+     - 666.6
+     - probe side and stall; must run while ``prst_n`` is asserted
+   * - ``pclk2``
+     - divided by 2 from ``pclk`` at the top and in each lane
+     - 1,333.2
+     - inside the block only
+   * - ``pclk4``
+     - divided by 4 from ``pclk`` at the top
+     - 2,666.4
+     - egress
+   * - ``rclk``
+     - west pin
+     - 4,000
+     - ring, asynchronous to the pclk family; must run while ``rrst_n``
+       is asserted
+   * - ``sclk``
+     - west pin
+     - 10,000
+     - shift mode only
+
+The dividers run from ``pclk`` and are phased by the pclk-family reset:
+all six leave reset on the same pclk edge, and pclk4 rises on the first
+pclk edge after release. The constraints define a generated clock on each
+divider flop, which the hand-off lists in ``divider/generated_clocks.txt``
+as the timer reads them, the top's two and then the lane's:
+
+.. code-block:: text
+
+   create_generated_clock -name pclk2 -source [get_ports {pclk}] -divide_by 2 [get_pins {u_clk.divider_n[0]$_DFF_P_/QN}]
+   create_generated_clock -name pclk4 -source [get_ports {pclk}] -divide_by 4 [get_pins {u_clk.divider_n[1]$_DFF_P_/QN}]
+   create_generated_clock -name pclk2 -source [get_ports {pclk}] -divide_by 2 [get_pins {u_clk.divided_clock_n$_DFF_P_/QN}]
+
+Shift mode stops ``pclk``, so it has no generated clock. The divider phase
+check simulates the RTL from six random start states with 12 resets each,
+and every release was in phase (``divider/phase.txt``).
+
+The egress is timed on pclk4, which the chip does not see. A receiver on
+``pclk`` finds the edges at which the egress changes by ``egress_phase``,
+which is high in the pclk cycle before each pclk4 rising edge
+(Holzminden-PCC interface, section Clocks). pclk4 rises with the pclk edge
+that ends such a cycle, so the egress budgets below count from that pclk
+edge.
+
+Modes
+-----
+
+Two modes are timed. In ``func``, ``scan_mode``, ``scan_en`` and ``sclk``
+are 0. In ``shift``, ``scan_mode`` and ``scan_en`` are 1, ``pclk`` and
+``rclk`` are 0, and ``sclk`` clocks every register through a clock select
+at each clock root and after each divider. There are 40 scan chains,
+``scan_in[k]`` to ``scan_out[k]``: 0 to 7 at the top and ``8 + 8*i`` to
+``15 + 8*i`` in lane ``i``.
+
+Neither the plan nor the interface document gives a sequence for entering
+and leaving shift mode. The clock selects are plain multiplexers on
+``scan_mode`` (``rtl/pcc_clock_mux.sv``), so we change ``scan_mode`` only
+while ``pclk``, ``rclk`` and ``sclk`` are all held low, as the case
+analysis of both modes holds them:
+
+1. Stop ``pclk`` and ``rclk`` low, and hold ``sclk`` low.
+2. Raise ``scan_mode`` and then ``scan_en``, and shift with ``sclk``.
+3. To leave, stop ``sclk`` low, drop ``scan_en`` and ``scan_mode``, start
+   ``pclk`` and ``rclk``, and apply both resets (below). The registers and
+   the dividers then hold whatever the shift left in them, and only
+   ``prst_n`` puts the dividers back in phase.
+
+Resets
+------
+
+Both resets are asynchronous, active low and synchronized inside the
+block, and every register behind them is reset synchronously, so each
+reset acts only while its clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clock that must run
+     - After release
+   * - ``prst_n``
+     - 32 pclk cycles
+     - ``pclk``
+     - ``stall`` falls no earlier than 8 pclk cycles later, once every
+       lane runs (22 with no traffic)
+   * - ``rrst_n``
+     - 8 rclk cycles
+     - ``rclk``
+     - ``ring_in_ready`` rises no earlier than 4 rclk cycles later
+
+Neither reset needs the other, and either can be applied alone. After
+power-up both are applied, and software writes every lane select before
+the first apply, since the shadow selects are not reset. Samples are
+accepted from the first cycle in which ``stall`` is low. The constraints
+bound each reset pin to its synchronizer's first stage within one pclk
+period. What each reset clears and the outputs while in reset are in
+Holzminden-PCC interface, section Resets.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the block's own port
+registers, so it is the time outside the block, and every minimum delay is
+0. The budgets are set in Holzminden-PCC timing constraints, section Top
+port budgets. The slack is the worst of each bus in the hand-off run, in
+the functional mode at the slow corner, at the top (the lanes by their
+timing views) and across both levels flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - Slack, top (ps)
+     - Slack, flat (ps)
+   * - ``probe_data``, ``probe_valid`` in
+     - pclk
+     - 300
+     - +9.9, +21.4
+     - met
+   * - ``stall``, ``egress_phase`` out
+     - pclk
+     - 365
+     - +44.8, +21.6
+     - -2.9, -26.1
+   * - ``egress_ready`` in
+     - pclk4
+     - 1,070
+     - +905.7
+     - met
+   * - ``egress_valid``, ``egress_data``, ``egress_lane`` out
+     - pclk4
+     - 1,070
+     - +1,261.7, +1,171.6, +1,251.4
+     - met
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready`` in
+     - rclk
+     - 2,000
+     - +906.4, +1,276.3, +418.3
+     - met
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data`` out
+     - rclk
+     - 2,000
+     - +1,539.7, +742.1, +259.0
+     - met
+
+The flat misses at ``stall`` and ``egress_phase`` are open in the pending
+list. Flat, the output budgets count from the mean pclk arrival over both
+levels' registers, which the lanes set, and the top's output registers are
+clocked after the lanes'. In shift mode every data pin is given 4,000 ps
+outside the block against ``sclk``.
+
+The Liberty views carry these ports as arcs from the clock pins, with the
+clock insertion inside the block, so the chip can time against them
+directly. The SDC copies in ``sdc/`` source ``common.sdc``, which in turn
+sources the sign-off installation's own helper for the budgets' reference
+registers. That helper is not handed off, so the SDC in ``sdc/written/``,
+which the router wrote back with each budget tied to its reference
+register pin, reads without it.
+
+Stall
+-----
+
+``stall`` is high at the pin within 4 pclk cycles of the FIFO write that
+crosses a lane's threshold. The array is expected to sample it on the next
+pclk edge and to send no valid sample from the second edge on. The block
+still accepts every sample that arrives while ``stall`` is high, and the
+threshold leaves room for them (Holzminden-PCC plan, section Stall
+threshold). The bench measured 1 pclk cycle against the limit of 4
+(``make bench``, ``test=stall``). The rules are in Holzminden-PCC
+interface, section Probe interface and stall.
+
+Egress and ring
+---------------
+
+The egress is a valid/ready interface on pclk4: a word moves in a pclk4
+cycle in which ``egress_valid`` and ``egress_ready`` are both 1, and the
+word holds while ``egress_ready`` is 0. The ring carries 32-bit frames
+(``ring_in_data`` with ``ring_in_valid`` and ``ring_in_ready``, and
+``ring_out_data`` with ``ring_out_valid`` and ``ring_out_ready``) through
+five registered valid/ready nodes on rclk, the top's and one in each lane. Both
+are specified in Holzminden-PCC interface, sections Egress and
+Configuration ring.
+
+Power
+-----
+
+The block is fed from an area array of micro-bumps at 40 um pitch with
+20 um pads, VDD and VSS in a checkerboard, 15 columns by 6 rows centred on
+the die, 45 bumps a net. ``power/pcc_bumps.txt`` lists each pad's net and
+centre, from the pad at (23.48, 21.50) um in the south-west to the one at
+(583.48, 221.50) um. The sign-off's IR drop check is fed under the same
+pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M9
+     - 4 um, VDD and VSS alternately 5 um apart, north to south under the
+       bumps; these are the supply pins in the LEF
+   * - M8
+     - 2 um, a pair every 8 um, east to west
+   * - M7
+     - 0.544 um, a pair every 10.8 um over each lane, down to the lanes'
+       M6 supply pins
+   * - M5
+     - 0.312 um, a pair every 1.92 um over the SRAMs, and 0.12 um, a pair
+       every 5.4 um elsewhere, down to the SRAMs and the cell rails
+
+The whole sign-off of the top measured 352.7 mW at the workload (fourth
+whole run), about 0.50 A at 0.7 V. The grid is sized for about 0.7 A
+(Holzminden-PCC plan, section Power and IR drop). The static drop limit
+is 3% per rail from the pads to the cells, judged at the typical corner:
+1.0% inside a lane and 2.0% at the top. The lane's fifth whole run read
+0.29% and the top's fourth 1.50% (VDD) and 1.67% (VSS). The drop in the
+package and in the chip's distribution up to the pads is not in these
+figures.
+
+Layers and keep-outs
+--------------------
+
+The top routes signals on M2 to M7 and keeps M8 and M9 for its grid. The
+top's LEF blocks M1 to M9 over the whole outline, so the chip may place
+nothing inside the block and route nothing over it, on any layer. Signals
+connect only at the edge pins (M4 to M7) and supply only at the M9 straps.
+
+Hand-off
+--------
+
+``make handoff`` builds the final stages of both levels and then every view
+below, and fails if a view is missing, empty or cut short. A build whose
+final stages are already done is handed off with ``make handoff
+HANDOFF_STAGES=``, and each view has a target of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files in ``build/handoff/``
+     - Target
+   * - GDS, the top's with the lanes merged
+     - ``gds/pcc.gds``, ``gds/pcc_lane.gds``
+     - ``handoff-gds``
+   * - LEF
+     - ``lef/pcc.lef``, ``lef/pcc_lane.lef``
+     - ``handoff-lef``
+   * - Liberty, functional; the top at the slow and fast corners, the lane
+       also at the typical corner and in shift mode
+     - ``lib/pcc_{slow,fast}.lib``, ``lib/pcc_lane_*.lib``
+     - ``handoff-lib``
+   * - Netlists, logic only and with every cell and its supply
+     - ``verilog/pcc.v``, ``verilog/pcc.pg.v``, and the lane's
+     - ``handoff-netlists``
+   * - SPEF, one for every corner
+     - ``spef/pcc.spef``, ``spef/pcc_lane.spef``
+     - ``handoff-spef``
+   * - SDC of both modes
+     - ``sdc/<level>.<mode>.sdc`` with ``common.sdc``, ``sdc/written/``
+     - ``handoff-sdc``
+   * - Pin tables and outline
+     - ``pins/pcc_pins.txt``, ``pins/pcc_lane_pins.txt``,
+       ``pins/pcc_outline.txt``
+     - ``handoff-pins``
+   * - Bumps
+     - ``power/pcc_bumps.txt``
+     - ``handoff-bumps``
+   * - Timing per level, mode and corner: slack by clock and group, worst
+       paths, port budgets
+     - ``timing/<level>/<mode>_<corner>.*``
+     - ``handoff-timing``
+   * - Flat timing across both levels
+     - ``timing/flat/*``
+     - ``handoff-flat``
+   * - Divider phase and generated clocks
+     - ``divider/*.txt``
+     - ``handoff-divider``
+
+``MANIFEST.txt`` gives the size and sha256 of every view.
+
+What is not covered
+-------------------
+
+- The SRAM has a typical-only Liberty view and no GDS. Every timing figure
+  through it rests on a 10% derate of that view, its power on that view's
+  figure plus 4 mW, and the top's GDS holds it as its LEF geometry only.
+- The kit has one set of extraction rules, so the SPEF is the same at
+  every corner.
+- The top's Liberty is functional only, and its writer leaves out the
+  exceptions given with ``-through`` or ``-to`` (the multicycles through
+  the lanes' pclk2 pins and the scan outputs' bound), so it can be tighter
+  than the block on those paths.
+- Flat timing misses the two output budgets above, and shift-mode hold by
+  up to 48.0 ps at ``egress_data[154]`` and lane 0's probe inputs (fast
+  corner); both are open in the pending list. The lane alone misses
+  shift-mode hold by 6.4 ps in the router's timer, which the lane's whole
+  sign-off run passed.
+- In shift mode the top times the lanes through their functional views, so
+  the paths between the top's pins and a lane's scan pins are held only by
+  the lane's own 5,000 ps allowance.
+- The hand-off target runs no DRC or LVS. The top's fourth whole sign-off
+  run passed both on the layout that c4f9f66's flow builds.
