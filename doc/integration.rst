@@ -267,10 +267,11 @@ outside the block against ``sclk``.
 The Liberty views carry these ports as arcs from the clock pins, with the
 clock insertion inside the block, so the chip can time against them
 directly. The SDC copies in ``sdc/`` source ``common.sdc``, which in turn
-sources the sign-off installation's own helper for the budgets' reference
-registers. That helper is not handed off, so the SDC in ``sdc/written/``,
-which the router wrote back with each budget tied to its reference
-register pin, reads without it.
+sources the sign-off installation's own SDC procedures for the budgets'
+reference registers. Those are not handed off, so the SDC in
+``sdc/written/``, which the router wrote back with each budget tied to its
+reference register pin, reads without them. It was written at the slow
+corner, whose reference registers can differ from the fast corner's.
 
 Stall
 -----

@@ -83,9 +83,10 @@ handoff-spef:
 	cp $(TOP_BUILD)/final.spef $(HANDOFF_DIR)/spef/pcc.spef
 
 # Constraints as sign-off reads them, with common.sdc, which each sources
-# from its own folder. common.sdc sources the sign-off's own helper, which
-# is not copied, so the SDC that each slow-corner session wrote back, with
-# every port budget resolved to its reference register, goes beside them.
+# from its own folder. common.sdc sources the sign-off's own SDC
+# procedures, which are not copied, so the SDC that each slow-corner
+# session wrote back, with every port budget tied to its reference
+# register, goes beside them.
 HANDOFF_SDC := constraints/common.sdc $(foreach level,pcc_lane pcc,$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
 HANDOFF_WRITTEN_SDC := $(foreach level,pcc_lane pcc,$(foreach mode,func shift,written/$(level).$(mode).sdc))
 
