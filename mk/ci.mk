@@ -65,6 +65,7 @@ ci:
 	$(MAKE) equiv-cases
 	$(MAKE) scan-flush
 	$(MAKE) scan-flush-cases
+	$(MAKE) early-lane
 	$(MAKE) early-top
 	$(MAKE) mutants
 	@echo "CI PASS"
