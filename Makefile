@@ -46,6 +46,7 @@ pcc_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 pcc_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD_ROOT)/pcc_lane/pcc_lane.lef
 pcc_LAYOUT_LIBS := $(BUILD_ROOT)/pcc_lane/pcc_lane_slow.lib
 pcc_LAYOUT_FAST_LIBS := $(BUILD_ROOT)/pcc_lane/pcc_lane_fast.lib
+pcc_LAYOUT_SHIFT_LIBS := $(BUILD_ROOT)/pcc_lane/pcc_lane_shift_slow.lib
 
 # The stem of a stage target names the level: place-lane works on pcc_lane.
 D = $(design_$*)

@@ -1,6 +1,6 @@
 # Continuous integration: the README's test command is 'make ci'
 
-.PHONY: ci ci-flow check-place check-place-cases check-route check-route-cases tools-present
+.PHONY: ci ci-flow check-place check-place-cases check-route check-route-cases check-final tools-present
 
 include tools/sim.mk
 
@@ -32,6 +32,34 @@ check-route-cases:
 	  --pending tests/cases/route/pending_open.txt > /dev/null || { echo "check_route failed listed misses"; exit 1; }
 	@echo "check_route cases: 3 of 3 as expected"
 
+# constraints and layout of each level's final database, one session a mode:
+# names that match nothing, the timer's own checks, ports that nothing
+# bounds, macros, supplies and unrouted nets; misses only where
+# signoff/pending lists them
+FINAL_CHECKS_DIR ?= $(BUILD_ROOT)/checks_final
+final_report = $(FINAL_CHECKS_DIR)/$(1).$(2).txt
+
+# In shift mode the top reads the lane's shift-mode view, since the
+# functional one gives sclk no arcs.
+final_libs = $(SLOW_LIBS) $($(1)_MACRO_LIBS) $(if $(filter shift,$(2)),$($(1)_LAYOUT_SHIFT_LIBS),$($(1)_LAYOUT_LIBS))
+final_session = FINAL_MODE=$(2) FINAL_DB=$(BUILD_ROOT)/$(1)/final.odb FINAL_SDC=constraints/$(1).$(2).sdc \
+  FINAL_LIBS='$(strip $(call final_libs,$(1),$(2)))' FINAL_REPORT=$(call final_report,$(1),$(2)) \
+  $(call pnr_run,flow/signoff/final_checks.tcl,$(FINAL_CHECKS_DIR)/$(1).$(2).log) > /dev/null
+final_check = rm -f $(call final_report,$(1),$(2)); start=$$(date +%s); \
+  if $(call final_session,$(1),$(2)); then echo "$(1) $(2): session done in $$(( $$(date +%s) - start )) s"; \
+  else echo "$(1) $(2): session failed, see $(FINAL_CHECKS_DIR)/$(1).$(2).log"; fi
+
+check-final:
+	@mkdir -p $(FINAL_CHECKS_DIR)
+	@$(call final_check,pcc_lane,func); $(call final_check,pcc_lane,shift); \
+	$(call final_check,pcc,func); $(call final_check,pcc,shift)
+	@status=0; \
+	for level in pcc_lane pcc; do \
+	  python3 scripts/check_final.py --level $$level \
+	    --reports $(FINAL_CHECKS_DIR)/$$level.func.txt $(FINAL_CHECKS_DIR)/$$level.shift.txt || status=1; \
+	done > $(FINAL_CHECKS_DIR)/summary.txt; \
+	cat $(FINAL_CHECKS_DIR)/summary.txt; exit $$status
+
 # placed slack of every clock, misses only where signoff/pending lists them
 check-place:
 	@status=0; \
@@ -60,6 +88,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-place
 	$(MAKE) check-route
+	$(MAKE) check-final
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) equiv-cases

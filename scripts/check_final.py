@@ -1,0 +1,232 @@
+#!/usr/bin/env python3
+"""Constraint and layout counts of a level's final database, with the misses that signoff/pending lists.
+
+Every count in the reports of flow/signoff/final_checks.tcl must be zero. A
+miss fails unless a pending row 'final-LEVEL-ITEM' lists it; a listed item
+that passes fails as stale, and a row that names no item fails. Items of
+one mode start with its name (func-unconstrained-endpoints), layout items
+don't (unrouted-nets). A missing report or section, a report cut short or a
+line that can't be read stops the check with exit code 2.
+"""
+import argparse
+import re
+import sys
+
+HEADER = ("level", "mode", "database", "constraints", "macros", "supply_pins", "signal_nets")
+SECTIONS = ("sdc_messages", "timer_checks", "unbounded_inputs", "unbounded_outputs",
+            "illegal_macros", "unconnected_supplies", "unrouted_nets")
+LAYOUT = {"illegal_macros": "illegal-macros", "unconnected_supplies": "unconnected-supplies",
+          "unrouted_nets": "unrouted-nets"}
+
+# check_setup's warnings; ports without delays are judged by the unbounded
+# sections instead
+TIMER_KINDS = (
+    (r"input ports? missing set_input_delay", None),
+    (r"output ports? missing set_output_delay", None),
+    (r"unconstrained endpoints?", "unconstrained-endpoints"),
+    (r"unclocked register/latch pins?", "unclocked-pins"),
+    (r"register/latch pins? with multiple clocks", "multiple-clocks"),
+    (r"combinational loops? in the design", "loops"),
+    (r"generated clocks? that (?:is|are) not connected to a clock source", "generated-clocks"),
+)
+TIMER_ITEMS = [item for _, item in TIMER_KINDS if item] + ["timer-warnings"]
+SHOWN = 5
+
+
+def read_report(path):
+    """Header values and the lines of each section."""
+    header = {}
+    sections = {}
+    current = None
+    ended = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        where = f"{path}:{number}"
+        if ended:
+            raise ValueError(f"{where}: text after the end line")
+        if current is not None:
+            name, count, body = current
+            if line == f"end {name}":
+                if len(body) != count:
+                    raise ValueError(f"{where}: section {name} holds {len(body)} lines, its count says {count}")
+                sections[name] = body
+                current = None
+            elif line.startswith("  "):
+                body.append(line[2:])
+            else:
+                raise ValueError(f"{where}: can't read '{line}' in section {name}")
+            continue
+        match = re.fullmatch(r"begin (\w+) (\d+)", line)
+        if match:
+            if match.group(1) not in SECTIONS or match.group(1) in sections:
+                raise ValueError(f"{where}: unknown or repeated section {match.group(1)}")
+            current = (match.group(1), int(match.group(2)), [])
+            continue
+        if line == "end":
+            ended = True
+            continue
+        key, _, value = line.partition(" ")
+        if key not in HEADER or not value or key in header:
+            raise ValueError(f"{where}: can't read '{line}'")
+        header[key] = value
+    if current is not None or not ended:
+        raise ValueError(f"{path}: cut short, no end line")
+    for key in HEADER:
+        if key not in header:
+            raise ValueError(f"{path}: no {key} line")
+    for name in SECTIONS:
+        if name not in sections:
+            raise ValueError(f"{path}: no section {name}")
+    for key in ("macros", "supply_pins", "signal_nets"):
+        if not header[key].isdigit():
+            raise ValueError(f"{path}: {key} is no count: {header[key]}")
+    if int(header["signal_nets"]) == 0 or int(header["supply_pins"]) == 0:
+        raise ValueError(f"{path}: no signal nets or no supply pins were checked")
+    return header, sections
+
+
+def timer_offenders(path, lines):
+    """Count and listed names of each timer item, and the count of ports without delays."""
+    found = {item: (0, []) for item in TIMER_ITEMS}
+    without_delay = 0
+    names = None
+    for line in lines:
+        match = re.fullmatch(r"Warning: There (?:is|are) (\d+) (.+?)\.", line)
+        if match:
+            for pattern, item in TIMER_KINDS:
+                if re.fullmatch(pattern, match.group(2)):
+                    break
+            else:
+                raise ValueError(f"{path}: unknown warning of the timer: '{line}'")
+            count = int(match.group(1))
+            names = []
+            if item is None:
+                without_delay += count
+            else:
+                found[item] = (found[item][0] + count, found[item][1] + [names])
+            continue
+        # A generated clock that its master can't reach shows as a message of
+        # its own, not as a count.
+        if re.match(r"\[WARNING [A-Z]+-\d+\] ", line):
+            count, listed = found["timer-warnings"]
+            found["timer-warnings"] = (count + 1, listed + [[line]])
+            names = None
+            continue
+        if line.startswith("  ") and names is not None:
+            names.append(line.strip())
+            continue
+        raise ValueError(f"{path}: can't read the timer's line '{line}'")
+    return {item: (count, [name for group in groups for name in group])
+            for item, (count, groups) in found.items()}, without_delay
+
+
+def read_pending(path, prefix):
+    rows = {}
+    try:
+        handle = open(path)
+    except FileNotFoundError:
+        return rows
+    with handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, *rest = line.split(None, 1)
+            if not key.startswith(prefix):
+                continue
+            if not rest or not rest[0].strip():
+                raise ValueError(f"{path}:{number}: {key} has no reason")
+            rows[key] = rest[0].strip()
+    return rows
+
+
+def collect(args):
+    """Offenders of every item of the level, and notes on what was read."""
+    items = {}
+    notes = []
+    modes = []
+    for path in args.reports:
+        header, sections = read_report(path)
+        mode = header["mode"]
+        if header["level"] != args.level:
+            raise ValueError(f"{path}: level {header['level']}, expected {args.level}")
+        if mode in modes:
+            raise ValueError(f"{path}: a second report of mode {mode}")
+        modes.append(mode)
+
+        messages = sections["sdc_messages"]
+        unmatched = [m for m in messages if "not found" in m]
+        others = [m for m in messages if "not found" not in m]
+        items[f"{mode}-unmatched-constraints"] = (len(unmatched), unmatched)
+        items[f"{mode}-constraint-warnings"] = (len(others), others)
+        timer, without_delay = timer_offenders(path, sections["timer_checks"])
+        for item, found in timer.items():
+            items[f"{mode}-{item}"] = found
+        for section in ("unbounded_inputs", "unbounded_outputs"):
+            lines = sections[section]
+            items[f"{mode}-{section.replace('_', '-')}"] = (len(lines), lines)
+        notes.append(f"{mode}: {header['database']} under {header['constraints']}, "
+                     f"{without_delay} ports without delays")
+
+        # Every mode reads the same database, so its layout counts must agree.
+        for section, item in LAYOUT.items():
+            found = (len(sections[section]), sections[section])
+            if item in items and items[item] != found:
+                raise ValueError(f"{path}: {section} differs from the other report's")
+            items[item] = found
+        notes.append(f"layout: {header['macros']} macros, {header['supply_pins']} supply pins, "
+                     f"{header['signal_nets']} signal nets of two or more terminals")
+    missing = [mode for mode in args.modes if mode not in modes]
+    if missing:
+        raise ValueError(f"no report of mode {', '.join(missing)}")
+    return items, list(dict.fromkeys(notes))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--reports", nargs="+", required=True, help="one report of each mode")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    try:
+        items, notes = collect(args)
+        prefix = f"final-{args.level}-"
+        rows = read_pending(args.pending, prefix)
+    except (OSError, ValueError) as error:
+        print(f"check_final: {error}")
+        return 2
+
+    failed = 0
+    print(f"final database, {args.level}")
+    for note in notes:
+        print(f"  {note}")
+    for item, (count, offenders) in items.items():
+        key = prefix + item
+        if count and key in rows:
+            status = "OPEN"
+        elif count:
+            status = "FAIL"
+            failed += 1
+        elif key in rows:
+            status = "FAIL"
+            failed += 1
+            print(f"  stale pending row {key}")
+        else:
+            status = "PASS"
+        print(f"  {item:<30} {count:6d}  {status}")
+        for offender in offenders[:SHOWN]:
+            print(f"      {offender}")
+        if count > SHOWN:
+            print(f"      and {count - SHOWN} more")
+    for key in rows:
+        if key[len(prefix):] not in items:
+            print(f"  pending row {key} names no item")
+            failed += 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
