@@ -1,6 +1,7 @@
 # Continuous integration: the README's test command is 'make ci'
 
-.PHONY: ci ci-flow check-place check-place-cases check-route check-route-cases check-final tools-present
+.PHONY: ci ci-flow check-place check-place-cases check-route check-route-cases check-final check-final-cases \
+  tools-present
 
 include tools/sim.mk
 
@@ -60,6 +61,32 @@ check-final:
 	done > $(FINAL_CHECKS_DIR)/summary.txt; \
 	cat $(FINAL_CHECKS_DIR)/summary.txt; exit $$status
 
+# the same check on its own cases: hand-written reports for the script, and
+# a tiny bad design through the session
+FINAL_CASES := tests/cases/final
+FINAL_CASES_DIR = $(FINAL_CHECKS_DIR)/cases
+TINY_FAILS := func-unmatched-constraints func-unconstrained-endpoints func-unclocked-pins func-multiple-clocks \
+  func-loops func-timer-warnings func-unbounded-inputs func-unbounded-outputs illegal-macros \
+  unconnected-supplies unrouted-nets
+
+check-final-cases:
+	@python3 $(SIGNOFF_CASES)/run_cases.py $(FINAL_CASES)/cases.txt
+	@mkdir -p $(FINAL_CASES_DIR)
+	@TINY_LEFS='$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef' TINY_DEF=$(FINAL_CASES)/tiny.def \
+	  TINY_DB=$(FINAL_CASES_DIR)/tiny.odb $(call pnr_run,$(FINAL_CASES)/tiny_db.tcl,$(FINAL_CASES_DIR)/tiny_db.log) > /dev/null
+	@rm -f $(FINAL_CASES_DIR)/tiny.func.txt
+	@FINAL_MODE=func FINAL_DB=$(FINAL_CASES_DIR)/tiny.odb FINAL_SDC=$(FINAL_CASES)/tiny.sdc FINAL_LIBS='$(strip $(SLOW_LIBS))' \
+	  FINAL_REPORT=$(FINAL_CASES_DIR)/tiny.func.txt \
+	  $(call pnr_run,flow/signoff/final_checks.tcl,$(FINAL_CASES_DIR)/tiny.log) > /dev/null
+	@if python3 scripts/check_final.py --level tiny --reports $(FINAL_CASES_DIR)/tiny.func.txt --modes func \
+	  --pending /dev/null > $(FINAL_CASES_DIR)/tiny.out; then \
+	  cat $(FINAL_CASES_DIR)/tiny.out; echo "tiny design: WRONG: the check passed"; exit 1; fi
+	@for item in $(TINY_FAILS); do \
+	  grep -q "^  $$item  *[0-9]*  FAIL$$" $(FINAL_CASES_DIR)/tiny.out || \
+	    { cat $(FINAL_CASES_DIR)/tiny.out; echo "tiny design: WRONG: $$item did not fail"; exit 1; }; \
+	done
+	@echo "tiny design: as expected ($(words $(TINY_FAILS)) items fail)"
+
 # placed slack of every clock, misses only where signoff/pending lists them
 check-place:
 	@status=0; \
@@ -84,7 +111,7 @@ ci:
 	$(MAKE) tests four-state
 	$(MAKE) bench
 	$(MAKE) coverage
-	$(MAKE) check-place-cases check-route-cases check-floorplan-cases four-state-cases signoff-cases handoff-cases
+	$(MAKE) check-place-cases check-route-cases check-final-cases check-floorplan-cases four-state-cases signoff-cases handoff-cases
 	$(MAKE) ci-flow
 	$(MAKE) check-place
 	$(MAKE) check-route

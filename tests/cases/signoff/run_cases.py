@@ -11,7 +11,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("cases")
-    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", default=[])
     args = parser.parse_args()
 
     count = 0
