@@ -34,8 +34,8 @@ check-route-cases:
 	@echo "check_route cases: 3 of 3 as expected"
 
 # constraints and layout of each level's final database, one session a mode:
-# names that match nothing, the timer's own checks, ports that nothing
-# bounds, macros, supplies and unrouted nets; misses only where
+# names that match nothing, the timer's own checks, ports and endpoints
+# that nothing bounds, macros, supplies and unrouted nets; misses only where
 # signoff/pending lists them
 FINAL_CHECKS_DIR ?= $(BUILD_ROOT)/checks_final
 final_report = $(FINAL_CHECKS_DIR)/$(1).$(2).txt
@@ -65,9 +65,9 @@ check-final:
 # a tiny bad design through the session
 FINAL_CASES := tests/cases/final
 FINAL_CASES_DIR = $(FINAL_CHECKS_DIR)/cases
-TINY_FAILS := func-unmatched-constraints func-unconstrained-endpoints func-unclocked-pins func-multiple-clocks \
-  func-loops func-timer-warnings func-unbounded-inputs func-unbounded-outputs illegal-macros \
-  unconnected-supplies unrouted-nets
+TINY_FAILS := func-unmatched-constraints func-unclocked-pins func-multiple-clocks func-loops func-timer-warnings \
+  func-unbounded-inputs func-unbounded-outputs func-unbounded-endpoints illegal-macros unconnected-supplies \
+  unrouted-nets
 
 check-final-cases:
 	@python3 $(SIGNOFF_CASES)/run_cases.py $(FINAL_CASES)/cases.txt
@@ -85,7 +85,9 @@ check-final-cases:
 	  grep -q "^  $$item  *[0-9]*  FAIL$$" $(FINAL_CASES_DIR)/tiny.out || \
 	    { cat $(FINAL_CASES_DIR)/tiny.out; echo "tiny design: WRONG: $$item did not fail"; exit 1; }; \
 	done
-	@echo "tiny design: as expected ($(words $(TINY_FAILS)) items fail)"
+	@grep "^  func: the least slack of those is [-0-9.]* at loose/D from b, required [-0-9.]*$$" $(FINAL_CASES_DIR)/tiny.out || \
+	  { cat $(FINAL_CASES_DIR)/tiny.out; echo "tiny design: WRONG: loose/D has no bounded path from b"; exit 1; }
+	@echo "tiny design: as expected ($(words $(TINY_FAILS)) items fail, loose/D bounded)"
 
 # placed slack of every clock, misses only where signoff/pending lists them
 check-place:

@@ -4,32 +4,39 @@
 Every count in the reports of flow/signoff/final_checks.tcl must be zero. A
 miss fails unless a pending row 'final-LEVEL-ITEM' lists it; a listed item
 that passes fails as stale, and a row that names no item fails. Items of
-one mode start with its name (func-unconstrained-endpoints), layout items
-don't (unrouted-nets). A missing report or section, a report cut short or a
-line that can't be read stops the check with exit code 2.
+one mode start with its name (func-unbounded-endpoints), layout items
+don't (unrouted-nets). A missing report or section, a report cut short, a
+line that can't be read or endpoint sections that disagree with the timer's
+list stop the check with exit code 2.
 """
 import argparse
+import math
 import re
 import sys
 
 HEADER = ("level", "mode", "database", "constraints", "macros", "supply_pins", "signal_nets")
 SECTIONS = ("sdc_messages", "timer_checks", "unbounded_inputs", "unbounded_outputs",
-            "illegal_macros", "unconnected_supplies", "unrouted_nets")
+            "unbounded_endpoints", "bounded_endpoints", "illegal_macros", "unconnected_supplies",
+            "unrouted_nets")
 LAYOUT = {"illegal_macros": "illegal-macros", "unconnected_supplies": "unconnected-supplies",
           "unrouted_nets": "unrouted-nets"}
 
-# check_setup's warnings; ports without delays are judged by the unbounded
-# sections instead
+# check_setup's warnings. Ports without delays and unconstrained endpoints
+# are judged by the unbounded sections instead, since a path delay bound
+# constrains them without a clock.
+WITHOUT_DELAY = "ports-without-delay"
+UNCONSTRAINED = "unconstrained-endpoints"
 TIMER_KINDS = (
-    (r"input ports? missing set_input_delay", None),
-    (r"output ports? missing set_output_delay", None),
-    (r"unconstrained endpoints?", "unconstrained-endpoints"),
+    (r"input ports? missing set_input_delay", WITHOUT_DELAY),
+    (r"output ports? missing set_output_delay", WITHOUT_DELAY),
+    (r"unconstrained endpoints?", UNCONSTRAINED),
     (r"unclocked register/latch pins?", "unclocked-pins"),
     (r"register/latch pins? with multiple clocks", "multiple-clocks"),
     (r"combinational loops? in the design", "loops"),
     (r"generated clocks? that (?:is|are) not connected to a clock source", "generated-clocks"),
 )
-TIMER_ITEMS = [item for _, item in TIMER_KINDS if item] + ["timer-warnings"]
+TIMER_ITEMS = list(dict.fromkeys(item for _, item in TIMER_KINDS)) + ["timer-warnings"]
+JUDGED_ELSEWHERE = (WITHOUT_DELAY, UNCONSTRAINED)
 SHOWN = 5
 
 
@@ -87,9 +94,8 @@ def read_report(path):
 
 
 def timer_offenders(path, lines):
-    """Count and listed names of each timer item, and the count of ports without delays."""
+    """Count and listed names of each kind of check_setup's warnings."""
     found = {item: (0, []) for item in TIMER_ITEMS}
-    without_delay = 0
     names = None
     for line in lines:
         match = re.fullmatch(r"Warning: There (?:is|are) (\d+) (.+?)\.", line)
@@ -101,10 +107,7 @@ def timer_offenders(path, lines):
                 raise ValueError(f"{path}: unknown warning of the timer: '{line}'")
             count = int(match.group(1))
             names = []
-            if item is None:
-                without_delay += count
-            else:
-                found[item] = (found[item][0] + count, found[item][1] + [names])
+            found[item] = (found[item][0] + count, found[item][1] + [names])
             continue
         # A generated clock that its master can't reach shows as a message of
         # its own, not as a count.
@@ -118,7 +121,36 @@ def timer_offenders(path, lines):
             continue
         raise ValueError(f"{path}: can't read the timer's line '{line}'")
     return {item: (count, [name for group in groups for name in group])
-            for item, (count, groups) in found.items()}, without_delay
+            for item, (count, groups) in found.items()}
+
+
+def endpoint_offenders(path, listed, unbounded, bounded):
+    """Endpoints without a bound, and the bounded ones with their required time and slack.
+
+    Each endpoint that check_setup lists must stand in exactly one of the two
+    sections. A bounded line whose required time is not finite counts as
+    unbounded.
+    """
+    count, names = listed
+    if len(names) != count:
+        raise ValueError(f"{path}: check_setup counts {count} unconstrained endpoints but lists {len(names)}")
+    offenders = list(unbounded)
+    excused = []
+    for line in bounded:
+        match = re.fullmatch(r"(\S+) from (\S+) required (\S+) slack (\S+)", line)
+        try:
+            required, slack = float(match.group(3)), float(match.group(4))
+        except (AttributeError, ValueError):
+            raise ValueError(f"{path}: can't read the bounded endpoint '{line}'") from None
+        if math.isfinite(required) and math.isfinite(slack):
+            excused.append((match.group(1), match.group(2), required, slack))
+        else:
+            offenders.append(f"{match.group(1)} (required {match.group(3)})")
+    both = list(unbounded) + [line.split()[0] for line in bounded]
+    if len(set(both)) != len(both) or set(both) != set(names):
+        raise ValueError(f"{path}: the endpoint sections don't match check_setup's "
+                         f"{count} unconstrained endpoints")
+    return offenders, excused
 
 
 def read_pending(path, prefix):
@@ -160,14 +192,23 @@ def collect(args):
         others = [m for m in messages if "not found" not in m]
         items[f"{mode}-unmatched-constraints"] = (len(unmatched), unmatched)
         items[f"{mode}-constraint-warnings"] = (len(others), others)
-        timer, without_delay = timer_offenders(path, sections["timer_checks"])
+        timer = timer_offenders(path, sections["timer_checks"])
         for item, found in timer.items():
-            items[f"{mode}-{item}"] = found
+            if item not in JUDGED_ELSEWHERE:
+                items[f"{mode}-{item}"] = found
         for section in ("unbounded_inputs", "unbounded_outputs"):
             lines = sections[section]
             items[f"{mode}-{section.replace('_', '-')}"] = (len(lines), lines)
+        offenders, excused = endpoint_offenders(path, timer[UNCONSTRAINED], sections["unbounded_endpoints"],
+                                                sections["bounded_endpoints"])
+        items[f"{mode}-unbounded-endpoints"] = (len(offenders), offenders)
         notes.append(f"{mode}: {header['database']} under {header['constraints']}, "
-                     f"{without_delay} ports without delays")
+                     f"{timer[WITHOUT_DELAY][0]} ports without delays, "
+                     f"{len(excused)} endpoints bounded by a path delay alone")
+        if excused:
+            endpoint, start, required, slack = min(excused, key=lambda bound: bound[3])
+            notes.append(f"{mode}: the least slack of those is {slack:.2f} at {endpoint} from {start}, "
+                         f"required {required:.2f}")
 
         # Every mode reads the same database, so its layout counts must agree.
         for section, item in LAYOUT.items():

@@ -61,6 +61,46 @@ foreach port [ports_listed $listed] {
     }
 }
 
+# endpoints without a bound
+# check_setup counts an endpoint as unconstrained when no clocked path
+# reaches it, even where set_max_delay bounds the path from an asynchronous
+# port. We keep only the endpoints where no path with a finite required time
+# ends, and list the others with one bounded path each, so that the report
+# shows what excused them. The search takes unconstrained paths too, so that
+# the required time alone decides.
+with_output_to_variable listed {check_setup -verbose -unconstrained_endpoints}
+set unbounded_endpoints {}
+set bounded_endpoints {}
+foreach line [split $listed \n] {
+    if {![string match "  *" $line]} {
+        continue
+    }
+    set name [string trim $line]
+    set endpoint [get_pins -quiet $name]
+    if {![llength $endpoint]} {
+        set endpoint [get_ports -quiet $name]
+    }
+    if {[llength $endpoint] != 1} {
+        error "final checks: check_setup lists '$name', which is no pin or port"
+    }
+    set bound {}
+    foreach end [find_timing_paths -to $endpoint -path_delay max -unconstrained \
+                     -group_path_count 1 -endpoint_path_count 1] {
+        # The timer gives an infinite required time as 1e30 seconds.
+        set required [$end data_required_time]
+        if {abs($required) < 1e20} {
+            set start [get_full_name [get_property $end startpoint]]
+            set required [format %.2f [sta::time_sta_ui $required]]
+            set bound "from $start required $required slack [format %.2f [get_property $end slack]]"
+        }
+    }
+    if {$bound eq ""} {
+        lappend unbounded_endpoints $name
+    } else {
+        lappend bounded_endpoints "$name $bound"
+    }
+}
+
 # macros
 # Lanes stand in R0. The SRAMs of a row pair off from the west, the west
 # one of each pair in R180 or MY and the east one its mirror, so that their
@@ -220,6 +260,8 @@ write_section $report sdc_messages [lines_of $sdc_messages]
 write_section $report timer_checks [lines_of $timer_checks]
 write_section $report unbounded_inputs $unbounded_inputs
 write_section $report unbounded_outputs $unbounded_outputs
+write_section $report unbounded_endpoints $unbounded_endpoints
+write_section $report bounded_endpoints $bounded_endpoints
 write_section $report illegal_macros $illegal_macros
 write_section $report unconnected_supplies $unconnected_supplies
 write_section $report unrouted_nets $unrouted_nets
