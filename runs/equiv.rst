@@ -13,13 +13,14 @@ as one of the RTL's. Tap, fill and decap cells are left out, since they have
 no logic. Only an exit status of 0 passes. No answer within the budget of
 1800 s is a failure, as is a refused netlist or a run that could not start.
 
-The lane's last netlist is ``final.v`` of the final stage. The top has no
-final stage in CI yet, so its netlist is written from the placed database
-(``4_place.odb``). The make variables ``EQUIV_NETLIST_lane`` and
-``EQUIV_NETLIST_top``, or ``EQUIV_LAYOUT_lane`` and ``EQUIV_LAYOUT_top`` for
-a database, choose others. Each run leaves ``result.txt`` in
-``<level>/equiv`` of the build root, with the netlist, its hash, the commit,
-the time and the verdict.
+A level's last netlist is ``final.v`` of the final stage, which CI now
+builds at both levels. A level without one gets a netlist written from its
+last layout database (``7_route.odb`` of the lane, ``4_place.odb`` of the
+top), as the top did in the runs below. The make variables
+``EQUIV_NETLIST_lane`` and ``EQUIV_NETLIST_top``, or ``EQUIV_LAYOUT_lane``
+and ``EQUIV_LAYOUT_top`` for a database, choose others. Each run leaves
+``result.txt`` in ``<level>/equiv`` of the build root, with the netlist, its
+hash, the commit, the time and the verdict.
 
 No answer on the laid-out lane
 ------------------------------
@@ -131,5 +132,7 @@ Open points
 
 The guard against pulses on clocks and resets is off, because the lane and
 the top have several clocks, so glitches and clock crossings are not
-checked here. The top is checked at placement only, until its routing and
-final stage are in the flow. ``make equiv`` is not yet a step of ``make ci``.
+checked. The runs in this record took the top at placement only. A final
+netlist of the top, from before its ECO stage, passed later with the own
+checks at 33d9ef4 (``runs/own_checks.rst``). ``make ci`` runs ``equiv`` and
+``equiv-cases`` after the flow of both levels to GDS.

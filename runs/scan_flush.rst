@@ -9,8 +9,8 @@ Netlists
 --------
 
 The lane was simulated on its final netlist (``final.v``, after routing and
-the ECO stage), with 90,920 cells besides taps, fill and decaps. The top has
-no routed stage yet, so its netlist was written from the placed layout
+the ECO stage), with 90,920 cells besides taps, fill and decaps. The top had
+no routed stage then, so its netlist was written from the placed layout
 (``4_place.odb``), with 34,720 cells besides taps. The top's run takes the
 lane's final netlist for each of its four lanes and the project's model of
 the SRAM, about 398,000 cells in all. Cell timing was off, so the run checks
@@ -140,6 +140,8 @@ Not checked
 Only the shift was simulated, so capture through the functional logic and
 the scan enable's switch between shift and capture are untested. The run is
 without cell timing, so hold on the scan paths is left to static timing in
-the shift constraints. The top was checked on its placed netlist, and must
-be run again on its final netlist once the top is routed. ``scan-flush`` is
-not yet a step of ``make ci``.
+the shift constraints. The top was checked here on its placed netlist. A
+final netlist of the top, from before its ECO stage, passed later with the
+own checks at 33d9ef4 (``runs/own_checks.rst``). ``make ci`` runs
+``scan-flush`` and ``scan-flush-cases`` after the flow of both levels to
+GDS.
