@@ -162,9 +162,9 @@ route-%: groute-%
 eco_inputs = $(B)/7_route.odb $(B)/7_route.spef flow/critical_endpoints.tcl flow/shift_eco.tcl \
   flow/shift_selects.tcl constraints/$(D).shift.sdc $(F)/eco.tcl \
   $(wildcard $(F)/tree_reports.tcl) flow/common.tcl flow/stage_reports.tcl \
-  $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC)
+  $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC) $(shift_view_$*)
 eco_command = $(layout_env) $(fast_env) $(call pnr_run,flow/critical_endpoints.tcl,$(B)/7_critical.log) > /dev/null && \
-  $(layout_env) $(fast_env) SDC_FILE=constraints/$(D).shift.sdc \
+  $(layout_env) $(fast_env) SDC_FILE=constraints/$(D).shift.sdc LANE_SHIFT_VIEW='$(shift_view_$*)' \
     $(call pnr_run,flow/shift_eco.tcl,$(B)/7_shift.log) > /dev/null && \
   cat $(B)/7_shift.summary && \
   $(layout_env) $(fast_env) $(call pnr_run,$(F)/eco.tcl,$(B)/8_eco.log) > /dev/null

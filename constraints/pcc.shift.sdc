@@ -30,4 +30,11 @@ set inputs [get_ports {prst_n probe_* egress_ready rrst_n ring_in_valid ring_in_
 set_input_delay {*}$sclk_mean -max 4000 $inputs
 set_input_delay {*}$sclk_mean -min 0 $inputs
 set_output_delay {*}$sclk_mean -max 4000 [all_outputs]
-set_output_delay {*}$sclk_mean -min 0 [all_outputs]
+# The outputs take 60 ps of hold margin. At the chip their budgets count
+# from the mean sclk arrival over both levels, which the lanes' registers
+# set, and a lane register as reference shares only the top's sclk trunk
+# with the top's output registers: flat timing of both levels' layouts
+# (flow of f067993 with the routed sclk balance) left egress_data 58.2 ps
+# short of hold at the slow corner with no margin. Their functional budgets
+# on pclk4 leave room for the buffers.
+set_output_delay {*}$sclk_mean -min -60 [all_outputs]

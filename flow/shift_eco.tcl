@@ -83,27 +83,130 @@ set before [placed_cells]
 global_route -start_incremental
 
 # routed balance
-# The clock tree stage balances sclk over the clock selects on placement
-# estimates, and routing moves them apart: on the lane of 53df3c3's flow
-# the select with most registers came 12 ps ahead of the other two at the
-# slow corner, which moved the port budgets' reference register with it
-# and left probe inputs 5 ps short of shift-mode hold in the whole sign-off.
-# A select more than 8 ps ahead of the latest takes one SLVT BUFx2 at its
-# sclk pins at a time, some 15 ps. Only shift mode times these pins. The
-# top balances its selects together with the lanes at the clock tree stage
-# and keeps that distribution from repairs, so this is the lane's alone.
+# The clock tree stage balances sclk on placement estimates, and routing
+# moves the groups apart. A group is a clock select with the registers
+# behind it, or at the top a lane, timed by the arrival at its pin and the
+# latest register of its shift-mode view. On the lane of 53df3c3's flow the
+# select with most registers came 12 ps ahead of the other two at the slow
+# corner, which moved the port budgets' reference register with it and
+# left probe inputs 5 ps short of shift-mode hold in the whole sign-off. At
+# the top of c4f9f66's flow lane 0's registers took sclk 109 ps after lane
+# 3's and 99 ps after the top's own, so that flat timing missed shift-mode
+# hold at lane 0's probe inputs and at the egress outputs. Only shift mode
+# times these pins.
 set block [ord::get_db_block]
 source flow/shift_selects.tcl
+if {$design eq "pcc"} {
+    source $flow_dir/tree_reports.tcl
+    set lane_shift_view $::env(LANE_SHIFT_VIEW)
+}
+
+proc group_arrivals {} {
+    set arrivals [mean_by_select]
+    if {$::design eq "pcc"} {
+        foreach inst [$::block getInsts] {
+            if {[[$inst getMaster] getName] ne "pcc_lane"} {
+                continue
+            }
+            set pin [lane_sclk_pin $inst]
+            set view [lane_view_insertion sclk [get_property $pin slew_max_rise] $::lane_shift_view]
+            dict set arrivals $inst [expr {[get_property $pin arrival_max_rise] + [lindex $view 1]}]
+        }
+    }
+    return $arrivals
+}
+
+proc lane_sclk_pin {inst} {
+    get_pins "[get_full_name [get_cells [$inst getName]]]/sclk"
+}
+
+proc group_pins {group} {
+    if {[[$group getMaster] getName] eq "pcc_lane"} {
+        return [list [lane_sclk_pin $group]]
+    }
+    return [sclk_pins $group]
+}
+
+# The pad that drives a group's sclk pins, if the tree stage or an earlier
+# round put one there.
+proc group_pad {group} {
+    set nets [lsort -unique [lmap pin [group_pins $group] {get_full_name [get_nets -of_objects $pin]}]]
+    if {[llength $nets] != 1} {
+        return ""
+    }
+    set driver [$::block findNet [lindex $nets 0]]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[string match sclk_*delay* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+        }
+    }
+    return ""
+}
+
+# At the top, where the routed trunk runs faster than its estimate and the
+# western lanes' pads come out too long, a lane more than 8 ps later than
+# the latest of the top's selects first gives back pads of its own, one a
+# round: a later tree would cost every shift-mode port budget its share of
+# the derate. The distribution is kept from repairs since the tree stage,
+# so the nets are opened for each edit and kept again after it.
+set balance_removed 0
+set reroute_nets {}
+set trim_rounds [expr {$design eq "pcc" ? 30 : 0}]
+for {set round 0} {$round < $trim_rounds} {incr round} {
+    set arrivals [group_arrivals]
+    set selects_latest 0
+    set late ""
+    set late_arrival 0
+    dict for {group arrival} $arrivals {
+        puts [format "shift eco: group %s at %.1f ps" [$group getName] $arrival]
+        if {[[$group getMaster] getName] ne "pcc_lane"} {
+            set selects_latest [expr {max($selects_latest, $arrival)}]
+        } elseif {$arrival > $late_arrival} {
+            set late $group
+            set late_arrival $arrival
+        }
+    }
+    if {$late_arrival - $selects_latest <= 8} {
+        break
+    }
+    set pad [group_pad $late]
+    if {$pad eq ""} {
+        break
+    }
+    # The router's resizer keeps a buffer that drives a block's pin, so
+    # the pad goes by hand: its loads move to its input net.
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    $input setDoNotTouch 0
+    $output setDoNotTouch 0
+    $pad setDoNotTouch 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $pad} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    $input setDoNotTouch 1
+    lappend reroute_nets [$input getName]
+    incr balance_removed
+}
+
+# A group more than 8 ps ahead of the latest takes a pad at its sclk pins.
 set balance_buffers 0
 set balance_rounds [expr {$design eq "pcc_lane" ? 4 : 0}]
 for {set round 0} {$round < $balance_rounds} {incr round} {
-    set means [mean_by_select]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set arrivals [group_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set moved 0
-    dict for {select mean} $means {
-        puts [format "shift eco: select %s at %.1f ps, latest %.1f ps" [$select getName] $mean $latest]
-        if {$latest - $mean > 8} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [sclk_pins $select] \
+    dict for {group arrival} $arrivals {
+        puts [format "shift eco: group %s at %.1f ps, latest %.1f ps" [$group getName] $arrival $latest]
+        if {$latest - $arrival > 8} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [group_pins $group] \
               -buffer_name sclk_routed_delay -net_name sclk_routed_delay_net
             incr balance_buffers
             incr moved
@@ -113,9 +216,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         break
     }
 }
-set means [mean_by_select]
-set select_spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-puts [format "shift eco: %d buffers at the selects, spread %.1f ps" $balance_buffers $select_spread]
+set arrivals [group_arrivals]
+set select_spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+puts [format "shift eco: %d pads added and %d taken out at the groups, spread %.1f ps" $balance_buffers $balance_removed $select_spread]
 
 repair_timing -hold -hold_margin 5
 
@@ -190,6 +293,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach name [lsort -unique $reroute_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 puts "shift eco: $touched cells added, moved or resized"
 
 # route
@@ -241,6 +350,7 @@ puts $summary [format "%-28s %d" shift_hold_missing_kept $kept_missing]
 puts $summary [format "%-28s %d" shift_eco_cells $touched]
 puts $summary [format "%-28s %d" shift_hand_buffers $padded]
 puts $summary [format "%-28s %d" select_balance_buffers $balance_buffers]
+puts $summary [format "%-28s %d" select_balance_removed $balance_removed]
 puts $summary [format "%-28s %.1f" select_spread_ps $select_spread]
 puts $summary [format "%-28s %s" antenna_nets $antenna_nets]
 close $summary
