@@ -97,6 +97,56 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "eco: $surplus surplus hold buffers removed"
 
+# pclk outputs to the array
+# stall and egress_phase count, at the chip, from the mean pclk arrival over
+# both levels, which the lanes' registers set, so flat timing over both
+# levels' layouts leaves far less clock path in common with their reference
+# than the top's own timing does. On c4f9f66's layouts that cost
+# egress_phase 77 ps of setup at the slow corner (+51.0 ps in the top's
+# whole sign-off, -26.1 ps flat) and 57 ps of hold at the fast corner (+87.4
+# and +30.3 ps): the path had kept three hold buffers from the global route's
+# repair. The two registers become SLVT, some 25 ps faster from clock to
+# output at the slow corner, and a hold buffer on either path goes while the
+# port has 60 ps of hold at the fast corner here, which leaves it some 45.
+# Some of these buffers come from the shift-mode ECO, which this session
+# doesn't time: with a floor of 55 ps all four on egress_phase's path went,
+# and flat timing missed its shift-mode hold by 4.4 ps.
+set array_outputs 0
+foreach port {stall egress_phase} {
+    set path [lindex [find_timing_paths -path_delay max -to [get_ports $port]] 0]
+    set register [get_cells -of_objects [get_property [lindex [get_property $path points] 0] pin]]
+    set inst [$block findInst [get_full_name $register]]
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_SL $master]} {
+        continue
+    }
+    regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL fast_master
+    replace_cell [get_full_name $register] $fast_master
+    incr array_outputs
+    puts "eco: $port from [get_full_name $register], $master to $fast_master"
+}
+foreach port {stall egress_phase} {
+    for {set round 0} {$round < 4} {incr round} {
+        set hold [get_property [lindex [find_timing_paths -path_delay min -to [get_ports $port] -corner fast] 0] slack]
+        set buffer ""
+        foreach point [get_property [lindex [find_timing_paths -path_delay max -to [get_ports $port]] 0] points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell ne "" && [string match hold* [get_full_name $cell]]} {
+                set buffer [get_full_name $cell]
+            }
+        }
+        if {$buffer eq "" || $hold < 60} {
+            break
+        }
+        set inst [$block findInst $buffer]
+        set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+        remove_buffers $buffer
+        lappend surplus_nets {*}$nets
+        incr array_outputs
+        puts [format "eco: %s keeps %.1f ps of hold, %s taken out" $port $hold $buffer]
+    }
+}
+
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 3
 
@@ -274,6 +324,7 @@ puts $summary [format "%-28s %s" antenna_nets $antenna_nets]
 puts $summary [format "%-28s %d" eco_cells $touched]
 puts $summary [format "%-28s %d" merge_buffers $merged]
 puts $summary [format "%-28s %d" surplus_hold_buffers $surplus]
+puts $summary [format "%-28s %d" array_output_edits $array_outputs]
 puts $summary [format "%-28s %d" block_port_buffers $block_port_buffers]
 puts $summary [format "%-28s %.1f" setup_before_ps $setup_before]
 puts $summary [format "%-28s %.1f" hold_before_ps $hold_before]

@@ -210,10 +210,11 @@ set band_from_area [expr {int(ceil(($needed_area + $lane_area) / $core_width - $
 # Band height from the wire count. A net that crosses a lane's band from
 # east to west runs on M6 over the SRAMs, which block M1 to M4, and on M4
 # and M6 in the cell rows above them. The plan counts one read word and
-# about 150 other nets across each cut. The first placement of the
-# synthesized top put up to 900 nets across its worst cut, since the merger
-# and the lanes' west-edge pins draw more wires east and west than the plan
-# assumed, so the band is sized for that.
+# about 150 other nets across each cut, but the placed top crosses more:
+# the placement's cut profile (band_worst_cut_nets in 4_place.summary) gave
+# 903 nets on the placement of bbd0120 and 896 on that of c4f9f66, and 838
+# on this flow's, which leaves out the nets of the north strip. The band is
+# sized for 900, some 7% over the last.
 set read_bits [llength [get_ports egress_data*]]
 set planned_crossing [expr {$read_bits + 150}]
 set crossing 900

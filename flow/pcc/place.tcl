@@ -60,6 +60,18 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# The flush requests' two stages join them. Placed freely, flush_taken[3]
+# went to the band's west end and lane_flush[3] to the north strip above
+# lane 0, with 178 um of wire between them over the lanes, where no buffer
+# can stand: 516 ps of slew and -5.8 ps of pclk setup at placement on the
+# flow of c4f9f66.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_stamp\.(flush_taken|lane_flush)\\?\[} [$inst getName]] && [$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+    incr held
+  }
+}
 puts "place: $held cells held in the north end of the spine"
 
 # global placement
@@ -161,9 +173,11 @@ puts $report [format "%-24s %.1f" top_area_um2 [expr {$top_area / $dbu / $dbu}]]
 puts $report [format "%-24s %.1f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $top_area}]]
 
 # Band crossings: every net that spans a vertical cut runs east to west in
-# the band, since the lanes leave the top only vertical M7 above them. The
-# demand at each cut is set against the M4 and M6 tracks of the band there.
+# the band, since the lanes leave the top only vertical M7 above them, unless
+# all its pins lie in the north strip, whose rows carry it. The demand at
+# each cut is set against the M4 and M6 tracks of the band there.
 set band_top [lindex $lanes 0 2]
+set north_floor [expr {[lindex $lanes 0 3] - 2000}]
 set tech [[ord::get_db] getTech]
 foreach layer {M4 M6} {
   set count 0
@@ -184,15 +198,13 @@ foreach net [$block getNets] {
     continue
   }
   set xs {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
+  set lowest [$core yMax]
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    set lowest [expr {min($lowest, [$box yMin])}]
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-  if {[llength $xs] < 2} {
+  if {[llength $xs] < 2 || $lowest >= $north_floor} {
     continue
   }
   set xs [lsort -integer $xs]
