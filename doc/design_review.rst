@@ -7,7 +7,9 @@ case, its severity, the fix that the plan now carries (or the reason for
 none) and the test or run that covers it. Rows R1 to R14 come from the first
 review, rows S1 to S5 from a second one, and rows T1 to T4 from a review of
 the revised limits, which added die-area goals for both levels and set the
-top's planned cell count.
+top's planned cell count. Rows U1 to U5 come from a review of a proposed
+read path in halves, which was built as a trial and not carried, since it
+did not lower the band's worst cut (runs/top_outline.rst).
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +198,43 @@ top's planned cell count.
        synthesized 15,110, as a planning figure of the size check; the
        lane's stays at 144,000.
      - sign-off check size; ``make synth-top`` (``synth.counts``)
+   * - U1
+     - high
+     - With 256-bit pair registers, a pair word that waits a pclk4 cycle
+       (egress held one cycle, two pairs loaded at once, or the sustained
+       four-lane run) has its lower half overwritten by its upper half, and
+       the egress sends the upper half twice.
+     - In the trial RTL each pair register keeps both halves and sends
+       them through a phase multiplexer.
+     - trial bench runs ``hold``, ``pairs`` and ``workload``, and an
+       assertion that each egress word equals the word popped for it,
+       which failed on a copy with 256-bit pair registers
+   * - U2
+     - medium
+     - The proposal's gain was overstated: halving the word leaves about
+       644 nets at the worst cut, so a band of about 46.5 um, not 40.
+     - Judged by the placement's cut profile and a trial global route
+       before adoption.
+     - runs/top_outline.rst, attempt 3
+   * - U3
+     - medium
+     - A lower band takes the die off 2.5:1 unless the lane is reshaped and
+       hardened again.
+     - The lane's outline follows the band by the 2.5:1 equation (runs/
+       outline.rst), at the cost of a new lane closure.
+     - none, since the band did not come down
+   * - U4
+     - low
+     - The proposal counted about 256 flops more; the design adds 1,280
+       (1,284 with control).
+     - Counted from the trial RTL; its synthesis gave 7,850 flops against
+       6,566.
+     - trial synthesis of the top
+   * - U5
+     - medium
+     - A phase register that leaves reset with the logic reset can come out
+       inverted between RTL and gates, which corrupts every word.
+     - In the trial RTL the phase is a pclk4 toggle compared with its
+       pclk2 sample, with no reset.
+     - trial divider phase test with a phase assertion, from random start
+       states and after shifts, and the four-state simulation

@@ -478,9 +478,18 @@ cell rows above them adds about 22 tracks, so the band must be 58.8 um
 high. Trial global routes of the placed top overflowed by 615 tracks with a
 48 um band and by 3 with 58.8 um.
 
-The top's cells (about 3,200 um2 after synthesis) and SRAMs (8,989 um2)
-would fit in a band of 17 um at 62%, which is less than the SRAMs' own 33.6
-um height. The band is therefore sized from its wire count, and the top's
+The outline that the starting utilizations give is smaller than the one the
+band allows. A lane at 60% is 24,296 um2 (137.59 x 176.58 um). The top's
+cells and SRAMs take 13,690 um2 after placement (4,701 and 8,989 um2), which
+need 22,080 um2 at 62%. With the four lanes, the four plain channels of
+5.8 um and the margins, that makes a die of about 124,600 um2, which is the
+die-area goal. At 2.5:1 the die is then 558 x 223 um. Its lanes, of
+24,296 um2 each and ``(558 - 57) / 4 = 125`` um wide, are 194 um high, which
+leaves 29 um for the band, the 5.4 um north strip and the margins, so a band
+of about 22 um. A south band of SRAMs needs their 33.6 um and a halo on each
+side, so it can't reach that outline, whatever the wires. The top's cells
+(about 3,200 um2 after synthesis) and SRAMs (8,989 um2) would fit in a band
+of 17 um at 62%, which is less than the SRAMs' own 33.6 um height. The band is therefore sized from its wire count, and the top's
 starting utilization is 26.7% against the specification's 62%. This miss is
 listed as open in the sign-off pending list.
 

@@ -223,6 +223,30 @@ estimate.
      - 0
      - n/a
      - 38.7%
+   * - `Top outline, three attempts at a lower band <top_outline.rst>`_
+     - 42f1886 and trial builds, place-top, band-route-top
+     - top, placed
+     - +69.6 / 0 (free)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 (free), 77 (anchored), 6 (halves)
+     - 212 and 371 left (anchored)
+     - 4,699.0 (free)
+     - 30.8% (free)
+   * - `Top, flat timing by class <flat_closure.rst>`_
+     - 42f1886, final-top (flow's timing over both corners)
+     - top, routed
+     - +0.1 / 0
+     - +223.2 / 0
+     - +198.1 / 0
+     - +228.5 / 0
+     - +12.7
+     - 0
+     - 0
+     - n/a
+     - 38.3%
 
 The 55cb98a routed rows come from one ``make final-top`` at 55cb98a (the
 lane first), and the 5f25b7b rows from one at 5f25b7b, timed by the flow on
