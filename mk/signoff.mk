@@ -127,6 +127,8 @@ own-checks:
 # lets the rest run, and the target fails at the end. The top's levels check
 # reads the lane's run from build/signoff.
 SIGNOFF_OUT ?= build/signoff
+# cores for each run; add --record to write the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= -j 8
 SIGNOFF_OWN_DIR = $(BUILD_ROOT)/own_checks
 
 signoff: final-lane final-top
@@ -134,7 +136,7 @@ signoff: final-lane final-top
 	@rm -f $(SIGNOFF_OUT)/summary.txt
 	@status=0; \
 	for level in pcc_lane pcc; do \
-	  flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level \
+	  flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)/$$level.txt 2>&1 || status=1; \
 	  tail -n 40 $(SIGNOFF_OUT)/$$level.txt; \
 	  verdict=$$(grep -o -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$$level.txt | tail -n 1); \
