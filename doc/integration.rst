@@ -8,10 +8,9 @@ words to the trace controller on the same edge, and takes its ring, scan
 and reset pins on the west edge. Everything the chip needs from it is
 built by ``make handoff`` into ``build/handoff/``.
 
-The figures below come from the hand-off run recorded in Hand-off views
-(``make handoff HANDOFF_STAGES=`` at 4eaa769, on the build of c4f9f66's
-flow) unless another run is named. Note that the outline may still change,
-because the height of the top's band is being reworked. Sizes and pin
+The figures below come from the hand-off run of release 1.0 (``make
+handoff`` after ``make signoff`` in a clean checkout of 9d675ff, recorded in
+runs/release.rst) unless another run is named. Sizes and pin
 positions should be taken from ``pins/pcc_outline.txt`` and
 ``pins/pcc_pins.txt`` of the latest hand-off, which the target writes from
 the final DEF, and not from this document.
@@ -230,38 +229,37 @@ timing views) and across both levels flat.
    * - ``probe_data``, ``probe_valid`` in
      - pclk
      - 300
-     - +9.9, +21.4
+     - +0.6, +11.3
      - met
    * - ``stall``, ``egress_phase`` out
      - pclk
      - 365
-     - +44.8, +21.6
-     - -2.9, -26.1
+     - +90.1, +105.5
+     - +0.7, met
    * - ``egress_ready`` in
      - pclk4
      - 1,070
-     - +905.7
+     - +926.5
      - met
    * - ``egress_valid``, ``egress_data``, ``egress_lane`` out
      - pclk4
      - 1,070
-     - +1,261.7, +1,171.6, +1,251.4
+     - +1,182.0, +1,118.3, +1,184.0
      - met
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready`` in
      - rclk
      - 2,000
-     - +906.4, +1,276.3, +418.3
+     - +1,115.7, +1,375.5, +392.2
      - met
    * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data`` out
      - rclk
      - 2,000
-     - +1,539.7, +742.1, +259.0
+     - +1,301.9, +873.7, +228.6
      - met
 
-The flat misses at ``stall`` and ``egress_phase`` are open in the pending
-list. Flat, the output budgets count from the mean pclk arrival over both
-levels' registers, which the lanes set, and the top's output registers are
-clocked after the lanes'. In shift mode every data pin is given 4,000 ps
+Flat, the output budgets count from the mean pclk arrival over both levels'
+registers, which the lanes set, so the two pclk outputs keep less margin
+there than at the top alone. In shift mode every data pin is given 4,000 ps
 outside the block against ``sclk``.
 
 The Liberty views carry these ports as arcs from the clock pins, with the
@@ -406,13 +404,12 @@ What is not covered
   exceptions given with ``-through`` or ``-to`` (the multicycles through
   the lanes' pclk2 pins and the scan outputs' bound), so it can be tighter
   than the block on those paths.
-- Flat timing misses the two output budgets above, and shift-mode hold by
-  up to 48.0 ps at ``egress_data[154]`` and lane 0's probe inputs (fast
-  corner); both are open in the pending list. The lane alone misses
-  shift-mode hold by 6.4 ps in the router's timer, which the lane's whole
-  sign-off run passed.
+- Flat timing misses shift-mode hold at the fast corner by 33.0 ps at lane
+  2's probe inputs, and the top's sign-off misses it by 4.8 ps from
+  ``probe_valid`` to ``u_stamp.accepted``; both are open in the pending
+  list (runs/flat_closure.rst, runs/top_signoff.rst).
 - In shift mode the top times the lanes through their functional views, so
   the paths between the top's pins and a lane's scan pins are held only by
   the lane's own 5,000 ps allowance.
-- The hand-off target runs no DRC or LVS. The top's fourth whole sign-off
-  run passed both on the layout that c4f9f66's flow builds.
+- The hand-off target runs no DRC or LVS. The sign-off runs of release 1.0
+  passed both at both levels.

@@ -253,9 +253,8 @@ lane first), and the 5f25b7b rows from one at 5f25b7b, timed by the flow on
 its own extraction at the slow and fast corners together, with clocks
 propagated; hold there is the worst over both corners. The pictures are
 `pcc_lane_route.png <pcc_lane_route.png>`_ (the lane of 5f25b7b) and
-`pcc_route.png <pcc_route.png>`_ (the top of c4f9f66, whose later ECO and
-grid changes the table's top row does not include; its whole sign-off run
-is in `top_signoff.rst <top_signoff.rst>`_). The lane's area is the sign-off's
+`pcc_route.png <pcc_route.png>`_ (the top of release 1.0, 9d675ff, whose
+sign-off run is in `top_signoff.rst <top_signoff.rst>`_). The lane's area is the sign-off's
 cell area of its third whole run, and the utilizations are the own check's
 on the final DEFs. Whole sign-off runs, IR drop, the equivalence proofs,
 the scan flush, the own checks and the mutants have records of their own:

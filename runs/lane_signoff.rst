@@ -183,3 +183,13 @@ antenna, rebuilt, levels, goals, faults and record not applicable.
 
 Figures (``runs/signoff.csv``): setup +12.3 ps, hold +7.6 ps over every
 mode and corner, power 28.3 mW, cell area 16,436.8 um2, 947,669 um of wire.
+
+Sixth run, from ``make signoff``
+--------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of
+9d675ff. The lane's flow is unchanged in effect since its fifth run (its
+final DEF, netlist, LEF and Liberty came out the same, byte for byte less
+their headers), and the run repeats that verdict: **SIGNOFF PASS**, 27
+checks passed, 53 minutes. Setup +12.3 ps, hold +7.6 ps, 28.35 mW, IR drop
+0.29% (VDD) and 0.24% (VSS).

@@ -127,3 +127,41 @@ corner); power 352.7 mW; IR drop 1.50% (VDD, 10.5 mV) and 1.67% (VSS,
 lanes are read by their timing views and their own runs, so paths inside
 them are not in these slacks; flat timing across both levels is our own
 check (``runs/own_checks.rst``), last run on the views of 5f25b7b.
+
+Fifth run, from ``make signoff``
+--------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of
+9d675ff, which built both levels from their RTL (the lane bit for bit as in
+its fifth run), ran the sign-off on the lane and then on the top, and then
+our own checks. The top's flow now trims the lanes' sclk pads on the routed
+wires, gives its outputs 60 ps of shift-mode hold margin, makes the two
+pclk output registers SLVT with fewer hold buffers, and holds the flush
+stages in the spine (``runs/flat_closure.rst``). 55 minutes for the top.
+Verdict: **SIGNOFF FAIL**, 27 checks passed, two failed:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail hold/shift/FF: -0.00481 ns (at least 0), probe_valid to u_stamp.accepted$_DFF_P_/D; 1 of 13668 endpoints miss
+   FAIL  goals        3 of 4 items passed
+           fail die_area_um2: 1.4749e+05 (at most 1.246e+05)
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF FAIL pcc (not signed off): 27 passed; failed: slack, goals
+
+The die-area goal had a pending row under the wrong key (without the
+level's name), so it counted as a failure. The shift-mode hold miss is on
+the one path that the flow's shift-mode ECO keeps for functional setup
+(19.2 ps at the slow corner in this run), read by the flow as -13.2 ps; the
+fourth run passed the same kept path against another reference register.
+Both now stand in ``signoff/pending`` under ``pcc:goals:die_area_um2`` and
+``pcc:slack:hold/shift/FF``, and ``signoff run --only goals,placement,bench``
+and ``--only goals,slack`` on the same build read them as OPEN. The whole
+run was not repeated with the rows in place.
+
+Figures (``runs/signoff.csv``): setup +4.0 ps and hold -4.8 ps, worst over
+both modes and every corner; power 352.3 mW; IR drop 1.50% (VDD, 10.5 mV)
+and 1.67% (VSS, 11.7 mV), both at SRAMs; cell area 8,021.8 um2; 733,211 um
+of wire.

@@ -1,0 +1,59 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 9d675ff. It is **not signed off**: the top's run
+failed on two items, which now stand in ``signoff/pending``.
+
+Run: in a clean checkout of 9d675ff, ``make signoff SIGNOFF_FLAGS="-j 8
+--record"`` (both levels built from their RTL, the sign-off command on the
+lane and then on the top, then our own checks), and ``make handoff`` after
+it. About two hours for the first and 93 s for the second.
+
+.. code-block:: text
+
+   pcc_lane sign-off      PASS
+   pcc sign-off           FAIL   slack (hold/shift/FF -4.8 ps, 1 endpoint), goals (die area 147,491 um2)
+   own-flat-timing        OPEN   shift, fast corner: -33.0 ps at lane 2's probe inputs
+   own-clock-tree         PASS
+   own-utilization        OPEN   top 38.3% routed against 62%
+   own-slvt               PASS
+   own-clock-slew         PASS
+   own-divider-clocks     PASS
+   own-divider-phase      PASS
+
+The top's two failed items had no valid pending row at the time (the
+die-area row lacked the level's name, and the hold miss had none); with
+the rows in ``signoff/pending`` since, ``signoff run --only`` reads both as
+OPEN on the same build. Their causes are in runs/top_signoff.rst (fifth
+run), runs/top_outline.rst and runs/flat_closure.rst. CI (``.ci/run``)
+passed on a clean clone of 9d675ff.
+
+Hand-off
+--------
+
+``make handoff`` wrote 88 views, 816.9 MB, and its own check passed
+(``handoff views: PASS``). Among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Size
+   * - ``gds/pcc_lane.gds``, ``gds/pcc.gds`` (lanes merged in)
+     - 162.9 MB, 252.5 MB
+   * - ``lef/pcc_lane.lef``, ``lef/pcc.lef``
+     - 0.27 MB, 0.77 MB
+   * - Liberty: the lane at three corners and in shift mode, the top in
+       the functional mode at the slow and fast corners
+     - 4 to 13 MB each
+   * - netlists with and without supplies, SPEF, both levels' SDC, the pin
+       tables and the bump list
+     - see ``build/handoff/MANIFEST.txt``
+   * - timing of each level and of the flat design, per mode and corner,
+       and the divider phase check
+     - ``timing/``, ``divider/``
+
+Port slacks from the hand-off's timing of the top (functional mode, slow
+corner): ``probe_data`` +0.6 ps, ``probe_valid`` +11.3 ps, ``stall`` +90.1
+ps, ``egress_phase`` +105.5 ps, ``egress_data`` +1,118.3 ps, ``ring_out_data``
++228.6 ps; the rest in doc/integration.rst.
