@@ -197,6 +197,97 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "eco: $merged buffers before merging gates"
 
+# kept shift-mode hold misses
+# The shift-mode ECO keeps the functional mode's critical paths from its
+# buffers and lists the kept endpoints that still miss shift-mode hold in
+# 7_shift.kept. The hold buffers that earlier repairs left on such a path
+# are mostly RVT, whose delay at the slow corner is about 1.9 times that at
+# the fast one, against 1.65 for SLVT (the cells' Liberty at 10 ps of slew
+# and a small load). Each of them becomes SLVT, which gives back more setup
+# at the slow corner than it takes hold at the fast one, and SLVT buffers
+# then go at the end of the chain until the path has gained its miss and
+# 5 ps at the fast corner, while its functional setup keeps 5 ps. This
+# session times the functional mode only, so the gain is read on the same
+# data path against pclk: the clocks differ between the modes, the data
+# path's delay does not. On 9d675ff's flow the one such path ran from
+# probe_valid to u_stamp.accepted, behind four hold buffers, three of them
+# BUFx4 RVT: 19.2 ps of setup at the slow corner and -4.8 ps of shift-mode
+# hold at the fast one in the whole sign-off, 8.4 and -13.2 ps here, where
+# both corners share one port reference register. A trial of this section
+# on that flow's routed database made the four buffers SLVT and added three
+# (a fourth took setup to -9.6 ps here): +13.0 ps of hold and -1.1 ps of
+# setup, timed one corner and mode at a time on the flow's extraction.
+proc kept_path_slacks {through endpoint} {
+    set hold_paths [find_timing_paths -path_delay min -corner fast -through $through -to $endpoint]
+    set setup_paths [find_timing_paths -path_delay max -corner slow -through $through -to $endpoint]
+    set worst_setup [find_timing_paths -path_delay max -to $endpoint]
+    if {![llength $hold_paths] || ![llength $setup_paths] || ![llength $worst_setup]} {
+        error "eco: no paths through [get_full_name $through] to [get_full_name $endpoint]"
+    }
+    list [get_property [lindex $hold_paths 0] slack] \
+        [expr {min([get_property [lindex $setup_paths 0] slack], [get_property [lindex $worst_setup 0] slack])}]
+}
+set kept_swaps 0
+set kept_buffers 0
+set kept_file [open $build_dir/7_shift.kept]
+foreach line [split [read $kept_file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line name miss
+    set endpoint [get_pins $name]
+    set points [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] points]
+    set chain {}
+    set load ""
+    foreach point $points {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && [string match hold* [get_full_name $cell]] && [string match BUF* [get_property $cell ref_name]]} {
+            if {[get_full_name $cell] ni $chain} {
+                lappend chain [get_full_name $cell]
+            }
+            set load ""
+        } elseif {[llength $chain] && $load eq "" && [get_property $pin direction] eq "input"} {
+            set load $pin
+        }
+    }
+    if {![llength $chain] || $load eq ""} {
+        puts "eco: kept endpoint $name misses shift-mode hold by $miss ps with no hold buffers on its path"
+        continue
+    }
+    set through [get_pins [lindex $chain end]/Y]
+    lassign [kept_path_slacks $through $endpoint] hold_start setup_start
+    set target [expr {$hold_start - $miss + 5}]
+    foreach cell $chain {
+        set master [get_property [get_cells $cell] ref_name]
+        if {![string match *_ASAP7_75t_SL $master]} {
+            regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL fast_master
+            replace_cell $cell $fast_master
+            incr kept_swaps
+        }
+    }
+    lassign [kept_path_slacks $through $endpoint] hold setup
+    for {set round 0} {$round < 8 && $hold < $target} {incr round} {
+        set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $load \
+          -buffer_name kept_hold_pad_$kept_buffers -net_name kept_hold_pad_net_$kept_buffers]
+        set buffer [$inst getName]
+        lassign [kept_path_slacks $through $endpoint] next_hold next_setup
+        puts [format "eco: kept %s, with %s: hold %.1f ps, setup %.1f ps" $name $buffer $next_hold $next_setup]
+        if {$next_setup < 5} {
+            remove_buffers $buffer
+            break
+        }
+        set hold $next_hold
+        set setup $next_setup
+        incr kept_buffers
+    }
+    lassign [kept_path_slacks $through $endpoint] hold setup
+    puts [format "eco: kept %s, %d hold buffers made SLVT, functional hold at the fast corner %.1f to %.1f ps (target %.1f), setup %.1f to %.1f ps" \
+        $name [llength $chain] $hold_start $hold $target $setup_start $setup]
+}
+close $kept_file
+puts "eco: $kept_swaps kept-path hold buffers made SLVT, $kept_buffers SLVT buffers added"
+
 # Ports wired straight to a lane's pin take a buffer of their own: the
 # sign-off counts the lane's pin as logic (scan_in[8], which meets lane 0's
 # scan_in[0] next to the pin, in its second whole run), and the placement's
@@ -326,6 +417,8 @@ puts $summary [format "%-28s %d" merge_buffers $merged]
 puts $summary [format "%-28s %d" surplus_hold_buffers $surplus]
 puts $summary [format "%-28s %d" array_output_edits $array_outputs]
 puts $summary [format "%-28s %d" block_port_buffers $block_port_buffers]
+puts $summary [format "%-28s %d" kept_path_swaps $kept_swaps]
+puts $summary [format "%-28s %d" kept_path_buffers $kept_buffers]
 puts $summary [format "%-28s %.1f" setup_before_ps $setup_before]
 puts $summary [format "%-28s %.1f" hold_before_ps $hold_before]
 close $summary
