@@ -14,6 +14,7 @@ TOP_DEF ?= $(FINAL_ROOT)/pcc/final.def
 OWN_DIR ?= $(FINAL_ROOT)/own_checks
 
 SIGNOFF ?= signoff
+# one sign-off run at a time on the machine, whichever checkout starts it
 SIGNOFF_LOCK := /var/cache/pcc-build/signoff.lock
 PENDING := signoff/pending
 
@@ -132,7 +133,7 @@ SIGNOFF_FLAGS ?= -j 8
 SIGNOFF_OWN_DIR = $(BUILD_ROOT)/own_checks
 
 signoff: final-lane final-top
-	@mkdir -p $(SIGNOFF_OUT)
+	@mkdir -p $(SIGNOFF_OUT) $(dir $(SIGNOFF_LOCK))
 	@rm -f $(SIGNOFF_OUT)/summary.txt
 	@status=0; \
 	for level in pcc_lane pcc; do \
