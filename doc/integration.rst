@@ -10,7 +10,10 @@ built by ``make handoff`` into ``build/handoff/``.
 
 The figures below come from the hand-off run of release 1.0 (``make
 handoff`` after ``make signoff`` in a clean checkout of 9d675ff, recorded in
-runs/release.rst) unless another run is named. Sizes and pin
+runs/release.rst) unless another run is named. Release 1.1 (200e0ef)
+changed the top's last ECO on one path, from ``probe_valid`` to
+``u_stamp.accepted``; the port slacks below are from its hand-off run,
+recorded in the same file. Sizes and pin
 positions should be taken from ``pins/pcc_outline.txt`` and
 ``pins/pcc_pins.txt`` of the latest hand-off, which the target writes from
 the final DEF, and not from this document.
@@ -216,7 +219,8 @@ registers, so it is the time outside the block, and every minimum delay is
 0. The budgets are set in Holzminden-PCC timing constraints, section Top
 port budgets. The slack is the worst of each bus in the hand-off run, in
 the functional mode at the slow corner, at the top (the lanes by their
-timing views) and across both levels flat.
+timing views) and across both levels flat, from the hand-off run of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +233,7 @@ timing views) and across both levels flat.
    * - ``probe_data``, ``probe_valid`` in
      - pclk
      - 300
-     - +0.6, +11.3
+     - +0.6, +10.3
      - met
    * - ``stall``, ``egress_phase`` out
      - pclk
@@ -239,12 +243,12 @@ timing views) and across both levels flat.
    * - ``egress_ready`` in
      - pclk4
      - 1,070
-     - +926.5
+     - +926.6
      - met
    * - ``egress_valid``, ``egress_data``, ``egress_lane`` out
      - pclk4
      - 1,070
-     - +1,182.0, +1,118.3, +1,184.0
+     - +1,182.1, +1,118.4, +1,184.1
      - met
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready`` in
      - rclk
@@ -404,12 +408,13 @@ What is not covered
   exceptions given with ``-through`` or ``-to`` (the multicycles through
   the lanes' pclk2 pins and the scan outputs' bound), so it can be tighter
   than the block on those paths.
-- Flat timing misses shift-mode hold at the fast corner by 33.0 ps at lane
-  2's probe inputs, and the top's sign-off misses it by 4.8 ps from
-  ``probe_valid`` to ``u_stamp.accepted``; both are open in the pending
-  list (runs/flat_closure.rst, runs/top_signoff.rst).
+- Flat timing misses shift-mode hold at the fast corner by 32.9 ps at the
+  lanes' probe inputs (3,003 endpoints), open in the pending list
+  (runs/flat_closure.rst). The top's sign-off miss of release 1.0 on
+  ``probe_valid`` to ``u_stamp.accepted`` is closed in release 1.1 (+9.5 ps,
+  runs/top_signoff.rst).
 - In shift mode the top times the lanes through their functional views, so
   the paths between the top's pins and a lane's scan pins are held only by
   the lane's own 5,000 ps allowance.
-- The hand-off target runs no DRC or LVS. The sign-off runs of release 1.0
-  passed both at both levels.
+- The hand-off target runs no DRC or LVS. The sign-off runs of releases 1.0
+  and 1.1 passed both at both levels.

@@ -247,14 +247,26 @@ estimate.
      - 0
      - n/a
      - 38.3%
+   * - `Top, kept path's hold buffers SLVT <top_signoff.rst>`_ (sixth run)
+     - 200e0ef, final-top (flow's timing over both corners)
+     - top, routed
+     - +0.1 / 0
+     - +223.2 / 0
+     - +198.1 / 0
+     - +228.5 / 0
+     - +12.7
+     - 0
+     - 0
+     - n/a
+     - 38.3%
 
 The 55cb98a routed rows come from one ``make final-top`` at 55cb98a (the
 lane first), and the 5f25b7b rows from one at 5f25b7b, timed by the flow on
 its own extraction at the slow and fast corners together, with clocks
 propagated; hold there is the worst over both corners. The pictures are
 `pcc_lane_route.png <pcc_lane_route.png>`_ (the lane of 5f25b7b) and
-`pcc_route.png <pcc_route.png>`_ (the top of release 1.0, 9d675ff, whose
-sign-off run is in `top_signoff.rst <top_signoff.rst>`_). The lane's area is the sign-off's
+`pcc_route.png <pcc_route.png>`_ (the top of release 1.1, 200e0ef, whose
+sign-off run is in `top_signoff.rst <top_signoff.rst>`_, sixth run). The lane's area is the sign-off's
 cell area of its third whole run, and the utilizations are the own check's
 on the final DEFs. Whole sign-off runs, IR drop, the equivalence proofs,
 the scan flush, the own checks and the mutants have records of their own:

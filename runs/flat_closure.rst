@@ -86,22 +86,95 @@ the lanes, where no buffer can stand (516 ps of slew, -5.8 ps). Both flush
 stages now join the spine's output registers in the north end of the spine,
 and placed pclk setup is +69.6 ps.
 
-Shift-mode hold at lane 2's probe inputs, fast corner (open)
-------------------------------------------------------------
+Shift-mode hold at the lanes' probe inputs, fast corner (open)
+---------------------------------------------------------------
 
 ::
 
-   shift fast  hold  sclk  -33.0  probe_data[2790] -> g_lane[2].u_lane/probe_nets[742]$_DFF_P_/D
+   shift fast  hold  sclk  -32.9  probe_data[2790] -> g_lane[2].u_lane/probe_nets[742]$_DFF_P_/D
 
 The routed balance is made at the slow corner. At the fast corner pads and
-wires scale apart, and lane 2's registers take sclk 15 ps after the flat
-mean (lane 0 12 ps before it), while the reference register lies in
-another lane. A trial that replaced the lane's 40 ps hold credit on its
+wires scale apart, and lane 2's registers take sclk 12.8 ps after the
+flat mean on average (lane 0's 10.9 ps before it, table below), while the
+reference register lies in another lane. A trial that replaced the lane's 40 ps hold credit on its
 probe inputs in shift mode by a 10 ps margin left 1,063 endpoints 57 ps
 short in the lane's own flow, all on probe paths that the shift-mode ECO
 keeps for functional setup: the probe inputs keep only 25 ps of setup at
 the slow corner in the lane. It was taken back. The miss is listed in
 ``signoff/pending``.
+
+Diagnosis on the views of 200e0ef
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs: three one-off timing sessions on the final views of both levels from
+the clean ``make signoff`` of 200e0ef, not committed as checks: the flat
+shift-mode session at the fast corner, set up as the own check sets it up,
+listing every failing endpoint with the top's cells on its path; the flat
+functional session at the slow corner, timing setup to the same
+endpoints; and the top's own functional session at the slow corner (the
+lanes by their timing views), timing setup at the lane pin that each of
+those paths enters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Failing endpoints
+     - Worst hold (ps)
+     - Mean sclk arrival, fast corner, against the flat mean (ps)
+     - Least flat setup, slow corner (ps)
+     - Least setup at the lane pin, top's own timing (ps)
+   * - 0
+     - 67
+     - -5.9
+     - -10.9
+     - 50.0
+     - 23.0
+   * - 1
+     - 898
+     - -19.7
+     - -2.5
+     - 27.6
+     - 0.6
+   * - 2
+     - 1,024
+     - -32.9
+     - +12.8
+     - 28.3
+     - 1.2
+   * - 3
+     - 1,014
+     - -18.8
+     - -0.3
+     - 27.9
+     - 0.9
+
+All 3,003 failing endpoints are probe registers (``probe_nets``), reached
+from a ``probe_data`` port through two to six of the top's hold buffers
+(12,124 in all, 9,623 of them RVT), then the lane's input buffer and one
+or two of the lane's hold buffers. On the worst path the reference register,
+``g_lane[3].u_lane/u_queue.g_entry[25].word[489]``, takes sclk at 518.0 ps
+(early, derated 0.95) and the capturing register at 613.5 ps (late,
+derated 1.05), and the two clock paths part after the top's fourth trunk
+buffer with no reconvergence credit, since the reference register only
+sets the port's budget. Of those 95.5 ps some 57 ps are the derates on
+two clock paths of about 550 ps; the rest is skew. With 8 ps of
+uncertainty and 7.9 ps of hold time the data needs 111 ps and takes
+78.6 ps, of which 43.8 ps are in the top.
+
+Why padding cannot close it: at the slow corner an SLVT buffer takes
+about 1.65 times its delay at the fast one (more for the RVT hold
+buffers here), and the pads would sit on paths that the top's own timing holds at
+13.3 ps of setup in the median and 0.6 ps at worst. Only 471 of the 3,003
+endpoints could take their miss and 3 ps in SLVT pads and keep 3 ps of
+setup both in the flat timing and in the top's own. Lane 2's branch of the
+top's sclk tree carries four SLVT delay buffers that the routed balance
+gave it at the slow corner, and the capturing tree in each lane starts at
+the main clock select, whose OA222 takes 125.8 ps at the fast corner to
+drive the root of a twelve-level tree (the reference's select, 13.8 ps).
+Balancing the lanes at the fast corner as well, and a shorter path from
+that select to its tree, are the two causes left to work on; neither was
+tried.
 
 Results
 -------
@@ -123,7 +196,7 @@ Results
      - +5.9
    * - shift, fast, hold
      - -5,108.4 (gating checks); -48.0 otherwise
-     - -33.0 at lane 2's probe inputs, 3,014 endpoints
+     - -33.0 at lane 2's probe inputs, 3,014 endpoints (-32.9, 3,003 on the views of 200e0ef)
 
 The figures of this flow are from ``make own-flat-timing`` on the main
 build of the commit that adds this record.

@@ -193,3 +193,16 @@ final DEF, netlist, LEF and Liberty came out the same, byte for byte less
 their headers), and the run repeats that verdict: **SIGNOFF PASS**, 27
 checks passed, 53 minutes. Setup +12.3 ps, hold +7.6 ps, 28.35 mW, IR drop
 0.29% (VDD) and 0.24% (VSS).
+
+Seventh run, from ``make signoff``
+----------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of
+200e0ef on an empty build folder, which built both levels from their RTL in
+20 minutes and then ran the sign-off on the lane. The lane's flow is
+unchanged since the sixth run, and so is the verdict: **SIGNOFF PASS**, 27
+checks passed, 83 minutes (a CI run and timing sessions of the top shared
+the machine for the first hour). Setup +12.3 ps, hold +7.6 ps over every
+mode and corner, 28.35 mW, cell area 16,437 um2, 947,670 um of wire, IR
+drop 0.29% (VDD) and 0.24% (VSS). The two surviving mutants are those of
+``runs/mutants.rst``.

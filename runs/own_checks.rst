@@ -340,3 +340,28 @@ slew PASS, divider clocks PASS, divider phase PASS.
 The equivalence proofs (``make equiv``) and the scan flush (``make
 scan-flush``: 8 of 8 chains in the lane, 40 of 40 at the top with its
 lanes) passed on the same views.
+
+Final views of 200e0ef, from ``make signoff``
+---------------------------------------------
+
+Run: the own checks of ``make signoff`` in a clean checkout of 200e0ef
+(release 1.1, ``runs/release.rst``), on the final views that the same run
+built and signed. Verdicts: flat timing OPEN, clock trees PASS,
+utilization OPEN, SLVT PASS, clock-path slew PASS, divider clocks PASS,
+divider phase PASS; the two OPEN items stand in ``signoff/pending``.
+
+- Flat timing: functional setup +0.7 ps (``stall``) at the slow corner,
+  functional hold +9.1 ps at the fast corner, shift-mode hold +5.8 ps at the
+  slow corner and -32.9 ps at the fast corner on 3,003 endpoints, all probe
+  registers in the lanes (``runs/flat_closure.rst``); no gating check is
+  left.
+- Clock trees: pclk insertion at most 640.3 ps (limit 650), pclk2 605.4 ps
+  and pclk4 607.3 ps (limit 765); skew in a lane at most 28.1 ps (limit
+  60); top to lane at crossings at most 48.6 ps (limit 120); FIFO write
+  clock 57.9 to 77.4 ps before the launch (allowed 0 to 120); all judged
+  at the slow corner, as the check does.
+- Utilization: lane 69.6% (58 to 70), top 38.3% (listed).
+- SLVT: lane 6.7% (6,670 of 100,081 cells), top 3.8% (2,831 of 73,824).
+  The check prints the lane first; the section above and the README of
+  release 1.0 gave the two shares the other way round, and the lane's flow
+  has not changed since 5f25b7b.

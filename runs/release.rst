@@ -1,5 +1,47 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 200e0ef. It is **not signed off**: the top's run
+says SIGNOFF OPEN on its die-area goal, which stands in
+``signoff/pending`` with its figure and cause.
+
+Run: in a clean checkout of 200e0ef with an empty build folder, ``make
+signoff SIGNOFF_FLAGS="-j 8 --record"`` (both levels built from their RTL,
+the sign-off command on the lane and then on the top, then our own
+checks), and ``make handoff`` after it. 2 h 54 min for the first (20 min
+of layout, 83 min for the lane's sign-off, 66 min for the top's, 4 min of
+own checks) and 150 s for the second.
+
+.. code-block:: text
+
+   pcc_lane sign-off      PASS
+   pcc sign-off           OPEN   goals (die area 147,491 um2, listed)
+   own-flat-timing        OPEN   shift, fast corner: -32.9 ps at the lanes' probe inputs, 3,003 endpoints
+   own-clock-tree         PASS
+   own-utilization        OPEN   top 38.3% routed against 62%
+   own-slvt               PASS
+   own-clock-slew         PASS
+   own-divider-clocks     PASS
+   own-divider-phase      PASS
+
+Against release 1.0 the top's last ECO gives the one kept path that
+missed shift-mode hold SLVT hold buffers (``runs/top_signoff.rst``, sixth
+run): the sign-off's shift-mode hold at the fast corner goes from -4.8 to
++9.5 ps, and functional setup stays +4.0 ps. ``make signoff`` now makes its
+lock file's folder, which a machine without the build cache lacks. CI
+(``.ci/run``) passed on a clean clone of 200e0ef with an empty HOME.
+
+``make handoff`` wrote 88 views, 816.9 MB, and its own check passed
+(``handoff views: PASS``). Port slacks from its timing of the top
+(functional mode, slow corner): ``probe_data`` +0.6 ps, ``probe_valid``
++10.3 ps, ``stall`` +90.1 ps, ``egress_phase`` +105.5 ps, ``egress_data``
++1,118.4 ps, ``ring_out_data`` +228.6 ps.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 9d675ff. It is **not signed off**: the top's run
 failed on two items, which now stand in ``signoff/pending``.
@@ -29,7 +71,7 @@ run), runs/top_outline.rst and runs/flat_closure.rst. CI (``.ci/run``)
 passed on a clean clone of 9d675ff.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` wrote 88 views, 816.9 MB, and its own check passed
 (``handoff views: PASS``). Among them:

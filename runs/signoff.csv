@@ -9,20 +9,20 @@ pcc,bench_stall_cycles,0
 pcc,bench_stall_latency_pclk,1
 pcc,bench_stall_pin_latency_pclk,18
 pcc,bench_words_after_crossing,60
-pcc,cell_area_um2,8021.77
+pcc,cell_area_um2,8021.99
 pcc,core_area_um2,145660
 pcc,die_area_um2,147491
 pcc,excepted_endpoints,4572
 pcc,exceptions,20
-pcc,hold_slack_ns,-0.00481
+pcc,hold_slack_ns,0.00947
 pcc,max_delays_ns,6.3666
 pcc,multicycles,3
 pcc,period_ns,0.6666
 pcc,power_mw,352.343
-pcc,setup_slack_ns,0.003979
+pcc,setup_slack_ns,0.004035
 pcc,synth_cells,15110
 pcc,timed_endpoints,34957
-pcc,wire_length_um,733211
+pcc,wire_length_um,733235
 pcc_lane,bench_downstream_words,5
 pcc_lane,bench_egress_words_per_pclk4,0.973
 pcc_lane,bench_lost_words,596

@@ -165,3 +165,44 @@ Figures (``runs/signoff.csv``): setup +4.0 ps and hold -4.8 ps, worst over
 both modes and every corner; power 352.3 mW; IR drop 1.50% (VDD, 10.5 mV)
 and 1.67% (VSS, 11.7 mV), both at SRAMs; cell area 8,021.8 um2; 733,211 um
 of wire.
+
+Sixth run, from ``make signoff``
+--------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of
+200e0ef on an empty build folder, after the lane's seventh run
+(``runs/lane_signoff.rst``). Since the fifth run the top's last ECO reads
+the kept endpoints that the shift-mode ECO leaves short (``7_shift.kept``:
+``u_stamp.accepted``, -13.2 ps as the flow times it), makes the four hold
+buffers on that path SLVT and puts three SLVT buffers at the end of the
+chain: functional hold at the fast corner 37.3 to 50.4 ps and setup at the
+slow corner 8.4 to 7.5 ps in the flow's own timing, where both corners
+share one port reference register (``build/pcc/8_eco.log``). The cause was
+the delay ratio of the buffers between the corners: about 1.9 for RVT and
+1.65 for SLVT at 10 ps of slew in the cells' Liberty, so an SLVT chain of
+the same delay at the fast corner costs less setup at the slow one. 66
+minutes for the top, and the own checks after it. Verdict: **SIGNOFF
+OPEN**, 28 checks passed, none failed, one open:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  goals        3 of 4 items passed
+           fail die_area_um2: 1.4749e+05 (at most 1.246e+05) [open: 147,491 um2 (606.96 x 243.00 um) ...]
+   SIGNOFF OPEN pcc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Shift-mode hold at the fast corner is +9.5 ps, on the same path from
+``probe_valid`` to ``u_stamp.accepted`` (-4.8 ps in the fifth run), and
+functional setup at the slow corner +4.0 ps, from
+``g_lane[0].u_fifo.read_pointer[0]`` to ``u_stall.g_lane[0].fill[4]``
+(+4.0 ps before). Figures (``runs/signoff.csv``): setup +4.0 ps and hold
++9.5 ps, worst over both modes and every corner; power 352.3 mW; IR drop
+1.50% (VDD) and 1.67% (VSS), both at SRAMs; cell area 8,022.0 um2;
+733,235 um of wire. The own checks of the same run: flat timing open only
+on shift-mode hold at the fast corner (-32.9 ps, 3,003 endpoints at the
+lanes' probe inputs, ``runs/flat_closure.rst``), utilization open at the top
+(38.3% routed), and clock trees, SLVT share, clock slew, divider clocks and
+divider phase passed.
