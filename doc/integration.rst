@@ -413,8 +413,14 @@ What is not covered
   (runs/flat_closure.rst). The top's sign-off miss of release 1.0 on
   ``probe_valid`` to ``u_stamp.accepted`` is closed in release 1.1 (+9.5 ps,
   runs/top_signoff.rst).
-- In shift mode the top times the lanes through their functional views, so
-  the paths between the top's pins and a lane's scan pins are held only by
-  the lane's own 5,000 ps allowance.
+- In shift mode the top times the lanes through their functional views,
+  which give sclk no arcs, so the paths between the top's pins and a lane's
+  pins in shift mode are held only by the lane's own budgets (5,000 ps for
+  setup, 40 ps after the lane's mean arrival for hold at the probe inputs).
+  Only flat timing checks them. Timed with the lane's shift-mode views, the
+  top of release 1.1 misses shift-mode hold at 3,906 lane pins by up to
+  41.7 ps at the fast corner and at 37 by up to 16.6 ps at the slow one
+  (one-off sessions, runs/flat_closure.rst). Chip-level timing of shift
+  mode should read the lanes flat, as the hand-off's flat sessions do.
 - The hand-off target runs no DRC or LVS. The sign-off runs of releases 1.0
   and 1.1 passed both at both levels.

@@ -172,9 +172,99 @@ top's sclk tree carries four SLVT delay buffers that the routed balance
 gave it at the slow corner, and the capturing tree in each lane starts at
 the main clock select, whose OA222 takes 125.8 ps at the fast corner to
 drive the root of a twelve-level tree (the reference's select, 13.8 ps).
-Balancing the lanes at the fast corner as well, and a shorter path from
-that select to its tree, are the two causes left to work on; neither was
-tried.
+The next section finds why.
+
+Causes found on the views of 200e0ef, and a trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs: one-off timing sessions, not committed as checks, on the final
+views of both levels of the release build of 200e0ef (the same layouts as
+its clean ``make signoff``): the lane alone in shift mode at each corner,
+with its placement read for the select's input net; the top alone in shift
+mode with the lane's shift-mode view at the slow corner (the flow's) and at
+the fast corner (written for this, by the lane's view script in a session
+of its own at that corner); and a trial build, described below.
+
+The 125.8 ps of the pclk select are its input's slew, not its load. The
+select drives 1.6 fF, its tree's root buffer and the divider's clock pin.
+Its sclk pins hang on a net of 180.5 um that ``select_control15009``
+drives from (1.62, 63.45) um, beside the sclk port's buffer by the west
+edge, while the select stands at (66.69, 171.18) um under pclk's pin. At
+the fast corner the wire takes 64.3 ps and the pins see a slew of 193.5 ps,
+so the select takes 61.5 ps late and 15.3 ps early, where its two sclk
+pins switch together: its output comes 105.9 ps early and 163.6 ps late,
+a spread of 57.7 ps that the reference's select, with a sharp input, does
+not have. The lane's clock tree stage means that buffer to stand beside
+the selects, but inserted on the whole net it stands beside the net's
+driver; so do the other two select control buffers, on ``scan_mode`` and
+its inverse, which case analysis holds. At the slow corner the same
+select takes 152.6 ps late.
+
+The top's own timing cannot see the miss. Its flow and its sign-off time
+shift mode with the lanes' functional views, which give sclk no arcs, so
+no check of the top's holds a lane's pins in shift mode, and the top's
+shift-mode ECO pads nothing there. Timed with the lane's shift-mode views,
+the same top misses shift-mode hold at 3,906 lane pins by up to 41.7 ps at
+the fast corner (``g_lane[2].u_lane/probe_data[742]``, from
+``probe_data[2790]``) and at 37 by up to 16.6 ps at the slow one. The
+sign-off takes one view of a block for each corner, whatever the mode.
+
+Trial, not carried on: a build of both levels from the lane's clock tree
+stage, with each select control buffer driving only the moved cells' pins
+on its net and beside them, and, at the top, sclk kept from the placer's
+and later repairs (with the trial's lane view, whose sclk pin takes
+1.06 fF rather than 0.64 fF, the placer's timing-driven repair buffered
+the net, which the top's tree stage refuses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 200e0ef
+     - trial
+   * - lane, shift-mode ECO, hold before
+     - -56.3 ps, 1,752 endpoints
+     - -59.4 ps, 241 endpoints
+   * - lane, shift-mode ECO, hold after (all on kept probe registers)
+     - -7.0 ps, 20 endpoints
+     - -16.1 ps, 138 endpoints
+   * - lane, sign-off timing (``--only timing``), shift-mode hold, slow
+     - pass (whole run: +7.6 ps)
+     - -9.6 ps, 7 endpoints
+   * - top, global route, setup
+     - +0.5 ps
+     - -22.8 ps, ``u_stamp.stamp_value[22]`` into lane 3
+   * - flat, shift, fast, hold
+     - -32.9 ps, 3,003 endpoints
+     - -38.7 ps, 2,212 endpoints
+   * - flat, shift, slow, hold
+     - +5.8 ps
+     - -38.7 ps, 25 endpoints
+   * - flat, func, slow, setup
+     - +0.7 ps
+     - -15.7 ps (``stall``)
+   * - flat, func, fast, hold
+     - +9.1 ps
+     - -5.7 ps, 7 endpoints
+
+The trial's top was routed past the route stage's limit on setup, for
+these figures only. Its worst flat misses are lane 1's probe inputs in
+every mode, which its top did not pad; the select itself now takes 36.4 ps
+at the slow corner. The lane got worse at its own probe inputs because
+the routed balance matches each select's mean late arrival: the likely
+reason, not tested apart, is that the release's pclk select, with its wide
+spread, had its registers' midway arrival below the other selects', and
+the probe inputs' shift-mode hold, counted from a register at the mean,
+rested on that. These probe registers keep 13.5 ps of functional setup at
+the slow corner in the lane, so the shift-mode ECO leaves them.
+
+What closing needs, from these runs: the select buffers beside the
+selects; each level's shift balance on the arrival midway between early
+and late, which the port budgets' reference uses; the top's shift-mode ECO
+timing the lanes by their shift-mode views at both corners; and setup room
+on the probe paths for what padding is left, which the top's own timing
+puts at 13.3 ps in the median against some 55 ps flat. None of it is in
+the flow; the release's flow and figures stand.
 
 Results
 -------

@@ -79,8 +79,13 @@ foreach inst $roots {
 # select controls
 # The moved clock selects still take ~scan_mode and sclk from cells by the west
 # edge, some 100 um away, whose slew the repairs leave alone because
-# case analysis holds those nets. Each such net gets a buffer beside the
-# selects, and a weak inverter or buffer that drives it is upsized.
+# case analysis holds those nets. Each such net gets a buffer, and a weak
+# inverter or buffer that drives it is upsized. Inserted on the whole net,
+# the buffer stands beside the net's driver, not beside the selects where
+# the location asks for it: on the lane of 200e0ef's flow sclk runs 180 um
+# from it to the selects and reaches pclk's select with a 193 ps slew at
+# the fast corner, a cause of the flat shift-mode hold miss
+# (runs/flat_closure.rst). A trial that moved it lost more than it gained.
 set buffered {}
 foreach inst $roots {
     if {[string match SDFH* [[$inst getMaster] getName]] || $inst eq $toggle} {
