@@ -130,7 +130,7 @@ place-%: pdn-%
 shift_script_lane := flow/shift_balance.tcl
 shift_script_top := flow/pcc/shift_tree.tcl
 shift_view_top = $(BUILD_ROOT)/pcc_lane/pcc_lane_shift_slow.lib
-cts_inputs = $(B)/4_place.odb $(F)/cts.tcl $(wildcard $(F)/tree_reports.tcl) $(shift_script_$*) constraints/$(D).shift.sdc flow/common.tcl flow/stage_reports.tcl $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC) $(shift_view_$*)
+cts_inputs = $(B)/4_place.odb $(F)/cts.tcl $(wildcard $(F)/tree_reports.tcl) $(shift_script_$*) constraints/$(D).shift.sdc flow/shift_selects.tcl flow/common.tcl flow/stage_reports.tcl $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC) $(shift_view_$*)
 cts_command = $(layout_env) $(fast_env) CTS_ARGS='$(CTS_ARGS)' $(call pnr_run,$(F)/cts.tcl,$(B)/5_cts.log) > /dev/null \
   && $(layout_env) $(fast_env) SDC_FILE=constraints/$(D).shift.sdc LANE_SHIFT_VIEW='$(shift_view_$*)' \
     $(call pnr_run,$(shift_script_$*),$(B)/5_shift.log) > /dev/null
