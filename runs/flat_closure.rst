@@ -258,13 +258,63 @@ the probe inputs' shift-mode hold, counted from a register at the mean,
 rested on that. These probe registers keep 13.5 ps of functional setup at
 the slow corner in the lane, so the shift-mode ECO leaves them.
 
+A second trial added to the first a lead for the probe registers: the
+lane's routed balance counted their select 20 ps later than it was, so
+the other selects were padded some 28 ps past it at the slow corner. The
+clock tree stage's balance did not take the lead, since that stage's
+inputs lack the file that holds it (the flow now lists it). Figures, on
+the same one-off sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 200e0ef
+     - second trial
+   * - lane, shift-mode ECO, hold after
+     - -7.0 ps, 20 endpoints
+     - -1.2 ps, 1 endpoint
+   * - top, global route, setup
+     - +0.5 ps
+     - +0.1 ps
+   * - flat, shift, fast, hold
+     - -32.9 ps, 3,003 endpoints
+     - -14.7 ps, 1,025 endpoints, all lane 2's probe inputs
+   * - flat, shift, slow, hold
+     - +5.8 ps
+     - -3.0 ps, 2 endpoints (lane 1's probe inputs)
+   * - flat, func, slow, setup
+     - +0.7 ps (``stall``)
+     - -29.4 ps (``stall``)
+   * - flat, func, fast, hold
+     - +9.1 ps
+     - +4.4 ps
+   * - top's own setup at ``stall``, slow
+     - +90.1 ps
+     - +83.8 ps
+
+Neither level's sign-off was run on it. At the fast corner the probe
+registers now take sclk within 0.4 ps of their lane's mean, and what is
+left is the lanes' balance at the top: lanes 0 to 3 at 525.9, 529.8, 551.9
+and 529.4 ps against a flat mean of 534.2 ps. The flow's own measure of a
+lane, the arrival at its pin and the latest register of its shift-mode
+view, read on the final views, agrees with the flat means: against lane 1,
++5.2, +14.9 and -27.6 ps at the slow corner for lanes 0, 2 and 3 (flat
++5.6, +13.0 and -27.1) and -4.8, +24.3 and +0.6 ps at the fast one (flat
+-3.9, +22.1 and -0.4). The top's routed balance had read lanes 0 to 2
+within 2 ps of each other (901.0, 902.6 and 900.6 ps) after taking pads
+from lanes 0 and 1, and those lanes came out 10 to 17 ps earlier once the
+edited nets were routed and extracted. ``stall`` loses some 90 ps of its
+own setup in flat timing in both builds, its reference there being a lane
+register and its register being clocked late on the top's tree; the
+second trial's top left it 6 ps less.
+
 What closing needs, from these runs: the select buffers beside the
-selects; each level's shift balance on the arrival midway between early
-and late, which the port budgets' reference uses; the top's shift-mode ECO
-timing the lanes by their shift-mode views at both corners; and setup room
-on the probe paths for what padding is left, which the top's own timing
-puts at 13.3 ps in the median against some 55 ps flat. None of it is in
-the flow; the release's flow and figures stand.
+selects; the probe registers' select leading the others, in both balance
+stages; the top's lane balance judged again after its edits are routed;
+the top's shift-mode ECO timing the lanes by their shift-mode views at both
+corners; and setup room at ``stall`` for its flat reference. None of it is
+in the flow; the release's flow and figures stand.
 
 Results
 -------
