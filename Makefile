@@ -47,6 +47,7 @@ pcc_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD_ROOT)/pcc_l
 pcc_LAYOUT_LIBS := $(BUILD_ROOT)/pcc_lane/pcc_lane_slow.lib
 pcc_LAYOUT_FAST_LIBS := $(BUILD_ROOT)/pcc_lane/pcc_lane_fast.lib
 pcc_LAYOUT_SHIFT_LIBS := $(BUILD_ROOT)/pcc_lane/pcc_lane_shift_slow.lib
+pcc_LAYOUT_SHIFT_FAST_LIBS := $(BUILD_ROOT)/pcc_lane/pcc_lane_shift_fast.lib
 
 # The stem of a stage target names the level: place-lane works on pcc_lane.
 D = $(design_$*)
@@ -130,6 +131,7 @@ place-%: pdn-%
 shift_script_lane := flow/shift_balance.tcl
 shift_script_top := flow/pcc/shift_tree.tcl
 shift_view_top = $(BUILD_ROOT)/pcc_lane/pcc_lane_shift_slow.lib
+shift_fast_view_top = $(BUILD_ROOT)/pcc_lane/pcc_lane_shift_fast.lib
 cts_inputs = $(B)/4_place.odb $(F)/cts.tcl $(wildcard $(F)/tree_reports.tcl) $(shift_script_$*) constraints/$(D).shift.sdc flow/shift_selects.tcl flow/common.tcl flow/stage_reports.tcl $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC) $(shift_view_$*)
 cts_command = $(layout_env) $(fast_env) CTS_ARGS='$(CTS_ARGS)' $(call pnr_run,$(F)/cts.tcl,$(B)/5_cts.log) > /dev/null \
   && $(layout_env) $(fast_env) SDC_FILE=constraints/$(D).shift.sdc LANE_SHIFT_VIEW='$(shift_view_$*)' \
@@ -162,9 +164,15 @@ route-%: groute-%
 eco_inputs = $(B)/7_route.odb $(B)/7_route.spef flow/critical_endpoints.tcl flow/shift_eco.tcl \
   flow/shift_selects.tcl constraints/$(D).shift.sdc $(F)/eco.tcl \
   $(wildcard $(F)/tree_reports.tcl) flow/common.tcl flow/stage_reports.tcl \
-  $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC) $(shift_view_$*)
+  $($(D)_LAYOUT_LIBS) $($(D)_LAYOUT_FAST_LIBS) $(SDC) $(shift_view_$*) $(shift_fast_view_$*)
+# The shift-mode ECO times the top with the lane's shift-mode views at both
+# corners, since the functional ones give sclk no arcs and would leave the
+# lanes' pins untimed in that mode.
+shift_eco_libs_lane =
+shift_eco_libs_top = LIB_FILES='$(strip $(SLOW_LIBS) $(pcc_MACRO_LIBS) $(pcc_LAYOUT_SHIFT_LIBS))' \
+  FAST_LIB_FILES='$(strip $(call corner_libs,FF) $(pcc_MACRO_LIBS) $(pcc_LAYOUT_SHIFT_FAST_LIBS))'
 eco_command = $(layout_env) $(fast_env) $(call pnr_run,flow/critical_endpoints.tcl,$(B)/7_critical.log) > /dev/null && \
-  $(layout_env) $(fast_env) SDC_FILE=constraints/$(D).shift.sdc LANE_SHIFT_VIEW='$(shift_view_$*)' \
+  $(layout_env) $(fast_env) $(shift_eco_libs_$*) SDC_FILE=constraints/$(D).shift.sdc LANE_SHIFT_VIEW='$(shift_view_$*)' \
     $(call pnr_run,flow/shift_eco.tcl,$(B)/7_shift.log) > /dev/null && \
   cat $(B)/7_shift.summary && \
   $(layout_env) $(fast_env) $(call pnr_run,$(F)/eco.tcl,$(B)/8_eco.log) > /dev/null
@@ -194,8 +202,9 @@ final-%:
 	$(call stage,$(B)/final.gds,$(final_inputs),$(layout_settings) $(CELL_GDS),$(final_command))
 
 # the routed lane's LEF, and Liberty at the slow, typical and fast corners,
-# each corner in a session of its own, and a shift-mode view at the slow
-# corner for the top's scan clock balance
+# each corner in a session of its own, and shift-mode views at the slow
+# corner, for the top's scan clock balance, and at both corners, for the
+# top's shift-mode ECO
 abstract_inputs = $(B)/final.odb $(B)/final.spef $(F)/abstract.tcl flow/common.tcl $(SDC) constraints/$(D).shift.sdc
 abstract_corner = $(layout_env) CORNER=$(1) LIB_FILES='$(2)' \
   $(call pnr_run,$(F)/abstract.tcl,$(B)/10_abstract_$(1).log) > /dev/null
@@ -203,7 +212,9 @@ abstract_command = $(call abstract_corner,slow,$(SLOW_LIBS)) && \
   $(call abstract_corner,typical,$(call corner_libs,TT)) && \
   $(call abstract_corner,fast,$(call corner_libs,FF)) && \
   $(layout_env) CORNER=slow VIEW_MODE=shift SDC_FILE=constraints/$(D).shift.sdc \
-    $(call pnr_run,$(F)/abstract.tcl,$(B)/10_abstract_shift_slow.log) > /dev/null
+    $(call pnr_run,$(F)/abstract.tcl,$(B)/10_abstract_shift_slow.log) > /dev/null && \
+  $(layout_env) CORNER=fast VIEW_MODE=shift SDC_FILE=constraints/$(D).shift.sdc LIB_FILES='$(call corner_libs,FF)' \
+    $(call pnr_run,$(F)/abstract.tcl,$(B)/10_abstract_shift_fast.log) > /dev/null
 
 abstract-%: final-%
 	$(call stage,$(B)/$(D).lef,$(abstract_inputs),$(layout_settings),$(abstract_command))

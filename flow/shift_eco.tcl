@@ -127,25 +127,6 @@ proc group_pins {group} {
     return [sclk_pins $group]
 }
 
-# The pad that drives a group's sclk pins, if the tree stage or an earlier
-# round put one there.
-proc group_pad {group} {
-    set nets [lsort -unique [lmap pin [group_pins $group] {get_full_name [get_nets -of_objects $pin]}]]
-    if {[llength $nets] != 1} {
-        return ""
-    }
-    set driver [$::block findNet [lindex $nets 0]]
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set inst [$iterm getInst]
-            if {[string match sclk_*delay* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-                return $inst
-            }
-        }
-    }
-    return ""
-}
-
 # At the top, where the routed trunk runs faster than its estimate and the
 # western lanes' pads come out too long, a lane more than 8 ps later than
 # the latest of the top's selects first gives back pads of its own, one a
@@ -154,30 +135,18 @@ proc group_pad {group} {
 # so the nets are opened for each edit and kept again after it.
 set balance_removed 0
 set reroute_nets {}
-set trim_rounds [expr {$design eq "pcc" ? 30 : 0}]
-for {set round 0} {$round < $trim_rounds} {incr round} {
-    set arrivals [group_arrivals]
-    set selects_latest 0
-    set late ""
-    set late_arrival 0
-    dict for {group arrival} $arrivals {
-        puts [format "shift eco: group %s at %.1f ps" [$group getName] $arrival]
-        if {[[$group getMaster] getName] ne "pcc_lane"} {
-            set selects_latest [expr {max($selects_latest, $arrival)}]
-        } elseif {$arrival > $late_arrival} {
-            set late $group
-            set late_arrival $arrival
-        }
-    }
-    if {$late_arrival - $selects_latest <= 8} {
-        break
-    }
-    set pad [group_pad $late]
-    if {$pad eq ""} {
-        break
-    }
-    # The router's resizer keeps a buffer that drives a block's pin, so
-    # the pad goes by hand: its loads move to its input net.
+# The latest lane gives back a pad, one a round, while it comes more than
+# 8 ps after the latest of the top's selects or after the next latest lane:
+# on a trial that kept the selects' rule alone, lane 2 stayed 22 ps after
+# the other lanes at the fast corner and missed flat shift-mode hold at its
+# probe inputs. Arrivals are read once, on the routed wires, and each pad
+# taken out is counted off its lane by the delay it had, from its input pin
+# to the lane's pin: read again after an edit, the merged net has no
+# extracted wire, and on that trial the trimmed lanes came out 10 to 17 ps
+# earlier than the timer then said.
+# The router's resizer keeps a buffer that drives a block's pin, so a pad
+# goes by hand: its loads move to its input net.
+proc remove_pad {pad} {
     set input [[$pad findITerm A] getNet]
     set output [[$pad findITerm Y] getNet]
     $input setDoNotTouch 0
@@ -192,8 +161,67 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     odb::dbInst_destroy $pad
     odb::dbNet_destroy $output
     $input setDoNotTouch 1
-    lappend reroute_nets [$input getName]
-    incr balance_removed
+    lappend ::reroute_nets [$input getName]
+    incr ::balance_removed
+}
+if {$design eq "pcc"} {
+    set arrivals [group_arrivals]
+    dict for {group arrival} $arrivals {
+        puts [format "shift eco: group %s at %.1f ps" [$group getName] $arrival]
+    }
+    # Pads are taken off a chain from the pin back, so each delay is read
+    # before any edit.
+    set chains [dict create]
+    foreach group [dict keys $arrivals] {
+        if {[[$group getMaster] getName] ne "pcc_lane"} {
+            continue
+        }
+        set chain {}
+        set pin [lindex [group_pins $group] 0]
+        while {1} {
+            set driver ""
+            foreach iterm [[$block findNet [get_full_name [get_nets -of_objects $pin]]] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match sclk_*delay* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set delay [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+            lappend chain [list $driver $delay]
+            set pin [get_pins [$driver getName]/A]
+        }
+        dict set chains $group $chain
+    }
+    set selects_latest 0
+    dict for {group arrival} $arrivals {
+        if {[[$group getMaster] getName] ne "pcc_lane"} {
+            set selects_latest [expr {max($selects_latest, $arrival)}]
+        }
+    }
+    for {set round 0} {$round < 30} {incr round} {
+        set lanes [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap {group arrival} $arrivals {
+            if {[[$group getMaster] getName] ne "pcc_lane"} continue
+            list $group $arrival
+        }]]]
+        lassign $lanes late late_arrival next next_arrival
+        set chain [dict get $chains $late]
+        if {![llength $chain]} {
+            break
+        }
+        if {$late_arrival - $selects_latest <= 8 && $late_arrival - $next_arrival <= 8} {
+            break
+        }
+        lassign [lindex $chain 0] pad delay
+        puts [format "shift eco: %s gives back %s, %.1f ps" [$late getName] [$pad getName] $delay]
+        remove_pad $pad
+        dict set chains $late [lrange $chain 1 end]
+        dict set arrivals $late [expr {$late_arrival - $delay}]
+    }
+    dict for {group arrival} $arrivals {
+        puts [format "shift eco: group %s now %.1f ps, counted" [$group getName] $arrival]
+    }
 }
 
 # A group more than 8 ps ahead of the latest takes a pad at its sclk pins.

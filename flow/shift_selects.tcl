@@ -76,5 +76,23 @@ proc mean_by_select {} {
     dict for {select values} $sums {
         dict set means $select [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
+    # In a lane, the select of the probe registers counts probe_lead_ps
+    # later than its registers take sclk, so that the balance leaves them
+    # that much ahead of the others. Their shift-mode hold counts from a
+    # register at the mean, over a clock path that shares only the port's
+    # buffer with theirs, and their paths keep little functional setup for
+    # hold buffers. At the top no register of this name is seen.
+    foreach pin [get_pins -quiet -hierarchical {probe_nets*/CLK}] {
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set select [select_of $inst]
+        if {[dict exists $means $select]} {
+            dict set means $select [expr {[dict get $means $select] + $::probe_lead_ps}]
+        }
+        break
+    }
     return $means
 }
+# Some 20 ps at the slow corner: on a trial of the flow with the select
+# buffers beside the selects and no lead, the lane's own sign-off missed
+# shift-mode hold at these registers by 9.6 ps (runs/flat_closure.rst).
+set ::probe_lead_ps 20

@@ -107,10 +107,11 @@ puts "eco: $surplus surplus hold buffers removed"
 # and +30.3 ps): the path had kept three hold buffers from the global route's
 # repair. The two registers become SLVT, some 25 ps faster from clock to
 # output at the slow corner, and a hold buffer on either path goes while the
-# port has 60 ps of hold at the fast corner here, which leaves it some 45.
+# port has 65 ps of hold at the fast corner here, which leaves it some 50.
 # Some of these buffers come from the shift-mode ECO, which this session
 # doesn't time: with a floor of 55 ps all four on egress_phase's path went,
-# and flat timing missed its shift-mode hold by 4.4 ps.
+# and flat timing missed its shift-mode hold by 4.4 ps; with 60 ps, on a
+# trial of the flow with the lanes' shift-mode views, it missed by 0.7 ps.
 set array_outputs 0
 foreach port {stall egress_phase} {
     set path [lindex [find_timing_paths -path_delay max -to [get_ports $port]] 0]
@@ -135,7 +136,7 @@ foreach port {stall egress_phase} {
                 set buffer [get_full_name $cell]
             }
         }
-        if {$buffer eq "" || $hold < 60} {
+        if {$buffer eq "" || $hold < 65} {
             break
         }
         set inst [$block findInst $buffer]
@@ -144,6 +145,34 @@ foreach port {stall egress_phase} {
         lappend surplus_nets {*}$nets
         incr array_outputs
         puts [format "eco: %s keeps %.1f ps of hold, %s taken out" $port $hold $buffer]
+    }
+}
+
+# Flat timing takes some 90 ps of these ports' own setup at the slow
+# corner (runs/flat_closure.rst): on a trial of this flow stall's path kept
+# two BUFx2 from the repairs, one of them RVT and 64.7 ps long, and missed
+# by 29.4 ps flat. Each buffer on their setup paths that is weaker than an
+# SLVT BUFx4, other than a hold buffer, becomes one while the port keeps
+# 60 ps of hold at the fast corner here.
+foreach port {stall egress_phase} {
+    foreach point [get_property [lindex [find_timing_paths -path_delay max -to [get_ports $port]] 0] points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq "" || [string match hold* [get_full_name $cell]]} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        if {![regexp {^BUFx(2|3)_ASAP7_75t_[A-Z]+$} $master] || [get_property [get_property $point pin] direction] ne "output"} {
+            continue
+        }
+        replace_cell [get_full_name $cell] BUFx4_ASAP7_75t_SL
+        set hold [get_property [lindex [find_timing_paths -path_delay min -to [get_ports $port] -corner fast] 0] slack]
+        if {$hold < 60} {
+            replace_cell [get_full_name $cell] $master
+            puts [format "eco: %s keeps %s, hold would be %.1f ps" $port [get_full_name $cell] $hold]
+            continue
+        }
+        incr array_outputs
+        puts [format "eco: %s, %s from %s to BUFx4_ASAP7_75t_SL, hold %.1f ps" $port [get_full_name $cell] $master $hold]
     }
 }
 

@@ -77,7 +77,12 @@ puts "place: $held cells held in the north end of the spine"
 # global placement
 # The band's height follows its wires, so it has more room than its cells
 # need. A target density of 0.65 lets the cells gather near their SRAMs
-# instead of spreading over all of it.
+# instead of spreading over all of it. sclk is kept from the placer's and
+# every later repair until the clock tree stage builds its distribution
+# from the port, which stops on a buffered net: with a lane view whose sclk
+# pin loads it more, the placer's timing-driven repair and the tree stage's
+# repair buffered it.
+set_dont_touch [get_nets sclk]
 global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1 -random_seed 1
 
 # scan chains 0 to 7 are the top's own

@@ -84,6 +84,8 @@ foreach iterm [concat $lane_iterms $select_iterms] {
     set east [expr {max($east, [[$iterm getBBox] xCenter])}]
 }
 set east [expr {double($east) / $dbu}]
+# The placement stage kept the net from repairs until now.
+$sclk_net setDoNotTouch 0
 foreach iterm [concat $lane_iterms $select_iterms] {
     $iterm disconnect
 }

@@ -4,7 +4,8 @@ source flow/common.tcl
 
 set corner $::env(CORNER)
 # The shift-mode view, written from the shift-mode SDC, gives the top the
-# lane's scan clock insertion, by which the top balances sclk.
+# lane's scan clock insertion, by which the top balances sclk, and the
+# lane's pins in shift mode, which the top's shift-mode ECO times.
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set view_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 read_db $build_dir/final.odb

@@ -79,13 +79,15 @@ foreach inst $roots {
 # select controls
 # The moved clock selects still take ~scan_mode and sclk from cells by the west
 # edge, some 100 um away, whose slew the repairs leave alone because
-# case analysis holds those nets. Each such net gets a buffer, and a weak
-# inverter or buffer that drives it is upsized. Inserted on the whole net,
-# the buffer stands beside the net's driver, not beside the selects where
-# the location asks for it: on the lane of 200e0ef's flow sclk runs 180 um
-# from it to the selects and reaches pclk's select with a 193 ps slew at
-# the fast corner, a cause of the flat shift-mode hold miss
-# (runs/flat_closure.rst). A trial that moved it lost more than it gained.
+# case analysis holds those nets. Each such net gets a buffer beside the
+# selects, which drives the moved cells' pins on it and no other, and a weak
+# inverter or buffer that drives it is upsized. Buffering the whole net
+# put the buffer beside its driver: on the lane of 200e0ef's flow sclk then
+# ran 180 um from the west edge to the selects behind one buffer, and
+# reached pclk's select with a 193 ps slew at the fast corner. The select's
+# delay then spread 58 ps between its early and its late arrival, and the
+# late one made flat shift-mode timing miss hold at the probe registers
+# (runs/flat_closure.rst).
 set buffered {}
 foreach inst $roots {
     if {[string match SDFH* [[$inst getMaster] getName]] || $inst eq $toggle} {
@@ -109,11 +111,22 @@ foreach inst $roots {
         if {[regexp {^(INV|BUF)x[12]_(ASAP7_75t_.*)$} $master -> kind suffix]} {
             replace_cell [$source getName] ${kind}x4_$suffix
         }
-        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_SL \
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [$load getInst] in $roots} {
+                lappend loads [get_pins "[get_full_name [get_cells [[$load getInst] getName]]]/[[$load getMTerm] getName]"]
+            }
+        }
+        set buffer [insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_SL \
           -location [list [expr {double($ix) / $dbu}] [expr {double($iy) / $dbu}]] \
-          -buffer_name select_control -net_name select_control_net
+          -buffer_name select_control -net_name select_control_net]
         lappend buffered $net
-        puts "select control [$net getName] from [$source getName] ($master) buffered beside [$inst getName]"
+        set placed [$block findInst [get_full_name $buffer]]
+        lassign [$placed getLocation] bx by
+        if {hypot($bx - $ix, $by - $iy) > 10 * $dbu} {
+            error "cts: select control buffer [$placed getName] stands [format %.1f [expr {hypot($bx - $ix, $by - $iy) / $dbu}]] um from [$inst getName]"
+        }
+        puts "select control [$net getName] from [$source getName] ($master) buffered beside [$inst getName] for [llength $loads] pins"
     }
 }
 
