@@ -220,7 +220,7 @@ registers, so it is the time outside the block, and every minimum delay is
 port budgets. The slack is the worst of each bus in the hand-off run, in
 the functional mode at the slow corner, at the top (the lanes by their
 timing views) and across both levels flat, from the hand-off run of
-release 1.1.
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -233,32 +233,32 @@ release 1.1.
    * - ``probe_data``, ``probe_valid`` in
      - pclk
      - 300
-     - +0.6, +10.3
+     - +1.2, +11.3
      - met
    * - ``stall``, ``egress_phase`` out
      - pclk
      - 365
-     - +90.1, +105.5
-     - +0.7, met
+     - +72.3, +78.5
+     - +9.4, met
    * - ``egress_ready`` in
      - pclk4
      - 1,070
-     - +926.6
+     - +971.3
      - met
    * - ``egress_valid``, ``egress_data``, ``egress_lane`` out
      - pclk4
      - 1,070
-     - +1,182.1, +1,118.4, +1,184.1
+     - +1,158.4, +1,104.4, +1,168.6
      - met
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready`` in
      - rclk
      - 2,000
-     - +1,115.7, +1,375.5, +392.2
+     - +1,038.6, +1,282.3, +433.9
      - met
    * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data`` out
      - rclk
      - 2,000
-     - +1,301.9, +873.7, +228.6
+     - +1,415.8, +739.8, +207.2
      - met
 
 Flat, the output budgets count from the mean pclk arrival over both levels'
@@ -408,19 +408,16 @@ What is not covered
   exceptions given with ``-through`` or ``-to`` (the multicycles through
   the lanes' pclk2 pins and the scan outputs' bound), so it can be tighter
   than the block on those paths.
-- Flat timing misses shift-mode hold at the fast corner by 32.9 ps at the
-  lanes' probe inputs (3,003 endpoints), open in the pending list
-  (runs/flat_closure.rst). The top's sign-off miss of release 1.0 on
-  ``probe_valid`` to ``u_stamp.accepted`` is closed in release 1.1 (+9.5 ps,
-  runs/top_signoff.rst).
-- In shift mode the top times the lanes through their functional views,
-  which give sclk no arcs, so the paths between the top's pins and a lane's
-  pins in shift mode are held only by the lane's own budgets (5,000 ps for
-  setup, 40 ps after the lane's mean arrival for hold at the probe inputs).
-  Only flat timing checks them. Timed with the lane's shift-mode views, the
-  top of release 1.1 misses shift-mode hold at 3,906 lane pins by up to
-  41.7 ps at the fast corner and at 37 by up to 16.6 ps at the slow one
-  (one-off sessions, runs/flat_closure.rst). Chip-level timing of shift
-  mode should read the lanes flat, as the hand-off's flat sessions do.
-- The hand-off target runs no DRC or LVS. The sign-off runs of releases 1.0
-  and 1.1 passed both at both levels.
+- Flat timing passes in both modes at both corners in release 1.2
+  (runs/own_checks.rst); in release 1.1 it missed shift-mode hold at the
+  fast corner by 32.9 ps at the lanes' probe inputs (runs/flat_closure.rst).
+- The top's sign-off times shift mode through the lanes' functional views,
+  which give sclk no arcs, so in that run the paths between the top's pins
+  and a lane's pins in shift mode are held only by the lane's own budgets
+  (5,000 ps for setup, 40 ps after the lane's mean arrival for hold at the
+  probe inputs). The top's flow times them with the lane's shift-mode views
+  at both corners, and flat timing checks them. Chip-level timing of shift
+  mode should read the lanes flat, as the hand-off's flat sessions do, or by
+  their shift-mode views.
+- The hand-off target runs no DRC or LVS. The sign-off runs of releases
+  1.0, 1.1 and 1.2 passed both at both levels.

@@ -260,13 +260,26 @@ estimate.
      - n/a
      - 38.3%
 
+   * - `Top and lane, flat shift-mode hold closed <flat_closure.rst>`_ (release 1.2)
+     - 7f44c6b, final-top (flow's timing over both corners)
+     - top, routed
+     - +2.7 / 0
+     - +203.3 / 0
+     - +259.1 / 0
+     - +207.2 / 0
+     - +14.9
+     - 0
+     - 0
+     - n/a
+     - 40.7%
+
 The 55cb98a routed rows come from one ``make final-top`` at 55cb98a (the
 lane first), and the 5f25b7b rows from one at 5f25b7b, timed by the flow on
 its own extraction at the slow and fast corners together, with clocks
 propagated; hold there is the worst over both corners. The pictures are
-`pcc_lane_route.png <pcc_lane_route.png>`_ (the lane of 5f25b7b) and
-`pcc_route.png <pcc_route.png>`_ (the top of release 1.1, 200e0ef, whose
-sign-off run is in `top_signoff.rst <top_signoff.rst>`_, sixth run). The lane's area is the sign-off's
+`pcc_lane_route.png <pcc_lane_route.png>`_ (the lane of release 1.2, 7f44c6b) and
+`pcc_route.png <pcc_route.png>`_ (the top of release 1.2, 7f44c6b, whose
+sign-off run is in `top_signoff.rst <top_signoff.rst>`_, seventh run). The lane's area is the sign-off's
 cell area of its third whole run, and the utilizations are the own check's
 on the final DEFs. Whole sign-off runs, IR drop, the equivalence proofs,
 the scan flush, the own checks and the mutants have records of their own:

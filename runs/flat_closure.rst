@@ -309,12 +309,51 @@ own setup in flat timing in both builds, its reference there being a lane
 register and its register being clocked late on the top's tree; the
 second trial's top left it 6 ps less.
 
-What closing needs, from these runs: the select buffers beside the
+What closing needed, from these runs: the select buffers beside the
 selects; the probe registers' select leading the others, in both balance
 stages; the top's lane balance judged again after its edits are routed;
 the top's shift-mode ECO timing the lanes by their shift-mode views at both
-corners; and setup room at ``stall`` for its flat reference. None of it is
-in the flow; the release's flow and figures stand.
+corners; and setup room at ``stall`` for its flat reference.
+
+The fix, in three more trial builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial built both levels from the stage that its change touched, and
+was judged by the four flat sessions, one-off, on its final views.
+
+Third trial. The clock tree stage now lists the file that holds the lead,
+so both of the lane's balance stages take it: the selects came out at
+607.5, 616.1 and 603.8 ps as counted (pclk's with its 20 ps), the routed
+balance added no pad (spread 2.0 ps), and the lane's shift-mode ECO left no
+miss (+5.4 ps). The lane's sign-off timing (``signoff run --only timing``)
+passed, 30 of 30. At the top the routed balance reads the lanes once and
+counts each pad it takes out off its lane by the delay that pad had, and
+it also trims the latest lane while it comes more than 8 ps after the next
+latest: lane 0 gave back three pads (38.3, 21.9 and 22.0 ps), lane 1 one
+(34.6 ps) and lane 2 one (22.6 ps), which left lanes 0 to 2 at 854.4,
+851.7 and 853.9 ps as counted. ``stall`` and ``egress_phase`` take SLVT
+BUFx4 for the weaker buffers on their setup paths while they keep 60 ps of
+hold at the fast corner. The top's sign-off timing passed, 36 of 36. Flat:
+shift-mode hold -1.6 ps at the fast corner on 58 endpoints, lane 2's probe
+inputs; +15.8 ps at the slow one; functional setup +16.8 ps and hold
++9.7 ps. Mean sclk arrival at the fast corner, lanes 0 to 3: 513.4, 517.3,
+520.5 and 512.0 ps, the top's registers 520.7 ps, flat mean 516.1 ps.
+
+Fourth trial. The top's shift-mode ECO times the lanes by their shift-mode
+views at both corners, a view at the fast corner being written for it, so
+the lanes' pins are timed in shift mode and the kept paths' misses reach
+the functional ECO's kept-path section: before the ECO -65.3 ps on 3,624
+endpoints, after it -20.6 ps on 1,243, all kept; the functional ECO then
+made 4,701 hold buffers on those paths SLVT and added 3,699 SLVT buffers
+within their setup. Flat: shift-mode hold -0.7 ps at ``egress_phase`` at
+the fast corner, every other class passing; the hold-buffer floor of 60 ps
+on that port's path had let a second buffer go.
+
+Fifth trial, the flow of c67d861: the floor is 65 ps. Flat: shift-mode
+hold +5.4 ps at the fast corner and +23.3 ps at the slow one, functional
+setup +6.6 ps and hold +9.7 ps. The top's sign-off timing passed, 36 of
+36; the flow's own figures after the ECO, setup +2.7 ps and hold +17.7 ps.
+The lane is the third trial's.
 
 Results
 -------
@@ -324,19 +363,25 @@ Results
 
    * - Class
      - c4f9f66
-     - this flow
+     - 200e0ef (release 1.1)
+     - 7f44c6b (release 1.2)
    * - func, slow, setup
      - -26.1 (``egress_phase``), -2.9 (``stall``)
      - +0.7 (``stall``)
+     - +6.6 (a probe input of lane 2)
    * - func, fast, hold
      - +10.5
      - +9.1
+     - +9.7
    * - shift, slow, hold
      - -5,187.2 (gating checks); -43.6 otherwise
-     - +5.9
+     - +5.8
+     - +23.3
    * - shift, fast, hold
      - -5,108.4 (gating checks); -48.0 otherwise
-     - -33.0 at lane 2's probe inputs, 3,014 endpoints (-32.9, 3,003 on the views of 200e0ef)
+     - -32.9 at the lanes' probe inputs, 3,003 endpoints
+     - +5.4
 
-The figures of this flow are from ``make own-flat-timing`` on the main
-build of the commit that adds this record.
+The figures of c4f9f66 are from ``make own-flat-timing`` on its layouts;
+those of the two releases from the own checks of their clean ``make
+signoff`` (``runs/own_checks.rst``).

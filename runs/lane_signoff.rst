@@ -206,3 +206,19 @@ the machine for the first hour). Setup +12.3 ps, hold +7.6 ps over every
 mode and corner, 28.35 mW, cell area 16,437 um2, 947,670 um of wire, IR
 drop 0.29% (VDD) and 0.24% (VSS). The two surviving mutants are those of
 ``runs/mutants.rst``.
+
+Eighth run, from ``make signoff``
+---------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of
+7f44c6b on an empty build folder, which built both levels from their RTL in
+46 minutes and then ran the sign-off on the lane. The lane's flow changed
+since the seventh run for flat shift-mode timing (``runs/flat_closure.rst``):
+the select control buffers stand beside the clock selects, and the probe
+registers' select is balanced 20 ps ahead of the others. Verdict:
+**SIGNOFF PASS**, 27 checks passed, 68 minutes. Setup +18.0 ps (functional,
+slow corner, at ``probe_nets[195]``), hold +4.7 ps (shift mode, fast
+corner, ``u_window.held_value[145]`` to ``u_window.item_value[145]``),
+28.28 mW, cell area 16,274 um2, 942,496 um of wire, IR drop 0.32% (VDD)
+and 0.24% (VSS). The two surviving mutants are those of
+``runs/mutants.rst``.

@@ -341,6 +341,29 @@ The equivalence proofs (``make equiv``) and the scan flush (``make
 scan-flush``: 8 of 8 chains in the lane, 40 of 40 at the top with its
 lanes) passed on the same views.
 
+Final views of 7f44c6b, from ``make signoff``
+---------------------------------------------
+
+Run: the own checks of ``make signoff`` in a clean checkout of 7f44c6b
+(release 1.2, ``runs/release.rst``), on the final views that the same run
+built and signed. Verdicts: flat timing PASS, clock trees PASS,
+utilization OPEN, SLVT PASS, clock-path slew PASS, divider clocks PASS,
+divider phase PASS; the OPEN item stands in ``signoff/pending``.
+
+- Flat timing: functional setup +6.6 ps at the slow corner (lane 2's probe
+  input ``probe_data[3022]``), functional hold +9.7 ps at the fast corner,
+  shift-mode hold +23.3 ps at the slow corner and +5.4 ps at the fast one
+  (``runs/flat_closure.rst``); no gating check is left.
+- Clock trees: pclk insertion at most 603.2 ps (limit 650), pclk2 613.6 ps
+  and pclk4 609.3 ps (limit 765); skew in a lane at most 24.8 ps (limit
+  60); top to lane at crossings at most 39.5 ps (limit 120); FIFO write
+  clock 51.4 to 71.7 ps before the launch (allowed 0 to 120); all judged
+  at the slow corner, as the check does.
+- Utilization: lane 68.9% (58 to 70), top 40.7% (listed).
+- SLVT: lane 6.8% (6,687 of 98,179 cells), top 14.6% (12,583 of 85,948),
+  the top's share grown by the SLVT buffers that its last ECO puts on the
+  paths kept for functional setup.
+
 Final views of 200e0ef, from ``make signoff``
 ---------------------------------------------
 

@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 7f44c6b. It is **not signed off**: the top's run
+says SIGNOFF OPEN on its die-area goal, which stands in
+``signoff/pending`` with its figure and cause.
+
+Run: in a clean checkout of 7f44c6b with an empty build folder, ``make
+signoff SIGNOFF_FLAGS="-j 8 --record"`` (both levels built from their RTL,
+the sign-off command on the lane and then on the top, then our own
+checks), and ``make handoff`` after it. 3 h 11 min for the first (46 min
+of layout, 68 min for the lane's sign-off, 73 min for the top's, 4 min of
+own checks) and 152 s for the second.
+
+.. code-block:: text
+
+   pcc_lane sign-off      PASS
+   pcc sign-off           OPEN   goals (die area 147,491 um2, listed)
+   own-flat-timing        PASS
+   own-clock-tree         PASS
+   own-utilization        OPEN   top 40.7% routed against 62%
+   own-slvt               PASS
+   own-clock-slew         PASS
+   own-divider-clocks     PASS
+   own-divider-phase      PASS
+
+Against release 1.1 flat timing across both levels passes: shift-mode
+hold at the fast corner goes from -32.9 ps on 3,003 endpoints to +5.4 ps,
+at its causes (``runs/flat_closure.rst``). The lane's select control
+buffers stand beside the clock selects, its probe registers' select is
+balanced 20 ps ahead of the others, the top balances its lanes on the
+delays of the pads it takes out, its shift-mode ECO times the lanes by
+their shift-mode views at both corners, and ``stall`` and
+``egress_phase`` take stronger output buffers. The clock tree stage lists
+the file that holds the balance's procedures among its inputs. Sign-off
+figures: lane setup +18.0 ps and hold +4.7 ps, top setup +1.1 ps and hold
++14.6 ps; the top's SLVT share grows to 14.6% and its utilization to 40.7%
+routed.
+
+``make handoff`` wrote 88 views, 825.8 MB, and its own check passed
+(``handoff views: PASS``). Port slacks from its timing of the top
+(functional mode, slow corner): ``probe_data`` +1.2 ps, ``probe_valid``
++11.3 ps, ``stall`` +72.3 ps, ``egress_phase`` +78.5 ps, ``egress_data``
++1,104.4 ps, ``ring_out_data`` +207.2 ps. CI (``.ci/run``) was not run on
+7f44c6b before this record; its steps that read the layouts (the placed,
+routed and final checks, the floorplan check, the equivalence proofs, the
+scan flush and the early sign-off of both levels) passed on a trial build
+whose layouts are the same files as this run's (same sha256 of both
+final DEFs).
+
 Release 1.1
 -----------
 

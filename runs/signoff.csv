@@ -9,20 +9,20 @@ pcc,bench_stall_cycles,0
 pcc,bench_stall_latency_pclk,1
 pcc,bench_stall_pin_latency_pclk,18
 pcc,bench_words_after_crossing,60
-pcc,cell_area_um2,8021.99
+pcc,cell_area_um2,9060.6
 pcc,core_area_um2,145660
 pcc,die_area_um2,147491
 pcc,excepted_endpoints,4572
 pcc,exceptions,20
-pcc,hold_slack_ns,0.00947
+pcc,hold_slack_ns,0.014616
 pcc,max_delays_ns,6.3666
 pcc,multicycles,3
 pcc,period_ns,0.6666
-pcc,power_mw,352.343
-pcc,setup_slack_ns,0.004035
+pcc,power_mw,353.931
+pcc,setup_slack_ns,0.001084
 pcc,synth_cells,15110
 pcc,timed_endpoints,34957
-pcc,wire_length_um,733235
+pcc,wire_length_um,757142
 pcc_lane,bench_downstream_words,5
 pcc_lane,bench_egress_words_per_pclk4,0.973
 pcc_lane,bench_lost_words,596
@@ -33,16 +33,16 @@ pcc_lane,bench_stall_cycles,0
 pcc_lane,bench_stall_latency_pclk,1
 pcc_lane,bench_stall_pin_latency_pclk,18
 pcc_lane,bench_words_after_crossing,60
-pcc_lane,cell_area_um2,16436.8
+pcc_lane,cell_area_um2,16274.4
 pcc_lane,core_area_um2,23622
 pcc_lane,die_area_um2,24296
 pcc_lane,excepted_endpoints,476
 pcc_lane,exceptions,14
-pcc_lane,hold_slack_ns,0.007632
+pcc_lane,hold_slack_ns,0.004722
 pcc_lane,max_delays_ns,5.3666
 pcc_lane,period_ns,0.6666
-pcc_lane,power_mw,28.3497
-pcc_lane,setup_slack_ns,0.012302
+pcc_lane,power_mw,28.2788
+pcc_lane,setup_slack_ns,0.017983
 pcc_lane,synth_cells,71774
 pcc_lane,timed_endpoints,92446
-pcc_lane,wire_length_um,947669
+pcc_lane,wire_length_um,942496

@@ -206,3 +206,33 @@ on shift-mode hold at the fast corner (-32.9 ps, 3,003 endpoints at the
 lanes' probe inputs, ``runs/flat_closure.rst``), utilization open at the top
 (38.3% routed), and clock trees, SLVT share, clock slew, divider clocks and
 divider phase passed.
+
+Seventh run, from ``make signoff``
+----------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of
+7f44c6b on an empty build folder, after the lane's eighth run
+(``runs/lane_signoff.rst``). Since the sixth run the top's flow keeps sclk
+from the placer's repairs, balances its lanes on the delays of the pads it
+takes out, times the lanes by their shift-mode views in its shift-mode ECO,
+and gives ``stall`` and ``egress_phase`` stronger output buffers
+(``runs/flat_closure.rst``). 73 minutes for the top. Verdict: **SIGNOFF
+OPEN**, 28 checks passed, none failed, one open:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  goals        3 of 4 items passed
+           fail die_area_um2: 1.4749e+05 (at most 1.246e+05) [open: 147,491 um2 (606.96 x 243.00 um) ...]
+   SIGNOFF OPEN pcc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures (``runs/signoff.csv``): setup +1.1 ps, functional at the slow
+corner, from ``probe_data[3022]`` to lane 2's pin; hold +14.6 ps at the
+fast corner, in both modes, between two scan flops of ``u_merge``; power
+353.9 mW; IR drop 1.50% (VDD) and 1.68% (VSS), both at SRAMs; cell area
+9,060.6 um2; 757,142 um of wire. The own checks of the same run are in
+``runs/own_checks.rst``.
