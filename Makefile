@@ -224,6 +224,12 @@ band-route-%: place-%
 	$(layout_env) $(call pnr_run,$(F)/band_route.tcl,$(B)/4_band_route.log) > /dev/null
 	@grep -A12 'Final congestion report' $(B)/4_band_route.log
 
+# the nets across the placed top's worst and busiest cuts, by their ends
+# (the top only)
+band-crossings-%: place-%
+	$(layout_env) $(call pnr_run,$(F)/band_crossings.tcl,$(B)/4_band_crossings.log) > /dev/null
+	@head -12 $(B)/4_place.crossings
+
 # early sign-off of each level's placed layout: constraints and taps
 .PHONY: early-lane early-top
 early-lane early-top: early-%: place-%
