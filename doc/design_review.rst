@@ -167,7 +167,9 @@ did not lower the band's worst cut (runs/top_outline.rst).
        their 33.6 um height alone, so it can't reach that outline.
      - Open. The die-area goal and the 62% target stay listed as misses
        with the best figure; the band is made as low as its wires allow
-       (see T2 and the plan, section Sizes).
+       (see T2 and the plan, section Sizes). No 2.5:1 outline with these
+       layers and SRAMs is under about 129,600 um2, even with no rows for
+       wires in the band (the plan, section Sizes).
      - ``make place-top`` (``2_floorplan.log``, ``4_place.summary``)
    * - T2
      - medium
@@ -176,8 +178,10 @@ did not lower the band's worst cut (runs/top_outline.rst).
        did not follow the placed design and carried no stated margin.
      - The placement writes the band's cut profile (``4_place.band``),
        counting only nets with a pin below the lanes, and the floorplan
-       sizes the band from the worst cut of a named placement with 10%
-       margin, which the script states.
+       sizes the band from the worst cut of a named placement with about
+       7% margin (900 nets for the 838 of 42f1886's placement), which the
+       script states. Without the margin (800 nets, a band of 54.2 um) the
+       top routed globally but not in detail.
      - ``make place-top`` (``4_place.band``, ``band_worst_cut_*`` in
        ``4_place.summary``); runs/top_outline.rst
    * - T3

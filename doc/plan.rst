@@ -449,12 +449,13 @@ area over the die's core less the lane footprints and the plain channels.
 Sizes
 ~~~~~
 
-The lane's cells take about 15,900 um2 after placement at ``GROUPS`` = 31,
-so at 60% the lane's core is near 25,000 um2. Its outline is chosen so that
-the die comes out at 2.5:1: four lanes of width ``w`` and the 31 um spine
-and channels give a die ``4w + 45`` um wide, and the lane's height plus the
-band and the north strip give its height. That puts the lane at about
-141.5 x 183.1 um and the die at about 623 x 249 um.
+The lane's floorplan holds 14,172 um2 of cells at ``GROUPS`` = 31, scan
+flops included, so at 60% its core is 23,620 um2. Its outline is chosen so
+that the die comes out at 2.5:1: four lanes of width ``w`` with the spine,
+the plain channels and the margins give a die ``4w + 57`` um wide, and the
+lane's height plus the band, the north strip and the margins (66.4 um)
+give its height, as the run record Outline for a 2.5:1 die derives. That
+puts the lane at 137.59 x 176.58 um and the die at 606.96 x 243.00 um.
 
 The requirements' 320,000 cells are placed cells. After placement at
 ``GROUPS`` = 31 a lane holds 83,192 cells and the top 32,380 cells and 36
@@ -470,13 +471,16 @@ and 3 are 5.8 um, under the 12 um limit.
 
 ASAP7's horizontal layers are M2, M4, M6 and M8. Over the lanes the top has
 only vertical M7, and over the SRAMs (blocked to M4) only M6 runs east to
-west, so every horizontal top wire runs in the band. At placement, about 900
-nets cross the band's worst east-west cut (the 512 read bits of a lane pair,
-the merger's control and the lanes' west-edge ring and scan pins), against
-662 in the first estimate. The SRAMs leave 394 M6 tracks, and each um of
-cell rows above them adds about 22 tracks, so the band must be 58.8 um
-high. Trial global routes of the placed top overflowed by 615 tracks with a
-48 um band and by 3 with 58.8 um.
+west, so every horizontal top wire runs in the band. At placement, 837
+nets cross the band's worst east-west cut on the placement of release 1.2
+(read data, head and pair words of lanes 2 and 3, the write data and ties
+of the SRAMs there, and the lanes' ring and scan pins), against 662 in the
+first estimate. The SRAMs leave 394 M6 tracks, and each um of cell rows
+above them adds about 22 tracks. The band is sized for 900 nets, which
+makes it 58.8 um high. Trial global routes of the placed top overflowed by
+615 tracks with a 48 um band, by 72 with 51.9 um, by 10 with 54.2 um and by
+8 with 58.8 um, and the band of 54.2 um left 131 violations in detailed
+routing (the run record Top outline: attempts at a lower band).
 
 The outline that the starting utilizations give is smaller than the one the
 band allows. A lane at 60% is 24,296 um2 (137.59 x 176.58 um). The top's
@@ -487,11 +491,26 @@ die-area goal. At 2.5:1 the die is then 558 x 223 um. Its lanes, of
 24,296 um2 each and ``(558 - 57) / 4 = 125`` um wide, are 194 um high, which
 leaves 29 um for the band, the 5.4 um north strip and the margins, so a band
 of about 22 um. A south band of SRAMs needs their 33.6 um and a halo on each
-side, so it can't reach that outline, whatever the wires. The top's cells
+side, so it can't reach that outline, whatever the wires.
+
+No outline at 2.5:1 reaches the goal under these layers and SRAMs. With
+the SRAMs in a band and not a single row for a wire, the top still needs
+43.4 um of height (margins, the north strip, 33.6 um of SRAMs and their
+halos) and 57 um of width beside four lanes of 24,296 um2. The smallest die
+with both is then 576 x 231 um, or 132,800 um2, and 129,600 um2 with egress
+pins on every track of the spine. Columns of SRAMs in the spine or in the
+lane pairs' channels cost more width than the band costs height (about
+135,000 and 142,300 um2). The die-area goal thus follows from the starting
+utilizations alone, and the record of the attempts gives these figures in
+full.
+
+The top's cells
 (about 3,200 um2 after synthesis) and SRAMs (8,989 um2) would fit in a band
-of 17 um at 62%, which is less than the SRAMs' own 33.6 um height. The band is therefore sized from its wire count, and the top's
-starting utilization is 26.7% against the specification's 62%. This miss is
-listed as open in the sign-off pending list.
+of 17 um at 62%, which is less than the SRAMs' own 33.6 um height. The
+band is therefore sized from its wire count, and the top's starting
+utilization is 27.4% at the floorplan and 30.9% placed against the
+specification's 62%. Both misses are listed as open in the sign-off
+pending list.
 
 Layers
 ~~~~~~

@@ -223,7 +223,7 @@ estimate.
      - 0
      - n/a
      - 38.7%
-   * - `Top outline, three attempts at a lower band <top_outline.rst>`_
+   * - `Top outline, attempts 1 to 3 at a lower band <top_outline.rst>`_
      - 42f1886 and trial builds, place-top, band-route-top
      - top, placed
      - +69.6 / 0 (free)
@@ -235,6 +235,54 @@ estimate.
      - 212 and 371 left (anchored)
      - 4,699.0 (free)
      - 30.8% (free)
+   * - `Top outline, attempt 4, read path regions with pair registers <top_outline.rst>`_
+     - 7f44c6b trial build, place-top, band-route-top
+     - top, placed
+     - +50.4 / 0
+     - +325.3 / 0
+     - +412.8 / 0
+     - +265.0 / 0
+     - +30.1
+     - 330
+     - n/a
+     - 4,915.1
+     - 31.3%
+   * - `Top outline, attempt 5, read path regions without pair registers <top_outline.rst>`_
+     - 7f44c6b trial build, place-top, band-route-top
+     - top, placed
+     - +49.6 / 0
+     - +274.8 / 0
+     - +285.8 / 0
+     - +387.0 / 0
+     - +21.6
+     - 593
+     - n/a
+     - 4,879.5
+     - 31.3%
+   * - `Top outline, attempt 6, band of 54.2 um on the lane of 7f44c6b <top_outline.rst>`_
+     - 7f44c6b trial build, place-top, band-route-top
+     - top, placed
+     - +51.0 / 0
+     - +409.0 / 0
+     - +422.3 / 0
+     - +293.7 / 0
+     - +30.1
+     - 10
+     - n/a
+     - 4,667.0
+     - 32.8%
+   * - `Top outline, attempt 6, band of 54.2 um, lanes reshaped <top_outline.rst>`_
+     - 7f44c6b trial build, place-top, band-route-top, route-top
+     - top, placed; detailed route stopped
+     - +68.9 / 0
+     - +254.4 / 0
+     - +441.4 / 0
+     - +322.8 / 0
+     - +30.6
+     - 11
+     - 131 left
+     - 4,666.8
+     - 33.0%
    * - `Top, flat timing by class <flat_closure.rst>`_
      - 42f1886, final-top (flow's timing over both corners)
      - top, routed

@@ -1,11 +1,15 @@
-Top outline: three attempts at a lower band
-============================================
+Top outline: attempts at a lower band
+=====================================
 
-Runs: the top's flow at this commit (``make place-top``, ``make
-band-route-top``, ``make final-top``) and two trial builds of it, one per
-attempt, each on the lane of 5f25b7b and a band of 58.8 um. The trial
-builds used copies of the flow under ``BUILD_ROOT``; attempt 3 also used
-its own RTL on a side branch, which was not merged.
+Runs: attempts 1 to 3 used the top's flow at 42f1886 (``make place-top``,
+``make band-route-top``, ``make final-top``) and two trial builds of it,
+each on the lane of 5f25b7b and a band of 58.8 um. The trial builds used
+copies of the flow under ``BUILD_ROOT``; attempt 3 also used its own RTL on
+a side branch, which was not merged. Attempts 4 to 6 were trial builds of
+the flow of 7f44c6b (release 1.2), started from that release's build
+folder, with their own copies of the scripts named below. None of their
+changes is in the flow. The crossing classes come from ``make
+band-crossings-top``.
 
 Cause
 -----
@@ -19,6 +23,49 @@ paid for across the whole die. The die-area goal of 124,600 um2 leaves about
 22 um for the band (the plan, section Sizes), less than the SRAMs' 33.6 um,
 so no band of SRAMs under the lanes reaches it. The attempts aimed at the
 die that the worst cut allows.
+
+What crosses the band
+---------------------
+
+``make band-crossings-top`` classes the nets across a cut by the
+registers, SRAM pins and ports at their two ends, followed through buffers
+and inverters. On the placement of release 1.2 the worst cut against its
+tracks lies at x = 379.0 um, under lane 2 along the read pins of its
+column-3 SRAM. It carries 837 nets, and the cuts 1 um to either side carry
+815 and 702.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - From, to
+   * - 246
+     - pair multiplexer logic, the pair registers
+   * - 176
+     - SRAM read data, the prefetch registers and the head multiplexers
+   * - 79
+     - head multiplexer logic, the head registers
+   * - 64
+     - tie cells, the write mask of lane 2's column-3 SRAM
+   * - 47
+     - the lane's FIFO write data, SRAM write data
+   * - 28
+     - head registers, the next head register of the scan chain and the
+       pair multiplexers
+   * - 24
+     - pair registers, the egress multiplexers
+   * - 22
+     - lane 3's ring output, the ring output port
+   * - 151
+     - 58 smaller classes: FIFO control, addresses, stall counters, 29
+       nets of scan ports and enables, and the rest
+
+Nets with a prefetch, head or pair register at one end take 607 of the
+837: read data on the way to a prefetch register that the placer drew
+toward the spine, head words on the way to the pair multiplexer, pair
+words, and the scan links between those registers. The 64 tie nets end on
+pins along the cut. The busiest cut, at
+x = 210.0 um under lane 1, carries 924 nets against more tracks.
 
 The placement's cut profile (``4_place.band``) now leaves out nets whose
 pins all lie in the north strip, which its rows carry, so the baseline
@@ -51,6 +98,22 @@ Attempts
    phase test passed on it, with new bench runs for a held egress and for
    two pairs at once, and an assertion that every egress word equals the
    word popped for it, seen to fail on a copy with 256-bit pair registers.
+4. Read path regions: one inclusive region per SRAM pair, over the rows
+   from the SRAMs' top to the band's, holding the prefetch and head
+   registers and clock gates of its two columns, and the pair registers of
+   the bits of those columns where the pair's inner lane stands (lane 1
+   for lanes 0 and 1, lane 2 for lanes 2 and 3). An outer lane's head words
+   then cross to the inner lane's columns and the pair words go on to the
+   spine, one word across every cut in our estimate. Unlike attempt 2 the
+   pin channels stay free.
+5. The regions of attempt 4 for the prefetch and head registers alone,
+   with the pair registers placed freely.
+6. The band sized for the wire count that the placement measures, without
+   the margin that the sizing of 900 nets kept over it: for 800 nets the
+   band is 54.2 um (for 750, 51.9 um). The lanes take the shape that the
+   2.5:1 equation gives with that band (135.97 x 178.74 um, at 60.0%), and
+   the die is 601.88 x 240.57 um. This attempt was carried through the
+   flow's clock tree, global and detailed route.
 
 Results
 -------
@@ -124,13 +187,114 @@ word crossing moved to the spine, which has tracks to spare. None of the
 three lowers the worst cut below 836 nets, so the band stays at 58.8 um and
 the die at 147,491 um2, and no attempt was carried further.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4, regions with pair registers
+     - 5, regions without them
+     - 6, band of 54.2 um, lane of 7f44c6b
+     - 6, band of 54.2 um, lanes reshaped
+   * - Worst cut (nets / tracks)
+     - 1,096 / 952
+     - 1,027 / 952
+     - 826 / 850
+     - 797 / 850
+   * - Busiest cut (nets)
+     - 1,096
+     - 1,069
+     - not reported
+     - 900
+   * - Trial route overflow (total, M6)
+     - 330, 95
+     - 593, 254
+     - 10, 2
+     - 11, 9
+   * - Trial route demand
+     - 1,456,125
+     - 1,464,299
+     - 1,178,080
+     - 1,170,538
+   * - Placed pclk slack (ps)
+     - +50.4
+     - +49.6
+     - +51.0
+     - +68.9
+   * - Flow's global route
+     - not run
+     - not run
+     - no overflow, pclk -68.8 ps
+     - no overflow, pclk +2.1 ps
+   * - Detailed route
+     - not run
+     - not run
+     - not run
+     - 131 violations left
+   * - Top utilization, placed
+     - 31.3%
+     - 31.3%
+     - 32.8%
+     - 33.0%
+   * - Die (um2)
+     - 147,491
+     - 147,491
+     - 144,705 (606.96 x 238.41, 2.55:1)
+     - 144,795
+
+Attempts 4 and 5 made the band busier. Held in its pair's rows, lane 0's
+512 head bits all crossed into lane 1 at the lanes' common edge (x = 151.0
+um), where nets from head registers were 558 of the 1,096. Nets with a
+read-path register at one end took 848 there, against 607 at the worst
+cut of the free placement, and the rest stayed near its 230 (248). Our
+estimate of one word a cut left out the other 290 read-path nets there:
+scan links between registers of neighbouring regions, pair words and read
+data. Freed pair registers (attempt 5) moved the worst cut to
+the spine's west edge, with 784 read-path nets of 1,027.
+
+Attempt 6 routed globally as well as the band of 58.8 um (a trial overflow
+of 10 and 11 against 8), and the band of 51.9 um overflowed by 72. On the
+lane of 7f44c6b, the flow's global route missed pclk setup by 68.8 ps from
+``u_stamp.stamp_value[4]`` to lane 3's stamp pin: the register stood over
+lane 1, 365 um of buffered wire from lane 3, and a clock branch of the top
+with 182 ps of slew clocked it 58 ps late. Holding the step counter and the
+stamp stage in the north strip over the spine took the placed pclk slack to
++99.7 ps, but the flow's global route then overflowed in 3,980 gcells and
+missed pclk by 72.0 ps, so that hold was not kept. With the reshaped lanes
+the flow's global route met pclk (+2.1 ps, no overflow), and the lane
+itself routed clean with +4.6 ps of pclk setup after its ECO. The top's
+detailed route left 131 violations: 109 M6 shorts between probe wires and
+the lanes at their north edges, where the router dropped M6 vias onto the
+probe pins inside the lanes' M6 blockage, and 7 M6 shorts in the band. The
+die would have been 1.8% smaller. We stopped there.
+
+Smallest outline
+----------------
+
+No outline at 2.5:1 under the requirements' layers and SRAMs reaches the
+goal of 124,600 um2, whatever the wires, by the equation of the run record
+Outline for a 2.5:1 die. Four lanes at 60% take 4 x 24,296 um2. Beside
+them the top needs about 57 um of width (its margins, the four plain
+channels and the 31 um spine), and with the SRAMs in a band under the
+lanes at least 43.4 um of height: the margins, the 5.4 um north strip and
+35.8 um of SRAMs and halos, with no row for a wire. At 2.5:1 the smallest
+die that has both is 576 x 231 um, or 132,800 um2, with lanes of
+129.8 x 187.2 um. With egress pins on every M5 and M7 track, which would
+narrow the spine to 16.4 um with its halos, it is 129,600 um2. The SRAMs in columns
+instead cost width: seven columns of five in the spine (their 10.5 um each
+with halos) and a strip of rows for lanes 0 and 3's 512-bit write words
+across lanes 1 and 2 (23 um at the band's track use) give about 135,000
+um2, and four columns in each lane pair's channel about 142,300 um2. These
+figures come from the equation alone; no layout was made of them.
+
 What is open
 ------------
 
 The die-area goal (147,491 against 124,600 um2) and the top's starting
-utilization (30.8% against 62%) stay listed in ``signoff/pending``, after
-three attempts. A lower band needs the read data, the write data and the
-half multiplexers of each column kept at its SRAM without crowding its pins,
-for example by a region per column with room left for the pins' wires; that
-was not tried. The halves RTL was not run through synthesis checks,
-equivalence or timing beyond this placement.
+utilization (30.9% placed against 62%) stay listed in ``signoff/pending``
+after six attempts, since none that routed lowered the die. The goal lies
+below the smallest outline that the requirements' layers, SRAMs and lane
+utilization allow (129,600 um2 with no rows for wires), so it follows from
+the starting utilizations alone. Attempt 6's detailed-route shorts at the
+lanes' probe pins were not traced further, and its band and lanes were
+not carried through a sign-off run. The halves RTL of attempt 3 was not run
+through synthesis checks, equivalence or timing beyond its placement.
