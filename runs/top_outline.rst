@@ -265,6 +265,12 @@ itself routed clean with +4.6 ps of pclk setup after its ECO. The top's
 detailed route left 131 violations: 109 M6 shorts between probe wires and
 the lanes at their north edges, where the router dropped M6 vias onto the
 probe pins inside the lanes' M6 blockage, and 7 M6 shorts in the band. The
+top's M5 straps in the north strip reached down to 96 nm above the lanes'
+top edge there, against 1.1 um on release 1.2's layout, and the pins
+beside a strap had little room to leave on M5: lane 0's ``probe_data[88]``
+and ``probe_data[90]`` lie 44 and 52 nm from the VSS strap at x = 19.28 um,
+the first took an M6 short and the second's M5 wire broke spacing to the
+strap. That is the likely cause; we did not test it. The
 die would have been 1.8% smaller. We stopped there.
 
 Smallest outline
