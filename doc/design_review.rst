@@ -181,7 +181,7 @@ did not lower the band's worst cut (runs/top_outline.rst).
        sizes the band from the worst cut of a named placement with about
        7% margin (900 nets for the 838 of 42f1886's placement), which the
        script states. Without the margin (800 nets, a band of 54.2 um) the
-       top routed globally but not in detail.
+       top routed, but its final views missed flat timing.
      - ``make place-top`` (``4_place.band``, ``band_worst_cut_*`` in
        ``4_place.summary``); runs/top_outline.rst
    * - T3

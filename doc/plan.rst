@@ -479,8 +479,9 @@ first estimate. The SRAMs leave 394 M6 tracks, and each um of cell rows
 above them adds about 22 tracks. The band is sized for 900 nets, which
 makes it 58.8 um high. Trial global routes of the placed top overflowed by
 615 tracks with a 48 um band, by 72 with 51.9 um, by 10 with 54.2 um and by
-8 with 58.8 um, and the band of 54.2 um left 131 violations in detailed
-routing (the run record Top outline: attempts at a lower band).
+8 with 58.8 um. The band of 54.2 um, with lanes reshaped to match, routed
+in detail but missed flat timing on its final views (the run record Top
+outline: attempts at a lower band).
 
 The outline that the starting utilizations give is smaller than the one the
 band allows. A lane at 60% is 24,296 um2 (137.59 x 176.58 um). The top's

@@ -273,14 +273,14 @@ estimate.
      - 32.8%
    * - `Top outline, attempt 6, band of 54.2 um, lanes reshaped <top_outline.rst>`_
      - 7f44c6b trial build, place-top, band-route-top, route-top
-     - top, placed; detailed route stopped
+     - top, placed; routed with the lanes' grid halo
      - +68.9 / 0
      - +254.4 / 0
      - +441.4 / 0
      - +322.8 / 0
      - +30.6
      - 11
-     - 131 left
+     - 131, then 0
      - 4,666.8
      - 33.0%
    * - `Top, flat timing by class <flat_closure.rst>`_

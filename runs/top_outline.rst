@@ -113,7 +113,7 @@ Attempts
    band is 54.2 um (for 750, 51.9 um). The lanes take the shape that the
    2.5:1 equation gives with that band (135.97 x 178.74 um, at 60.0%), and
    the die is 601.88 x 240.57 um. This attempt was carried through the
-   flow's clock tree, global and detailed route.
+   flow to final views, and our own checks were run on them.
 
 Results
 -------
@@ -229,7 +229,7 @@ the die at 147,491 um2, and no attempt was carried further.
      - not run
      - not run
      - not run
-     - 131 violations left
+     - 131 violations left; none with the lanes' grid halo
    * - Top utilization, placed
      - 31.3%
      - 31.3%
@@ -270,8 +270,42 @@ top edge there, against 1.1 um on release 1.2's layout, and the pins
 beside a strap had little room to leave on M5: lane 0's ``probe_data[88]``
 and ``probe_data[90]`` lie 44 and 52 nm from the VSS strap at x = 19.28 um,
 the first took an M6 short and the second's M5 wire broke spacing to the
-strap. That is the likely cause; we did not test it. The
-die would have been 1.8% smaller. We stopped there.
+strap. A halo of 1.08 um on the lanes' power grid (``define_pdn_grid
+-name lane ... -halo 1.08``) kept the straps 1.1 um off the lanes' edges,
+and the top then routed in detail with no violation, through its ECO to
+final views. Those views miss where release 1.2's pass, so the attempt was
+not taken into a sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own checks on the final views)
+     - Release 1.2
+     - Attempt 6
+   * - Flat functional setup, slow corner
+     - +6.6 ps
+     - -11.3 ps (``egress_phase``)
+   * - Flat shift-mode hold, fast corner
+     - +5.4 ps
+     - -29.4 ps (``probe_valid`` to ``u_stamp.accepted``), 1,947
+       endpoints
+   * - Top pclk setup, the flow's timing at both corners
+     - +2.7 ps
+     - -5.9 ps (lane 1's probe inputs)
+   * - Lane utilization, routed
+     - 68.9%
+     - 70.4%, over the check's 70%
+   * - Die (um2)
+     - 147,491
+     - 144,795
+
+The top's setup miss is on probe inputs behind the hold pads that its
+ECO keeps for fast-corner hold (four BUFx2 on lane 1's ``probe_data[312]``,
+129 ps at the slow corner); we did not trace why they cost more than on
+release 1.2. The shift-mode balance of the lanes' and the top's sclk, closed
+on release 1.2 (``runs/flat_closure.rst``), would have to be closed again. The narrower
+lane packed its routed cells to 70.4%. Each is a closure of its own, for a
+die 1.8% smaller that still misses the goal by 16%, so we stopped there.
 
 Smallest outline
 ----------------
@@ -300,7 +334,8 @@ utilization (30.9% placed against 62%) stay listed in ``signoff/pending``
 after six attempts, since none that routed lowered the die. The goal lies
 below the smallest outline that the requirements' layers, SRAMs and lane
 utilization allow (129,600 um2 with no rows for wires), so it follows from
-the starting utilizations alone. Attempt 6's detailed-route shorts at the
-lanes' probe pins were not traced further, and its band and lanes were
-not carried through a sign-off run. The halves RTL of attempt 3 was not run
+the starting utilizations alone. Attempt 6 routed once the lanes' power
+grid had a halo, but its final views miss flat timing and the lane's
+utilization band, so neither its band nor its lanes nor the halo were
+carried into the flow or a sign-off run. The halves RTL of attempt 3 was not run
 through synthesis checks, equivalence or timing beyond its placement.
