@@ -111,8 +111,9 @@ Attempts
 6. The band sized for the wire count that the placement measures, without
    the margin that the sizing of 900 nets kept over it: for 800 nets the
    band is 54.2 um (for 750, 51.9 um). The lanes take the shape that the
-   2.5:1 equation gives with that band (135.97 x 178.74 um, at 60.0%), and
-   the die is 601.88 x 240.57 um. This attempt was carried through the
+   2.5:1 equation gives with that band (135.97 x 178.74 um, at 60.0%, from
+   61.8 um of the top's height in the lane's floorplan in place of 66.4),
+   and the die is 601.88 x 240.57 um. This attempt was carried through the
    flow to final views, and our own checks were run on them.
 
 Results
@@ -331,7 +332,7 @@ What is open
 
 The die-area goal (147,491 against 124,600 um2) and the top's starting
 utilization (30.9% placed against 62%) stay listed in ``signoff/pending``
-after six attempts, since none that routed lowered the die. The goal lies
+after six attempts, since none that closed lowered the die. The goal lies
 below the smallest outline that the requirements' layers, SRAMs and lane
 utilization allow (129,600 um2 with no rows for wires), so it follows from
 the starting utilizations alone. Attempt 6 routed once the lanes' power
