@@ -71,12 +71,16 @@ def read_straps(def_file, layer):
     return die, straps
 
 
-def bump_array(die, pitch):
-    """Bump centres on a square array centred on the die, VDD and VSS in a checkerboard."""
+def bump_array(die, pitch, pad):
+    """Bump centres on a square array centred on the die, VDD and VSS in a checkerboard.
+
+    The array has as many rows and columns as fit with every pad inside the
+    die, as the grid script counts its columns.
+    """
     width = die[2] - die[0]
     height = die[3] - die[1]
-    columns = int(width // pitch)
-    rows = int(height // pitch)
+    columns = int((width - pad) // pitch) + 1
+    rows = int((height - pad) // pitch) + 1
     if columns < 2 or rows < 2:
         sys.exit(f"bumps: a {pitch} um pitch leaves fewer than two rows or columns")
     x0 = die[0] + (width - (columns - 1) * pitch) / 2
@@ -161,7 +165,7 @@ def main():
 
     settings = read_bump_settings(args.grid)
     die, straps = read_straps(args.def_file, args.layer)
-    columns, rows, bumps = bump_array(die, settings["bump_pitch"])
+    columns, rows, bumps = bump_array(die, settings["bump_pitch"], settings["bump_pad"])
     points, fewest = source_points(bumps, straps, settings["bump_pad"], POINT_STEP)
 
     counts = {net: sum(1 for bump in bumps if bump[0] == net) for net in NETS}

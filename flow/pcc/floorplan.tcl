@@ -212,12 +212,16 @@ set band_from_area [expr {int(ceil(($needed_area + $lane_area) / $core_width - $
 # and M6 in the cell rows above them. The plan counts one read word and
 # about 150 other nets across each cut, but the placed top crosses more:
 # the placement's cut profile (band_worst_cut_nets in 4_place.summary) gave
-# 903 nets on the placement of bbd0120 and 896 on that of c4f9f66, and 838
-# on this flow's, which leaves out the nets of the north strip. The band is
-# sized for 900, some 7% over the last.
+# 837 nets on the placement of 7f44c6b, which leaves out the nets of the
+# north strip. Sized for 900 nets, that band of 58.8 um left a trial global
+# route 8 tracks short; sized for 800 (54.2 um), the same placement crossed
+# 826 nets at its worst cut and the trial route was 10 tracks short, and
+# for 750 (51.9 um) 72. The band is sized for 800. With the lanes of
+# release 1.2 it routed to final views that pass the flat timing in both
+# modes (run record Top outline: attempts at a lower band, attempt 7).
 set read_bits [llength [get_ports egress_data*]]
 set planned_crossing [expr {$read_bits + 150}]
-set crossing 900
+set crossing 800
 set over_srams [expr {0.75 * $m6_per_um * $sram_height / 1000.0}]
 set rows_for_wires [expr {int(ceil(1000 * max(0, $crossing - $over_srams) / $per_um_of_rows))}]
 

@@ -11,8 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bumps
 # A square array of micro-bumps centred on the die, VDD and VSS in a
-# checkerboard. scripts/bumps.py reads these two values to place the
-# sign-off's sources.
+# checkerboard, with as many rows and columns as fit with every pad inside
+# the die. scripts/bumps.py reads these two values to place the sign-off's
+# sources. An array of one bump for each full pitch of the die's height
+# left the die of 238.41 um with five rows, the lowest 39.2 um from the
+# south edge, and the SRAMs under it dropped 2.41% on VSS in the sign-off's
+# IR check, against 1.65% with the six rows that fit (1.89% and 1.50% on
+# VDD).
 set bump_pitch 40.0
 set bump_pad 20.0
 
@@ -20,7 +25,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set bump_columns [expr {int($die_width / $bump_pitch)}]
+set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
 set first_bump_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 
 # M9 pairs repeat four times a bump pitch, VSS first. The offset puts a VSS
@@ -47,8 +52,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes bring their supply out on M6. M7 straps over each lane join them
 # to M8. The cut pitch of 0.078 um keeps V6 and V7 cuts 0.046 um apart,
-# which the default via arrays do not.
-define_pdn_grid -name lane -macro -cells pcc_lane -voltage_domains CORE
+# which the default via arrays do not. The halo keeps the top's M5 straps
+# off the lanes' edges, so that the probe and FIFO pins there can leave on
+# M5: a strap that ended 96 nm above lane 0 left its neighbouring probe
+# pins only M6 vias inside the lane's blockage, and 109 shorts.
+define_pdn_grid -name lane -macro -cells pcc_lane -voltage_domains CORE -halo 1.08
 add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 2.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8} -cut_pitch 0.078

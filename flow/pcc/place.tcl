@@ -11,7 +11,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The stall and egress outputs leave 281 ps from the clock to the pin, too
 # little for the 230 um from the band, so the registers that drive them,
 # with any inverter or buffer behind them, are kept in the north end of the
-# spine.
+# spine. The region reaches 30 um down from the core's north edge: with
+# 20 um, on the band of 54.2 um, the registers and the repair buffers of
+# the earlier stages filled its rows, the shift-mode ECO found no room for
+# all the hold buffers that the outputs' margin asks for (it placed 3,302
+# for 542 outputs and then found no row) and its detailed route ended with
+# 3,887 violations around them. With 30 um the routed pclk setup went from -21.0
+# to +3.0 ps and the ECO routed clean.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -25,7 +31,7 @@ set lane_boxes [lsort -integer -index 0 $lane_boxes]
 set spine_lo [expr {[lindex $lane_boxes 1 1] + 1080}]
 set spine_hi [expr {[lindex $lane_boxes 2 0] - 1080}]
 set region [odb::dbRegion_create $block spine_outputs]
-odb::dbBox_create $region $spine_lo [expr {[$core yMax] - 20000}] $spine_hi [$core yMax]
+odb::dbBox_create $region $spine_lo [expr {[$core yMax] - 30000}] $spine_hi [$core yMax]
 set group [odb::dbGroup_create $region spine_outputs]
 set held 0
 foreach bterm [$block getBTerms] {

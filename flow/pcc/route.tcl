@@ -43,6 +43,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route
 detailed_route -output_drc $build_dir/7_route.drc -verbose 1
 
+# A call that leaves violations can be continued from its wires: the next
+# call starts from them and reroutes only around what is left. Two more
+# calls at most; a route that still has violations stops the stage below,
+# when extraction refuses the shorts, or at the routed DRC count.
+proc drc_count {file_name} {
+    set count 0
+    set report [open $file_name]
+    foreach line [split [read $report] \n] {
+        if {[string match "*violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $report
+    return $count
+}
+for {set call 2} {$call <= 3 && [drc_count $build_dir/7_route.drc] > 0} {incr call} {
+    puts "route: [drc_count $build_dir/7_route.drc] violations left, detailed route call $call"
+    detailed_route -output_drc $build_dir/7_route.drc -verbose 1
+}
+
 # Timing takes the extracted wires only once they are read back as SPEF.
 proc extract {name} {
     extract_to $::build_dir/$name.spef

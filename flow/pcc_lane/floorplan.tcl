@@ -132,6 +132,12 @@ dict for {name placed} $ports {
 # a top die of 607 x 243 um. The width also gives every north pin two tracks'
 # room: pins alternate between two layers, so each layer holds a pin every
 # 0.216 um (six M3 tracks), which 1,059 pins fill at 114.5 um.
+# The top's band has since been sized for 800 nets (54.2 um), and with this
+# lane the top die is 606.96 x 238.41 um, 2.55:1. A lane reshaped by the
+# equation for that band (135.97 x 178.74 um) gives 2.50:1 but a die no
+# smaller (601.88 x 240.57 um), and its routed cells packed 70.4%, over the
+# utilization check's band (run record Top outline: attempts at a lower
+# band, attempt 6), so the lane keeps the shape of the 59 um band.
 set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
