@@ -15,7 +15,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # 20 um, on the band of 54.2 um, the registers and the repair buffers of
 # the earlier stages filled its rows, the shift-mode ECO found no room for
 # all the hold buffers that the outputs' margin asks for (it placed 3,302
-# for 542 outputs and then found no row) and its detailed route ended with
+# for 542 endpoints and then found no row) and its detailed route ended with
 # 3,887 violations around them. With 30 um the routed pclk setup went from -21.0
 # to +3.0 ps and the ECO routed clean.
 set block [ord::get_db_block]
