@@ -180,8 +180,12 @@ did not lower the band's worst cut (runs/top_outline.rst).
        counting only nets with a pin below the lanes, and the floorplan
        sizes the band from the worst cut of a named placement with about
        7% margin (900 nets for the 838 of 42f1886's placement), which the
-       script states. Without the margin (800 nets, a band of 54.2 um) the
-       top routed, but its final views missed flat timing.
+       script states. Since attempt 7 it sizes the band for 800 nets (54.2
+       um), below the 837 measured on release 1.2's placement: the margin
+       is then in the tracks, 850 against 826 nets at the worst cut of the
+       new placement (3%), and the top routed and closed on it with the
+       lanes of release 1.2. With reshaped lanes (attempt 6) the same band
+       routed but its final views missed flat timing.
      - ``make place-top`` (``4_place.band``, ``band_worst_cut_*`` in
        ``4_place.summary``); runs/top_outline.rst
    * - T3

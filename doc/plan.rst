@@ -455,7 +455,13 @@ that the die comes out at 2.5:1: four lanes of width ``w`` with the spine,
 the plain channels and the margins give a die ``4w + 57`` um wide, and the
 lane's height plus the band, the north strip and the margins (66.4 um)
 give its height, as the run record Outline for a 2.5:1 die derives. That
-puts the lane at 137.59 x 176.58 um and the die at 606.96 x 243.00 um.
+put the lane at 137.59 x 176.58 um and the die at 606.96 x 243.00 um with
+the band of 58.8 um. The band is now 54.2 um (below), and the lane keeps
+that shape: the die is 606.96 x 238.41 um (144,705 um2, 2.55:1). A lane
+reshaped by the same equation for the lower band gives 2.50:1 but no
+smaller die (144,795 um2), and its routed cells packed 70.4%, over the
+utilization check's band (the run record Top outline: attempts at a lower
+band, attempts 6 and 7).
 
 The requirements' 320,000 cells are placed cells. After placement at
 ``GROUPS`` = 31 a lane holds 83,192 cells and the top 32,380 cells and 36
@@ -476,12 +482,15 @@ nets cross the band's worst east-west cut on the placement of release 1.2
 (read data, head and pair words of lanes 2 and 3, the write data and ties
 of the SRAMs there, and the lanes' ring and scan pins), against 662 in the
 first estimate. The SRAMs leave 394 M6 tracks, and each um of cell rows
-above them adds about 22 tracks. The band is sized for 900 nets, which
-makes it 58.8 um high. Trial global routes of the placed top overflowed by
-615 tracks with a 48 um band, by 72 with 51.9 um, by 10 with 54.2 um and by
-8 with 58.8 um. The band of 54.2 um, with lanes reshaped to match, routed
-in detail but missed flat timing on its final views (the run record Top
-outline: attempts at a lower band).
+above them adds about 22 tracks. The band was first sized for 900 nets,
+which made it 58.8 um high. Trial global routes of the placed top
+overflowed by 615 tracks with a 48 um band, by 72 with 51.9 um, by 10 with
+54.2 um and by 8 with 58.8 um. The band is now sized for 800 nets, which
+makes it 54.2 um high; its placement crosses 826 nets at the worst cut
+against 850 tracks, and with the lanes of release 1.2 the top routes and
+closes on it, with a taller region for the spine's output registers and
+continued detailed routing (the run record Top outline: attempts at a
+lower band, attempt 7).
 
 The outline that the starting utilizations give is smaller than the one the
 band allows. A lane at 60% is 24,296 um2 (137.59 x 176.58 um). The top's
@@ -509,7 +518,7 @@ The top's cells
 (about 3,200 um2 after synthesis) and SRAMs (8,989 um2) would fit in a band
 of 17 um at 62%, which is less than the SRAMs' own 33.6 um height. The
 band is therefore sized from its wire count, and the top's starting
-utilization is 27.4% at the floorplan and 30.9% placed against the
+utilization is 29.3% at the floorplan and 32.9% placed against the
 specification's 62%. Both misses are listed as open in the sign-off
 pending list.
 
@@ -582,15 +591,20 @@ Bumps
 ~~~~~
 
 The top is fed from an area array of micro-bumps at 40 um pitch with 20 um
-pads, VDD and VSS in a checkerboard, centred on the die: 15 columns by 6
-rows, 45 bumps a net. The die takes its probe bus from the array beside it
-and is only 607 x 243 um, so it is packaged as a fine-pitch flip-chip die on
+pads, VDD and VSS in a checkerboard, centred on the die, with as many rows
+and columns as fit with every pad inside the die: 15 columns by 6 rows, 45
+bumps a net. The die takes its probe bus from the array beside it and is
+only 607 x 238 um, so it is packaged as a fine-pitch flip-chip die on
 an interposer or in a stack, where copper micro-bumps of 40 to 55 um pitch
 are the usual choice. A C4 array at 150 um would put only four bumps on the
 die. We take the finest common pitch because ASAP7's M9 is thin (about
 0.4 ohm per square) and the drop grows with the distance between a net's
 bumps. At 50 um only four rows fit on the die, the lowest 46 um above its
-south edge, and the band under it dropped 2.9%.
+south edge, and the band under it dropped 2.9%. Counting only rows that
+have a full pitch of the die's height left the die of 238.41 um with five
+rows at 40 um, the lowest 39.2 um above the south edge, and the sign-off's
+IR check read 2.41% on VSS at an SRAM in the band; the six rows that fit
+read 1.65% (the run record Top outline, attempt 7).
 
 The check's sources are the points where the pads land on the M9 straps of
 their net. The script ``scripts/bumps.py`` places the array from the pitch

@@ -283,6 +283,30 @@ estimate.
      - 131, then 0
      - 4,666.8
      - 33.0%
+   * - `Top outline, attempt 7, band of 54.2 um on the lane of 7f44c6b, first build <top_outline.rst>`_
+     - 50139f5 without its taller output region and bump rows, trial build, final-top
+     - top, routed; the shift-mode ECO stopped
+     - -21.0 / -58.6
+     - +278.6 / 0
+     - +277.6 / 0
+     - +225.9 / 0
+     - +0.2
+     - 0
+     - 29, then 0; 3,887 left in the shift-mode ECO
+     - 4,677.2
+     - 32.9%
+   * - `Top outline, attempt 7, band of 54.2 um on the lane of 7f44c6b, second build <top_outline.rst>`_
+     - 50139f5, trial build, final-top (flow's timing over both corners)
+     - top, routed
+     - +6.1 / 0
+     - +111.5 / 0
+     - +220.0 / 0
+     - +230.0 / 0
+     - +2.7
+     - 0
+     - 0
+     - 4,681.9
+     - 32.9% placed, 42.8% routed
    * - `Top, flat timing by class <flat_closure.rst>`_
      - 42f1886, final-top (flow's timing over both corners)
      - top, routed

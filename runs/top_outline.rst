@@ -308,6 +308,107 @@ on release 1.2 (``runs/flat_closure.rst``), would have to be closed again. The n
 lane packed its routed cells to 70.4%. Each is a closure of its own, for a
 die 1.8% smaller that still misses the goal by 16%, so we stopped there.
 
+Attempt 7: the band of 54.2 um with the lanes of release 1.2
+-------------------------------------------------------------
+
+Runs: two builds of the top on release 1.2's lane (its stages unchanged,
+so not rebuilt), by ``make final-top``: the first with the band, the halo
+and a second detailed-route call, the second with the flow of 50139f5,
+which adds the taller output region and the bump rows below. On the second
+build's final views: the own checks (``make own-checks``),
+``check-route``, ``check-final``, ``check-floorplan``, the early sign-off
+of its placement, and ``signoff run signoff/pcc.toml --only ir`` with five
+and with six rows of bumps.
+
+Attempt 6 routed the band of 54.2 um once the lanes' grid had a halo, but
+with the lanes reshaped for it the final views missed the lane's
+utilization band and flat timing. The die that the band gives is the same
+with either lane: the lanes of release 1.2 make it 606.96 x 238.41 um (144,705 um2, 2.55:1,
+within the requirements' "about 2.5:1"), the reshaped lanes 601.88 x
+240.57 um (144,795 um2, 2.50:1). Attempt 7 therefore keeps release 1.2's
+lane, which passes its sign-off unchanged, and takes the band and the
+halo into the flow, with what its builds asked for below.
+
+First build. The flow's global route met pclk (+0.8 ps, no overflow).
+Detailed route left 29 violations in one call, over
+``g_lane[0].u_fifo.g_column[6].u_sram.u_macro`` and its neighbours in the
+band (10 shorts, 7 cut spacing, 6 end-of-line keep-out, 3 end-of-line
+spacing, 2 metal spacing, 1 minimum area). The router says that a further
+call goes on from the wires; one more call cleared them, and the route
+stage now makes up to two more calls while violations are left. The
+routed pclk setup was -21.0 ps from ``g_lane[1].u_fifo.read_pointer[1]``
+to ``u_stall.g_lane[1].fill[6]``, and the route stage's hold round touched
+14,503 cells (12,167 on release 1.2). The shift-mode ECO then failed: it
+found -73.5 ps of shift-mode hold on 693 endpoints, the worst at
+``egress_data[246]`` with the outputs' 60 ps margin, placed 3,302 hold
+buffers for 542 endpoints and found no more room in the rows, and its detailed route ended after
+seven rounds with 3,887 violations, all within x = 300 to 320 um and
+y = 222 to 235 um: the north end of the spine, around the 512 egress
+registers. Those registers and the stall and flush registers stand in a
+region of the spine 20 um tall. In the routed database 456 egress
+registers stood in the spine between y = 200 and 230 um, with 201 hold
+buffers and 326 other repair buffers from earlier stages, and in the
+10 um under the region cells took 18 to 26% of the area, where release
+1.2 had 1 to 2% under its own.
+
+Second build: the region reaches 30 um down from the core's north edge.
+The placed pclk slack fell to -39.8 ps (timing repair follows), the global
+route met pclk within 1.2 ps (-1.2 ps, no overflow), the detailed route
+was clean in its first call, the routed pclk setup was +3.0 ps and the hold
+round touched 4,890 cells. We did not trace why the routed ``u_stall``
+paths gained. The shift-mode ECO found -88.2 ps on 1,570 endpoints,
+added, moved or resized 10,906 cells, left none short (+3.5 ps) and
+routed clean; the functional ECO ended at setup +6.1 ps and hold +2.7 ps on
+pclk, 0 DRC, 0 antenna nets.
+
+Bumps. The top's bump array had one row for each full 40 um of the die's
+height, which gave the die of 238.41 um five rows, the lowest 39.2 um from
+the south edge. The sign-off's IR check then read 2.41% on VSS (limit 2%)
+at ``g_lane[3].u_fifo.g_column[7].u_sram.u_macro`` and 1.89% on VDD, the
+SRAMs along the south edge being the densest load. Six rows fit with every
+pad inside the die (9.2 um from the edges), and with the array counted that
+way, which gives release 1.2's die the same 15 x 6 array, it read 1.65% on
+VSS and 1.50% on VDD.
+
+Own checks on the second build's final views, both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Attempt 7
+   * - Flat functional setup, slow corner
+     - +6.6 ps
+     - +6.3 ps (a probe input of lane 1)
+   * - Flat functional hold, fast corner
+     - +9.7 ps
+     - +9.7 ps
+   * - Flat shift-mode hold, slow / fast corner
+     - +23.3 / +5.4 ps
+     - +15.6 / +3.8 ps (``probe_data[1269]`` into lane 1)
+   * - Top pclk setup / hold, the flow's timing at both corners
+     - +2.7 / +17.7 ps
+     - +6.1 / +2.7 ps
+   * - Lane utilization, routed
+     - 68.9%
+     - 68.9% (the same lane)
+   * - Top utilization, placed / routed
+     - 30.9% / 40.7%
+     - 32.9% / 42.8%
+   * - Static IR drop, top, VDD / VSS
+     - 1.50% / 1.68%
+     - 1.50% / 1.65%
+   * - Die (um2)
+     - 147,491
+     - 144,705
+
+Every other own check passed (insertion, skew, SLVT, clock slew, divider
+clocks and phase), as did ``check-route``, ``check-final``,
+``check-floorplan`` and the early sign-off of the placed top. The flow of
+50139f5 carries the attempt, and its whole sign-off is in
+``runs/top_signoff.rst``.
+
 Smallest outline
 ----------------
 
