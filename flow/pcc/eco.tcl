@@ -348,6 +348,78 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $block_port_buffers ports buffered ahead of the lanes"
 
+# slew on the nets that case analysis holds
+# The constraints hold scan_en and scan_mode by case analysis in each mode,
+# and the timer then gives their nets no slew, so no repair sees them; the
+# sign-off's electrical check judges every net's slew at the slow corner
+# all the same. On the flow of 4fa2e5d one repair buffer of the scan enable
+# (a BUFx2 at the SE pins of lane 1's column-4 registers, 43 pins) gave
+# them 359 ps in the whole sign-off against the cells' 320 ps, and this
+# session, with the case analysis lifted, read 367 ps there. Here the case
+# analysis is lifted, and each buffer or inverter in those ports' fan-out
+# whose loads see more than 90% of the limit takes the next stronger cell
+# of its kind, for up to four rounds; then the case analysis is set again.
+proc pin_slew {pin} {
+    set worst 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {$value ne "" && $value > $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+proc upsize_case_drivers {ports value limit} {
+    unset_case_analysis [get_ports $ports]
+    set resized 0
+    for {set round 0} {$round < 4} {incr round} {
+        set changed 0
+        foreach cell [get_cells -quiet [get_fanout -from [get_ports $ports] -only_cells]] {
+            set master [get_property $cell ref_name]
+            if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> kind size vt]} {
+                continue
+            }
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            set worst 0.0
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+                set slew [pin_slew $load]
+                if {$slew > $worst} {
+                    set worst $slew
+                }
+            }
+            if {$worst <= $limit} {
+                continue
+            }
+            set stronger ""
+            foreach candidate {2 3 4 5 6f 8 10 12 12f 16f} {
+                regexp {^\d+} $candidate candidate_size
+                set name ${kind}x${candidate}_ASAP7_75t_$vt
+                if {$candidate_size > $size && [get_lib_cells -quiet */$name] ne ""} {
+                    set stronger $name
+                    break
+                }
+            }
+            if {$stronger eq ""} {
+                error "eco: [get_full_name $cell] ($master) sees $worst ps and has no stronger cell"
+            }
+            replace_cell [get_full_name $cell] $stronger
+            puts [format "eco: %s from %s to %s, loads at %.1f ps" [get_full_name $cell] $master $stronger $worst]
+            incr resized
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    set_case_analysis $value [get_ports $ports]
+    return $resized
+}
+
+# 90% of the cells' Liberty limit at the slow corner, 320 ps
+set case_net_resized [upsize_case_drivers {scan_en scan_mode} 0 288]
+puts "eco: $case_net_resized drivers of nets under case analysis resized"
+
 # Unchanged cells are locked, so legalization moves only the new and
 # resized ones.
 set block [ord::get_db_block]
@@ -446,6 +518,7 @@ puts $summary [format "%-28s %d" merge_buffers $merged]
 puts $summary [format "%-28s %d" surplus_hold_buffers $surplus]
 puts $summary [format "%-28s %d" array_output_edits $array_outputs]
 puts $summary [format "%-28s %d" block_port_buffers $block_port_buffers]
+puts $summary [format "%-28s %d" case_net_resized $case_net_resized]
 puts $summary [format "%-28s %d" kept_path_swaps $kept_swaps]
 puts $summary [format "%-28s %d" kept_path_buffers $kept_buffers]
 puts $summary [format "%-28s %.1f" setup_before_ps $setup_before]
