@@ -12,8 +12,10 @@ The figures below come from the hand-off run of release 1.0 (``make
 handoff`` after ``make signoff`` in a clean checkout of 9d675ff, recorded in
 runs/release.rst) unless another run is named. Release 1.1 (200e0ef)
 changed the top's last ECO on one path, from ``probe_valid`` to
-``u_stamp.accepted``; the port slacks below are from its hand-off run,
-recorded in the same file. Sizes and pin
+``u_stamp.accepted``. Release 1.3 (8d0ce44) lowered the band along the
+south edge and with it the die; the outline, the pin table's heading and
+the port slacks below are from its hand-off run, recorded in the same
+file. Sizes and pin
 positions should be taken from ``pins/pcc_outline.txt`` and
 ``pins/pcc_pins.txt`` of the latest hand-off, which the target writes from
 the final DEF, and not from this document.
@@ -28,12 +30,13 @@ east. In the hand-off run the outline file read:
 
 .. code-block:: text
 
-   die 0.000 0.000 606.960 243.000 (606.96 x 243.00, 2.50:1)
-   lane0 g_lane\[0\].u_lane R0 6.912 59.904 144.504 236.484
-   lane3 g_lane\[3\].u_lane R0 462.528 59.904 600.120 236.484
+   die 0.000 0.000 606.960 238.410 (606.96 x 238.41, 2.55:1)
+   lane0 g_lane\[0\].u_lane R0 6.912 55.296 144.504 231.876
+   lane3 g_lane\[3\].u_lane R0 462.528 55.296 600.120 231.876
    srams 32 within 7.488 1.128 599.560 34.728
    spine 287.928 to 319.104 (31.176 wide)
-   north strip 236.484 to 243.000 (6.516 high)
+   north strip 231.876 to 238.410 (6.534 high)
+   band 0.000 to 55.296 (55.296 high, SRAM tops at 34.728)
 
 The four lanes stand in a row under the north edge, lanes 0 and 1 west of
 the spine and lanes 2 and 3 east of it. The SRAMs and the FIFO logic fill
@@ -84,8 +87,8 @@ pin-order file, its edge, pin count, layers and span along the edge:
 
    #   north lane0   1024  M5,M7      8.076 to   143.340  probe_data[0] .. probe_data[1023]
    #   north spine    520  M5,M7    289.020 to   318.012  egress_data[0] .. egress_data[511]
-   #   west  band      83  M4,M6     35.856 to    48.144  scan_in[0] .. scan_en
-       1  probe_data[0]      input  north lane0  M5        8.076   242.958
+   #   west  band      83  M4,M6     35.856 to    45.708  scan_in[0] .. scan_en
+       1  probe_data[0]      input  north lane0  M5        8.076   238.368
 
 The hand-off fails if any pin is missing, unplanned, on another edge or
 layer than planned, or out of order along its edge. The lane's own table,
@@ -220,7 +223,7 @@ registers, so it is the time outside the block, and every minimum delay is
 port budgets. The slack is the worst of each bus in the hand-off run, in
 the functional mode at the slow corner, at the top (the lanes by their
 timing views) and across both levels flat, from the hand-off run of
-release 1.2.
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -233,32 +236,32 @@ release 1.2.
    * - ``probe_data``, ``probe_valid`` in
      - pclk
      - 300
-     - +1.2, +11.3
+     - +6.2, +25.7
      - met
    * - ``stall``, ``egress_phase`` out
      - pclk
      - 365
-     - +72.3, +78.5
-     - +9.4, met
+     - +83.2, +70.3
+     - met
    * - ``egress_ready`` in
      - pclk4
      - 1,070
-     - +971.3
+     - +994.6
      - met
    * - ``egress_valid``, ``egress_data``, ``egress_lane`` out
      - pclk4
      - 1,070
-     - +1,158.4, +1,104.4, +1,168.6
+     - +1,164.9, +1,125.2, +1,176.5
      - met
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready`` in
      - rclk
      - 2,000
-     - +1,038.6, +1,282.3, +433.9
+     - +1,199.1, +1,396.8, +425.5
      - met
    * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data`` out
      - rclk
      - 2,000
-     - +1,415.8, +739.8, +207.2
+     - +1,273.7, +792.2, +230.0
      - met
 
 Flat, the output budgets count from the mean pclk arrival over both levels'
@@ -305,8 +308,8 @@ Power
 The block is fed from an area array of micro-bumps at 40 um pitch with
 20 um pads, VDD and VSS in a checkerboard, 15 columns by 6 rows centred on
 the die, 45 bumps a net. ``power/pcc_bumps.txt`` lists each pad's net and
-centre, from the pad at (23.48, 21.50) um in the south-west to the one at
-(583.48, 221.50) um. The sign-off's IR drop check is fed under the same
+centre, from the pad at (23.48, 19.205) um in the south-west to the one at
+(583.48, 219.205) um (release 1.3). The sign-off's IR drop check is fed under the same
 pads.
 
 .. list-table::
@@ -326,12 +329,13 @@ pads.
      - 0.312 um, a pair every 1.92 um over the SRAMs, and 0.12 um, a pair
        every 5.4 um elsewhere, down to the SRAMs and the cell rails
 
-The whole sign-off of the top measured 352.7 mW at the workload (fourth
-whole run), about 0.50 A at 0.7 V. The grid is sized for about 0.7 A
+The whole sign-off of the top measured 352.8 mW at the workload (ninth
+whole run, release 1.3), about 0.50 A at 0.7 V. The grid is sized for about 0.7 A
 (Holzminden-PCC plan, section Power and IR drop). The static drop limit
 is 3% per rail from the pads to the cells, judged at the typical corner:
-1.0% inside a lane and 2.0% at the top. The lane's fifth whole run read
-0.29% and the top's fourth 1.50% (VDD) and 1.67% (VSS). The drop in the
+1.0% inside a lane and 2.0% at the top. In release 1.3 the lane's tenth
+whole run read 0.32% (VDD) and 0.24% (VSS), and the top's ninth 1.51%
+(VDD) and 1.65% (VSS). The drop in the
 package and in the chip's distribution up to the pads is not in these
 figures.
 
@@ -409,7 +413,10 @@ What is not covered
   the lanes' pclk2 pins and the scan outputs' bound), so it can be tighter
   than the block on those paths.
 - Flat timing passes in both modes at both corners in release 1.2
-  (runs/own_checks.rst); in release 1.1 it missed shift-mode hold at the
+  (runs/own_checks.rst); in release 1.3 it misses shift-mode hold at the
+  fast corner by 2.4 ps at five probe inputs of lane 1, against a
+  reference register that a small change of the top moved
+  (runs/flat_closure.rst); in release 1.1 it missed shift-mode hold at the
   fast corner by 32.9 ps at the lanes' probe inputs (runs/flat_closure.rst).
 - The top's sign-off times shift mode through the lanes' functional views,
   which give sclk no arcs, so in that run the paths between the top's pins
@@ -420,4 +427,4 @@ What is not covered
   mode should read the lanes flat, as the hand-off's flat sessions do, or by
   their shift-mode views.
 - The hand-off target runs no DRC or LVS. The sign-off runs of releases
-  1.0, 1.1 and 1.2 passed both at both levels.
+  1.0, 1.1, 1.2 and 1.3 passed both at both levels.

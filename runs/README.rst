@@ -344,14 +344,27 @@ estimate.
      - 0
      - n/a
      - 40.7%
+   * - `Top, attempt 7 in the flow, scan enable's slew repaired <top_signoff.rst>`_ (release 1.3)
+     - 8d0ce44, final-top in ``make signoff`` (flow's timing over both corners)
+     - top, routed
+     - +6.1 / 0
+     - +111.5 / 0
+     - +220.0 / 0
+     - +230.0 / 0
+     - +2.7
+     - 0
+     - 0
+     - n/a
+     - 32.9% placed, 42.8% routed
 
 The 55cb98a routed rows come from one ``make final-top`` at 55cb98a (the
 lane first), and the 5f25b7b rows from one at 5f25b7b, timed by the flow on
 its own extraction at the slow and fast corners together, with clocks
 propagated; hold there is the worst over both corners. The pictures are
-`pcc_lane_route.png <pcc_lane_route.png>`_ (the lane of release 1.2, 7f44c6b) and
-`pcc_route.png <pcc_route.png>`_ (the top of release 1.2, 7f44c6b, whose
-sign-off run is in `top_signoff.rst <top_signoff.rst>`_, seventh run). The lane's area is the sign-off's
+`pcc_lane_route.png <pcc_lane_route.png>`_ (the lane of release 1.2, 7f44c6b,
+which release 1.3 builds the same) and `pcc_route.png <pcc_route.png>`_ (the
+top of release 1.3, 8d0ce44, whose sign-off run is in `top_signoff.rst
+<top_signoff.rst>`_, ninth run). The lane's area is the sign-off's
 cell area of its third whole run, and the utilizations are the own check's
 on the final DEFs. Whole sign-off runs, IR drop, the equivalence proofs,
 the scan flush, the own checks and the mutants have records of their own:
@@ -365,8 +378,9 @@ The placements up to 0289423 are at ``GROUPS`` = 32, and those from
 8928635 on at 31. The final rows were made by ``make place-lane
 abstract-lane place-top band-route-top`` at e50cdd1, and the lane's
 overflow by ``make trial-route-lane``. Their pictures are
-`pcc_lane_place.png <pcc_lane_place.png>`_ and
-`pcc_place.png <pcc_place.png>`_. The scripts and tools that run each step
+`pcc_lane_place.png <pcc_lane_place.png>`_ and, for the top,
+`pcc_place.png <pcc_place.png>`_, which now shows the placed top of release
+1.3 (8d0ce44). The scripts and tools that run each step
 are listed in tools/README.rst.
 
 The choice of ``GROUPS`` from the first synthesis is recorded in

@@ -365,23 +365,37 @@ Results
      - c4f9f66
      - 200e0ef (release 1.1)
      - 7f44c6b (release 1.2)
+     - 8d0ce44 (release 1.3)
    * - func, slow, setup
      - -26.1 (``egress_phase``), -2.9 (``stall``)
      - +0.7 (``stall``)
      - +6.6 (a probe input of lane 2)
+     - +6.3 (a probe input of lane 1)
    * - func, fast, hold
      - +10.5
      - +9.1
+     - +9.7
      - +9.7
    * - shift, slow, hold
      - -5,187.2 (gating checks); -43.6 otherwise
      - +5.8
      - +23.3
+     - +16.0
    * - shift, fast, hold
      - -5,108.4 (gating checks); -48.0 otherwise
      - -32.9 at the lanes' probe inputs, 3,003 endpoints
      - +5.4
+     - -2.4 at five probe inputs of lane 1, listed
 
 The figures of c4f9f66 are from ``make own-flat-timing`` on its layouts;
-those of the two releases from the own checks of their clean ``make
-signoff`` (``runs/own_checks.rst``).
+those of the three releases from the own checks of their clean ``make
+signoff`` (``runs/own_checks.rst``). Release 1.3 keeps release 1.2's lane
+and its balance of sclk, under the top of attempt 7
+(``runs/top_outline.rst``). Its shift-mode miss at the fast corner follows
+the budget's reference register, not the paths: the own checks of the
+same flow before its ECO sized up three scan-enable buffers (4fa2e5d)
+read +3.8 ps on the same paths with the same data arrival, and the
+reference register then lay 6.2 ps later at that corner
+(``runs/own_checks.rst``). The probe inputs keep +6.3 ps of flat
+functional setup, so padding them trades one margin for the other; the
+miss stays listed in ``signoff/pending``.

@@ -222,3 +222,30 @@ corner, ``u_window.held_value[145]`` to ``u_window.item_value[145]``),
 28.28 mW, cell area 16,274 um2, 942,496 um of wire, IR drop 0.32% (VDD)
 and 0.24% (VSS). The two surviving mutants are those of
 ``runs/mutants.rst``.
+
+Ninth run, from ``make signoff``
+--------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of
+4fa2e5d on an empty build folder, which built both levels from their RTL
+and then ran the sign-off on the lane. Since the eighth run only a comment
+of the lane's floorplan script changed (the top's lower band); the lane's
+final DEF came out the same as that of a second build of 4fa2e5d (same
+sha256), and the verdict was the eighth run's: **SIGNOFF PASS**, 27
+checks passed, 48 minutes. Setup +18.0 ps (functional, slow corner),
+hold +4.7 ps, 28.28 mW, cell area 16,274 um2, 942,496 um of wire. An
+earlier run at faae670, whose design files are the same, gave the same
+verdict, but its build folder was lost with its machine, so none of its
+figures is used here.
+
+Tenth run, from ``make signoff``
+--------------------------------
+
+Run: the same at 8d0ce44, whose changes since 4fa2e5d touch only the top's
+ECO and the pending list. The lane's final DEF is the same file as the
+ninth run's (same sha256), and so is the verdict: **SIGNOFF PASS**, 27
+checks passed, 49 minutes. Setup +18.0 ps (functional, slow corner), hold
++4.7 ps (shift mode, fast corner), 28.28 mW, cell area 16,274 um2,
+942,496 um of wire, IR drop 0.32% (VDD) and 0.24% (VSS). The two surviving
+mutants are those of ``runs/mutants.rst``. This is the lane of release 1.3
+(``runs/release.rst``).

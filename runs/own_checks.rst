@@ -341,6 +341,37 @@ The equivalence proofs (``make equiv``) and the scan flush (``make
 scan-flush``: 8 of 8 chains in the lane, 40 of 40 at the top with its
 lanes) passed on the same views.
 
+Final views of 8d0ce44, from ``make signoff``
+---------------------------------------------
+
+Run: the own checks of ``make signoff`` in a clean checkout of 8d0ce44
+(release 1.3, ``runs/release.rst``), on the final views that the same run
+built and signed. Verdicts: flat timing FAIL, clock trees PASS,
+utilization OPEN, SLVT PASS, clock-path slew PASS, divider clocks PASS,
+divider phase PASS. The flat timing miss has been listed in
+``signoff/pending`` since, which makes the check OPEN on the same views
+(``python3 scripts/flat_timing.py build/own_checks/flat``).
+
+- Flat timing: functional setup +6.3 ps at the slow corner (lane 1's probe
+  input ``probe_data[1257]``), functional hold +9.7 ps at the fast corner,
+  shift-mode hold +16.0 ps at the slow corner and -2.4 ps at the fast one,
+  on five probe inputs of lane 1 (``probe_data[1269]`` the worst). The
+  same paths had +3.8 ps in the own checks of ``make signoff`` at 4fa2e5d,
+  whose lane is the same and whose top differs by the three scan-enable
+  buffers that the ECO of 8d0ce44 sizes up: the data arrival is the same
+  to 0.1 ps, but the budget's reference register moved from
+  ``g_lane[1].u_lane/u_compact.compact_data[770]`` to
+  ``g_lane[1].u_lane/u_change.previous[236]``, whose arrival as the hold
+  check takes it is 6.2 ps earlier, while the top's registers' sclk
+  arrivals moved by about 0.01 ps.
+- Clock trees: pclk insertion at most 597.8 ps (limit 650), pclk2 606.4 ps
+  and pclk4 609.4 ps (limit 765); skew in a lane at most 24.8 ps (limit
+  60); top to lane at crossings at most 31.0 ps (limit 120); FIFO write
+  clock 36.6 to 55.8 ps before the launch (allowed 0 to 120); all judged
+  at the slow corner, as the check does.
+- Utilization: lane 68.9% (58 to 70), top 42.8% (listed).
+- SLVT: lane 6.8% (6,687 of 98,179 cells), top 3.5% (2,828 of 81,677).
+
 Final views of 7f44c6b, from ``make signoff``
 ---------------------------------------------
 

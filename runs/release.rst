@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 8d0ce44. It is **not signed off**: the top's run
+says SIGNOFF OPEN on its die-area goal, which stands in
+``signoff/pending`` with its figure and cause.
+
+Run: in a clean checkout of 8d0ce44 with an empty build folder, ``make
+signoff SIGNOFF_FLAGS="-j 8 --record"`` (both levels built from their RTL,
+the sign-off command on the lane and then on the top, then our own
+checks), and ``make handoff`` after it. 1 h 57 min for the first (12 min
+of layout, 49 min for the lane's sign-off, which first waited for another
+run to leave the machine's sign-off lock, 48 min for the top's, 3 min of
+own checks) and 113 s for the second.
+
+.. code-block:: text
+
+   pcc_lane sign-off      PASS
+   pcc sign-off           OPEN   goals (die area 144,705 um2, listed)
+   own-flat-timing        FAIL   shift, fast corner: -2.4 ps at five probe inputs of lane 1
+   own-clock-tree         PASS
+   own-utilization        OPEN   top 42.8% routed against 62%
+   own-slvt               PASS
+   own-clock-slew         PASS
+   own-divider-clocks     PASS
+   own-divider-phase      PASS
+
+The flat timing miss was listed in ``signoff/pending`` after the run, with
+its cause (``runs/flat_closure.rst``), so the check reads OPEN on the same
+views; the release commit itself does not list it. Against release 1.2 the
+top's band is sized for 800 nets (54.2 um) over the same lanes, which
+lowers the die from 606.96 x 243.00 to 606.96 x 238.41 um (147,491 to
+144,705 um2, -1.9%); the lanes' power grid keeps a halo, the route stage
+makes up to two more detailed-route calls while violations remain, the
+spine's output region is 30 um tall, the bump array keeps six rows, and
+the top's ECO sizes up the scan enable's buffers, whose slew the
+sign-off of 4fa2e5d failed (``runs/top_outline.rst``, attempt 7, and
+``runs/top_signoff.rst``, eighth run). Sign-off figures: lane setup
++18.0 ps and hold +4.7 ps, top setup +11.4 ps and hold +4.8 ps; IR drop
+at the top 1.51% (VDD) and 1.65% (VSS); the top's utilization is 42.8%
+routed and its SLVT share 3.5%.
+
+``make handoff`` wrote 88 views, 816.6 MB, and its own check passed
+(``handoff views: PASS``). Port slacks from its timing of the top
+(functional mode, slow corner): ``probe_data`` +6.2 ps, ``probe_valid``
++25.7 ps, ``stall`` +83.2 ps, ``egress_phase`` +70.3 ps, ``egress_data``
++1,125.2 ps, ``ring_out_data`` +230.0 ps. The CI steps that read the
+layouts (the placed, routed and final checks, the floorplan check, the
+equivalence proofs, the scan flush, the early sign-off of both levels and
+the mutants) passed on a second build of 4fa2e5d, whose layouts are the
+same files as its own ``make signoff`` (same sha256 of both final DEFs),
+once the placement check's pending row of 8d0ce44 was in place; the routed
+and final checks, the equivalence proofs and the scan flush passed again
+on that build with 8d0ce44's ECO.
+
 Release 1.2
 -----------
 

@@ -9,20 +9,20 @@ pcc,bench_stall_cycles,0
 pcc,bench_stall_latency_pclk,1
 pcc,bench_stall_pin_latency_pclk,18
 pcc,bench_words_after_crossing,60
-pcc,cell_area_um2,9060.6
-pcc,core_area_um2,145660
-pcc,die_area_um2,147491
+pcc,cell_area_um2,8794.29
+pcc,core_area_um2,142884
+pcc,die_area_um2,144705
 pcc,excepted_endpoints,4572
 pcc,exceptions,20
-pcc,hold_slack_ns,0.014616
+pcc,hold_slack_ns,0.004778
 pcc,max_delays_ns,6.3666
 pcc,multicycles,3
 pcc,period_ns,0.6666
-pcc,power_mw,353.931
-pcc,setup_slack_ns,0.001084
+pcc,power_mw,352.796
+pcc,setup_slack_ns,0.011379
 pcc,synth_cells,15110
 pcc,timed_endpoints,34957
-pcc,wire_length_um,757142
+pcc,wire_length_um,735607
 pcc_lane,bench_downstream_words,5
 pcc_lane,bench_egress_words_per_pclk4,0.973
 pcc_lane,bench_lost_words,596

@@ -8,8 +8,10 @@ copies of the flow under ``BUILD_ROOT``; attempt 3 also used its own RTL on
 a side branch, which was not merged. Attempts 4 to 6 were trial builds of
 the flow of 7f44c6b (release 1.2), started from that release's build
 folder, with their own copies of the scripts named below. None of their
-changes is in the flow. The crossing classes come from ``make
-band-crossings-top``.
+changes is in the flow. Attempt 7 took attempt 6's band and halo into the
+flow at 50139f5, on release 1.2's lane, and was built twice on trial
+before that flow went through a whole ``make signoff`` (``runs/top_signoff.rst``).
+The crossing classes come from ``make band-crossings-top``.
 
 Cause
 -----
@@ -352,7 +354,12 @@ buffers and 326 other repair buffers from earlier stages, and in the
 1.2 had 1 to 2% under its own.
 
 Second build: the region reaches 30 um down from the core's north edge.
-The placed pclk slack fell to -39.8 ps (timing repair follows), the global
+The placed pclk slack fell to -39.8 ps, on the stamp's 16-bit step counter
+(``u_stamp.step_high[2]`` to ``u_stamp.step_high[15]``, 15 gates on short
+wires): the placement stage's setup repair began at -852 ps at the input of
+``u_stall.stall`` and stopped after its first steps, and the repair after
+the clock tree closed the counter (+1.9 ps). ``make check-place`` fails on
+that miss unless it is listed, and ``signoff/pending`` lists it. The global
 route met pclk within 1.2 ps (-1.2 ps, no overflow), the detailed route
 was clean in its first call, the routed pclk setup was +3.0 ps and the hold
 round touched 4,890 cells. We did not trace why the routed ``u_stall``
@@ -431,13 +438,23 @@ figures come from the equation alone; no layout was made of them.
 What is open
 ------------
 
-The die-area goal (147,491 against 124,600 um2) and the top's starting
-utilization (30.9% placed against 62%) stay listed in ``signoff/pending``
-after six attempts, since none that closed lowered the die. The goal lies
-below the smallest outline that the requirements' layers, SRAMs and lane
-utilization allow (129,600 um2 with no rows for wires), so it follows from
-the starting utilizations alone. Attempt 6 routed once the lanes' power
-grid had a halo, but its final views miss flat timing and the lane's
-utilization band, so neither its band nor its lanes nor the halo were
-carried into the flow or a sign-off run. The halves RTL of attempt 3 was not run
-through synthesis checks, equivalence or timing beyond its placement.
+Attempt 7 lowered the die to 144,705 um2 (606.96 x 238.41 um, -1.9%
+against release 1.2's 147,491) and is the flow's outline since 50139f5.
+The die-area goal (144,705 against 124,600 um2) and the top's starting
+utilization (32.9% placed against 62%; 42.8% routed) stay listed in
+``signoff/pending``. The goal lies below the smallest outline that the
+requirements' layers, SRAMs and lane utilization allow (129,600 um2 with
+no rows for wires), so it follows from the starting utilizations alone.
+A band lower than 54.2 um overflowed at global route (attempt 6, 51.9 um,
+overflow 72), and the attempts that cut the crossing count (1 to 5) did
+not lower the worst cut below 784 nets. The reshaped lanes of attempt 6
+would give no smaller die with this band (144,795 um2). The halves RTL of
+attempt 3 was not run through synthesis checks, equivalence or timing
+beyond its placement.
+
+The whole sign-off of the flow at 4fa2e5d failed the top's electrical
+check on one scan-enable net, which the top's ECO mends since 8d0ce44;
+the sign-off of 8d0ce44 (release 1.3) is OPEN on the die-area goal alone
+(``runs/top_signoff.rst``, ninth run). Its own checks miss flat shift-mode
+hold at the fast corner by 2.4 ps at five probe inputs of lane 1
+(``runs/flat_closure.rst``), listed in ``signoff/pending``.

@@ -236,3 +236,81 @@ fast corner, in both modes, between two scan flops of ``u_merge``; power
 353.9 mW; IR drop 1.50% (VDD) and 1.68% (VSS), both at SRAMs; cell area
 9,060.6 um2; 757,142 um of wire. The own checks of the same run are in
 ``runs/own_checks.rst``.
+
+Eighth run, from ``make signoff``
+---------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of
+4fa2e5d on an empty build folder, after the lane's ninth run
+(``runs/lane_signoff.rst``). Since the seventh run the top has the band of
+54.2 um over release 1.2's lanes, a die of 606.96 x 238.41 um, six rows of
+bumps, the spine's output region 30 um tall and a halo on the lanes' power
+grid (``runs/top_outline.rst``, attempt 7). 42 minutes for the top.
+Verdict: **SIGNOFF FAIL**, 27 checks passed, one failed, one open:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 43 pins over; worst rebuffer788/A 0.3589 ns (at most 0.32), rebuffer786/A 0.3589 ns (at most 0.32)
+           fail slew/shift/SS: 43 pins over; worst rebuffer788/A 0.3589 ns (at most 0.32), ...
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        3 of 4 items passed
+           fail die_area_um2: 1.4471e+05 (at most 1.246e+05) [open: 144,705 um2 (606.96 x 238.41 um) ...]
+   SIGNOFF FAIL pcc (not signed off): 27 passed; failed: electrical; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 43 pins are one net of the scan enable: a BUFx2 from the placement
+stage's repair (``rebuffer713``) drives 36 SE pins of the top's FIFO
+registers for lanes 0 and 1 in columns 4 and 5 (``g_lane[0].u_fifo``,
+``g_lane[1].u_fifo``) and seven further buffers. The
+constraints hold ``scan_en`` at a constant by case analysis in both modes,
+and the router's timer then gives its nets no slew, so neither the flow's
+repairs nor its reports saw it; the sign-off judges every net's slew at
+each corner all the same. A session of the router on the same final
+database read 367 ps there once the case analysis was lifted, and nothing
+else over the limit. The top's ECO (8d0ce44) now lifts the case analysis
+on ``scan_en`` and ``scan_mode``, takes each buffer or inverter in their
+fan-out whose loads see more than 90% of the limit to the next stronger
+cell, and sets the case analysis again: three BUFx2 became BUFx3, and
+``signoff run signoff/pcc.toml --only electrical`` on a trial build of that
+ECO passed (13 of 13). Other figures of this run (``runs/signoff.csv`` of
+its checkout): setup +11.4 ps (functional, slow corner), hold +4.2 ps
+(shift mode, fast corner), power 352.8 mW, IR drop 1.51% (VDD, at
+lane 0's column-3 SRAM) and 1.65% (VSS, at lane 3's column-7 SRAM), cell
+area 8,794.2 um2, 735,611 um of wire.
+
+Ninth run, from ``make signoff``
+--------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of
+8d0ce44 on an empty build folder, after the lane's tenth run
+(``runs/lane_signoff.rst``). Since the eighth run the top's ECO sizes up
+the drivers of the nets that case analysis holds; it took the same three
+BUFx2 to BUFx3 (worst slew at those pins 245.8 ps in this run), and
+otherwise the flow's figures came out the eighth run's (pclk setup
++6.1 ps, hold +2.7 ps, 0 DRC). 48 minutes for the top. Verdict:
+**SIGNOFF OPEN**, 28 checks passed, none failed, one open:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  goals        3 of 4 items passed
+           fail die_area_um2: 1.4471e+05 (at most 1.246e+05) [open: 144,705 um2 (606.96 x 238.41 um) ...]
+   SIGNOFF OPEN pcc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures (``runs/signoff.csv``): setup +11.4 ps, functional at the slow
+corner, from ``probe_data[3774]`` to lane 3's pin; hold +4.8 ps at the fast
+corner, functional, from ``probe_data[1269]`` to lane 1's pin (+5.3 ps in
+shift mode, at ``egress_phase``); power 352.8 mW; IR drop 1.51% (VDD) and
+1.65% (VSS), both at SRAMs; cell area 8,794.3 um2; 735,607 um of wire.
+This is the top of release 1.3 (``runs/release.rst``). The own checks of
+the same run are in ``runs/own_checks.rst``: flat shift-mode hold at the
+fast corner misses by 2.4 ps at five probe inputs of lane 1, which
+``signoff/pending`` lists.
