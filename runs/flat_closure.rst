@@ -396,6 +396,11 @@ the budget's reference register, not the paths: the own checks of the
 same flow before its ECO sized up three scan-enable buffers (4fa2e5d)
 read +3.8 ps on the same paths with the same data arrival, and the
 reference register then lay 6.2 ps later at that corner
-(``runs/own_checks.rst``). The probe inputs keep +6.3 ps of flat
-functional setup, so padding them trades one margin for the other; the
-miss stays listed in ``signoff/pending``.
+(``runs/own_checks.rst``). A flat session at the slow corner on the same
+views gives the five endpoints 70.2 to 80.9 ps of functional setup (the
+probe inputs' worst, +6.3 ps, is at ``probe_data[1257]``), so one hold pad
+each would close them. The top's shift-mode ECO pads hold at the lanes'
+pins by its own reference register with a margin of 5 ps, which does not
+cover this spread of the flat reference; a larger margin there, held off
+the paths kept for functional setup, and a new whole run are left to do,
+and the miss stays listed in ``signoff/pending``.
