@@ -399,8 +399,17 @@ reference register then lay 6.2 ps later at that corner
 (``runs/own_checks.rst``). A flat session at the slow corner on the same
 views gives the five endpoints 70.2 to 80.9 ps of functional setup (the
 probe inputs' worst, +6.3 ps, is at ``probe_data[1257]``), so one hold pad
-each would close them. The top's shift-mode ECO pads hold at the lanes'
-pins by its own reference register with a margin of 5 ps, which does not
-cover this spread of the flat reference; a larger margin there, held off
-the paths kept for functional setup, and a new whole run are left to do,
-and the miss stays listed in ``signoff/pending``.
+each would close them. The top's shift-mode ECO does not see them as
+short: it times the lanes' pins in shift mode against its own reference
+register. A trial build (a copy of the release's build folder, the top
+rebuilt from its shift-mode ECO with the hold margin there raised from 5
+to 12 ps for the top alone) added no pad on these paths; ``make
+own-flat-timing`` on its views then passed shift-mode hold at the fast
+corner (+1.9 ps at ``probe_data[1269]``) only because the reference moved
+again, to ``g_lane[3].u_lane/u_queue.g_entry[2].word[126]``, 4.3 ps later
+than the release's, with the data arrival unchanged. That change was not
+kept. A lasting fix times the lanes' probe pins in the top's ECO against
+the flat reference, or pads the probe inputs whose flat hold at the fast
+corner lies within that reference's spread of some 6 ps, and needs a new
+whole run; the miss stays listed in
+``signoff/pending``.
