@@ -272,6 +272,10 @@ package pcc_check_pkg;
       for (longint position = from; position < to; position++) begin
         if (position < model.out_base)
           continue;
+        if (position < egress_base) begin
+          fail($sformatf("byte %0d is needed again after it was dropped", position));
+          return position;
+        end
         if (position >= model.length())
           return position;
         if (model.byte_at(position) != egress_bytes[position - egress_base])
@@ -442,6 +446,11 @@ package pcc_check_pkg;
           if (hyps[position].snapshots[mark].state.out_base < keep_byte)
             keep_byte = hyps[position].snapshots[mark].state.out_base;
         end
+
+        // An event opened later at this boundary is placed from the state
+        // before the events already there, so the bytes after it stay.
+        if (hyps[position].before_events != null && hyps[position].before_events.length() < keep_byte)
+          keep_byte = hyps[position].before_events.length();
       end
       while (sample_base < keep_sample) begin
         void'(samples.pop_front());

@@ -22,6 +22,12 @@ module pcc_tb;
   localparam int STALL_QUIET_CYCLES = 16;
   localparam int READY_RELEASE_RCLK = 4;
 
+  // merger order: words queued per busy lane before the egress opens, grants
+  // left out at the start, and words per lane below which the order is not judged
+  localparam int ORDER_FILL = 60;
+  localparam int ORDER_SKIP = 8;
+  localparam int ORDER_MARGIN = 8;
+
   localparam int MODE_IDLE = 0;
   localparam int MODE_DENSE = 1;
   localparam int MODE_RANDOM = 2;
@@ -178,11 +184,13 @@ module pcc_tb;
   int last_egress_lane;
   longint last_egress_cycle;
   longint egress_idle_cycles;
-  bit rotation_check;
-  int rotation_window [$];
-  int rotation_skip;
-  string rotation_trace;
-  int rotation_errors;
+  bit order_check;
+  bit [LANES-1:0] order_busy;
+  int order_skip;
+  int order_last;
+  longint order_judged;
+  int order_errors;
+  string order_trace;
 
   // stall bookkeeping
   longint stall_rise_cycle;
@@ -384,19 +392,8 @@ module pcc_tb;
       if (!prst_n && !checkers_closing) begin
         bench_error($sformatf("cycle %0d: egress word taken in pclk-family reset", cycle));
       end else begin
-        if (rotation_check && rotation_skip > 0) begin
-          rotation_skip--;
-        end else if (rotation_check) begin
-          rotation_window.push_back(lane);
-          if (rotation_window.size() > LANES)
-            void'(rotation_window.pop_front());
-          if (rotation_trace.len() < 400)
-            rotation_trace = {rotation_trace, $sformatf("%0d", lane)};
-          if (rotation_window.size() == LANES)
-            for (int other = 0; other < LANES; other++)
-              if (!(other inside {rotation_window}))
-                rotation_errors++;
-        end
+        if (order_check)
+          merger_order(lane);
         check[lane].word(egress_data);
         egressed[lane]++;
         egress_words++;
@@ -408,6 +405,43 @@ module pcc_tb;
       egress_idle_cycles += 4;
     end
   endtask
+
+  // Merger order with the lanes of order_busy backlogged: each word must
+  // come from the next of them after the lane of the word before, in lane
+  // order. A lane whose words are in its FIFO but not yet in its prefetch
+  // buffer has nothing to send and is rightly skipped. We therefore judge
+  // only while every backlogged lane still has ORDER_MARGIN words or more to
+  // send, and stop for good at the first grant where one has fewer.
+  function automatic void merger_order(int lane);
+    int expected;
+    for (int other = 0; other < LANES; other++)
+      if (order_busy[other] && made_words(other) - egressed[other] < ORDER_MARGIN)
+        order_check = 0;
+    if (!order_check)
+      return;
+
+    // words granted before every busy lane had filled
+    if (order_skip > 0) begin
+      order_skip--;
+      order_last = lane;
+      return;
+    end
+
+    expected = order_last;
+    do
+      expected = (expected + 1) % LANES;
+    while (!order_busy[expected]);
+    if (lane != expected) begin
+      order_errors++;
+      if (order_errors <= 2)
+        bench_error($sformatf("cycle %0d: merger grant %0d went to lane %0d after lane %0d, expected lane %0d",
+                              cycle, order_judged, lane, order_last, expected));
+    end
+    if (order_trace.len() < 400)
+      order_trace = {order_trace, $sformatf("%0d", lane)};
+    order_judged++;
+    order_last = lane;
+  endfunction
 
   task automatic stall_monitor();
     bit asked = 0;
@@ -973,8 +1007,8 @@ module pcc_tb;
     last_egress_lane = -1;
     last_egress_cycle = 0;
     egress_idle_cycles = 0;
-    rotation_check = 0;
-    rotation_errors = 0;
+    order_check = 0;
+    order_errors = 0;
     stall_cycles = 0;
     stall_rise_cycle = 0;
     stall_fall_cycle = 0;

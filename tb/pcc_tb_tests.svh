@@ -7,6 +7,9 @@ function automatic real test_limit_ns(string name);
     "flush": return 80000.0;
     "apply": return 60000.0;
     "resets": return 30000.0;
+    "stall": return 40000.0;
+    "merger": return 30000.0;
+    "flush_load": return 60000.0;
     default: return 20000.0;
   endcase
 endfunction
@@ -129,7 +132,7 @@ endtask
 
 // ---------------------------------------------------------------------
 // stall: latency from the FIFO write that crosses the threshold, words
-// made after the crossing, release with hysteresis, merger rotation
+// made after the crossing, release with hysteresis, merger order
 
 // One window of 64 bytes with its run record: 20 groups toggle in both
 // samples after idle windows, so each completes exactly one word.
@@ -244,21 +247,7 @@ task automatic test_stall();
   traffic_on = 0;
   obey_stall = 1;
   wait_pclk(64);
-  // words already in the merger's registers were granted while lane 0 waited alone
-  rotation_check = 1;
-  rotation_skip = 8;
-  rotation_window.delete();
-  rotation_trace = "";
-  ready_mode = READY_ALWAYS;
-  begin
-    longint taken = egress_words;
-    while (egress_words < taken + 300)
-      wait_pclk(4);
-  end
-  rotation_check = 0;
-  $display("merger grants with four lanes waiting: %s", rotation_trace);
-  if (rotation_errors != 0)
-    bench_error($sformatf("%0d windows of four grants missed a waiting lane", rotation_errors));
+  merger_order_judge(4'b1111);
 
   // lane 1 keeps asking while lane 0 drains: the stall stays high
   set_modes(MODE_IDLE, 0);
@@ -272,6 +261,80 @@ task automatic test_stall();
   valid_percent = 100;
   wait_stall_low(4000, "stall after two lanes");
   check_overflow_clear("stall");
+
+  merger_order_trials();
+endtask
+
+// ---------------------------------------------------------------------
+// merger: grant order with two, three and four lanes backlogged, also at
+// the end of the stall run
+
+// Opens the egress and judges the grants until a busy lane runs low.
+task automatic merger_order_judge(bit [LANES-1:0] busy);
+  longint start = cycle;
+  string lanes = "";
+  for (int lane = 0; lane < LANES; lane++)
+    if (busy[lane])
+      lanes = {lanes, $sformatf("%0d", lane)};
+  order_busy = busy;
+  order_skip = ORDER_SKIP;
+  order_last = -1;
+  order_judged = 0;
+  order_errors = 0;
+  order_trace = "";
+  order_check = 1;
+  ready_mode = READY_ALWAYS;
+  while (order_check && cycle - start < 8000)
+    wait_pclk(4);
+  order_check = 0;
+  $display("merger grants with lanes %s waiting: %0d judged, %0d out of order: %s", lanes, order_judged, order_errors,
+           order_trace);
+  if (order_judged < 4 * $countones(busy))
+    bench_error($sformatf("lanes %s waiting: only %0d merger grants judged", lanes, order_judged));
+  if (order_errors != 0)
+    bench_error($sformatf("lanes %s waiting: %0d of %0d merger grants out of round-robin order", lanes,
+                          order_errors, order_judged));
+endtask
+
+// The busy lanes fill with every selected group toggling and the egress
+// blocked, the others hold still. The samples then stop and the egress
+// takes a word in every pclk4 cycle.
+task automatic merger_order_trial(bit [LANES-1:0] busy);
+  longint start;
+  bit filled = 0;
+  sync_point("merger order");
+  set_modes(MODE_IDLE, 0);
+  foreach (lane_mode[lane])
+    if (busy[lane])
+      lane_mode[lane] = MODE_DENSE;
+  ready_mode = READY_NEVER;
+  valid_percent = 100;
+  traffic_on = 1;
+  start = cycle;
+  while (!filled && cycle - start < 2000) begin
+    wait_pclk(1);
+    filled = 1;
+    foreach (busy[lane])
+      if (busy[lane] && made_words(lane) - egressed[lane] < ORDER_FILL)
+        filled = 0;
+  end
+  traffic_on = 0;
+  set_modes(MODE_IDLE, 0);
+  if (!filled)
+    bench_error($sformatf("lanes %b did not fill for the merger order", busy));
+  wait_pclk(64);
+  merger_order_judge(busy);
+endtask
+
+task automatic merger_order_trials();
+  bit [LANES-1:0] sets [] = '{4'b0011, 4'b0110, 4'b1001, 4'b1110, 4'b0111, 4'b1011, 4'b1101, 4'b1111};
+  foreach (sets[index])
+    merger_order_trial(sets[index]);
+  check_overflow_clear("merger order");
+endtask
+
+task automatic test_merger();
+  merger_order_trials();
 endtask
 
 // ---------------------------------------------------------------------
@@ -1025,6 +1088,95 @@ task automatic test_ring();
   check_overflow_clear("ring");
 endtask
 
+// ---------------------------------------------------------------------
+// flush_load: flushes and applies under light traffic never raise the
+// stall. A flush that sends a run record, a single-sample record and a pad
+// can complete two words in one aligner cycle at some stream offsets, so
+// the offset of the flush is swept. The sign-off list has no room for this
+// run, so the own tests run it at several GROUPS.
+
+task automatic test_flush_load();
+  bit held [LANES];
+  bit offset_seen [WORD_BYTES];
+  int offsets = 0;
+  int flushes = 0;
+  int applies = 0;
+  longint stall_start = stall_cycles;
+  longint rise_before = stall_rise_cycle;
+  longint rise_trial;
+  string stalled_offsets = "";
+  probe_sample_t data = lane_data;
+  write_default_selects();
+  set_modes(MODE_IDLE, 0);
+  ready_mode = READY_ALWAYS;
+  foreach (held[lane])
+    held[lane] = check[lane].sample_count() % 2;
+  foreach (offset_seen[offset])
+    offset_seen[offset] = 0;
+
+  // One lane at a time: 1 to 12 samples that toggle a few groups, idle
+  // windows so that a run is pending, then a sample held as the first half
+  // of a window, and a flush 60 cycles later.
+  for (int trial = 0; trial < 72; trial++) begin
+    int lane = trial % LANES;
+    int samples = 1 + trial % 12;
+    int groups = 1 + trial / 12;
+    int idle = 6 + (held[lane] + samples) % 2;
+    int offset;
+    repeat (samples) begin
+      data = toggled(data, lane, groups);
+      push_sample(1, data);
+    end
+    repeat (idle)
+      push_sample(1, data);
+    data = toggled(data, lane, 1);
+    push_sample(1, data);
+    foreach (held[other])
+      held[other] = (held[other] + samples + idle + 1) % 2;
+    wait_script();
+    wait_pclk(60);
+    offset = int'(check[lane].model_length() % WORD_BYTES);
+    if (!offset_seen[offset])
+      offsets++;
+    offset_seen[offset] = 1;
+    rise_trial = stall_rise_cycle;
+    flush(4'(1 << lane));
+    wait_pclk(40);
+    if (stall_rise_cycle != rise_trial)
+      stalled_offsets = {stalled_offsets, $sformatf(" %0d", offset)};
+    held[lane] = 0;
+    flushes++;
+  end
+  if (stalled_offsets.len() > 0)
+    $display("flush_load: the stall rose after flushes at stream offsets%s", stalled_offsets);
+
+  // light traffic on every lane, a flush or an apply every 50 to 300 cycles
+  set_modes(MODE_RANDOM, 8000);
+  valid_percent = 30;
+  traffic_on = 1;
+  for (int round = 0; round < 24; round++) begin
+    int lane = int'($urandom % LANES);
+    wait_pclk(50 + int'($urandom % 251));
+    if (round % 3 == 2) begin
+      apply_random(lane);
+      applies++;
+    end else begin
+      flush(4'(1 << lane));
+      flushes++;
+    end
+  end
+  traffic_on = 0;
+  valid_percent = 100;
+  set_modes(MODE_IDLE, 0);
+
+  $display("flush_load: %0d flushes, %0d word offsets ahead of a held sample, %0d applies, %0d stall cycles",
+           flushes, offsets, applies, stall_cycles - stall_start);
+  if (stall_rise_cycle != rise_before || stall_cycles != stall_start)
+    bench_error($sformatf("stall rose at cycle %0d under light traffic, %0d cycles high in all", stall_rise_cycle,
+                          stall_cycles - stall_start));
+  check_overflow_clear("flush_load");
+endtask
+
 task automatic run_test();
   case (test_name)
     "workload": test_workload();
@@ -1038,6 +1190,8 @@ task automatic run_test();
     "overflow": test_overflow();
     "gaps": test_gaps();
     "ring": test_ring();
+    "merger": test_merger();
+    "flush_load": test_flush_load();
     default: bench_error({"unknown test ", test_name});
   endcase
 endtask

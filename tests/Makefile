@@ -1,4 +1,5 @@
-# Own tests: reference model self-test, divider phase check, counters at their limits, crossbar sweep
+# Own tests: reference model self-test, divider phase check, counters at their limits, crossbar sweep,
+# testbench runs at other sizes
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OUT ?= $(ROOT)/build/tb/tests
 
@@ -9,26 +10,38 @@ ifeq ($(GROUPS),)
 $(error no GROUPS in rtl/pcc_pkg.sv)
 endif
 
-MODEL_FILES := rtl/pcc_pkg.sv model/pcc_model_pkg.sv tests/model_selftest.sv
+PACKAGE := rtl/pcc_pkg.sv
+MODEL_FILES := $(PACKAGE) model/pcc_model_pkg.sv tests/model_selftest.sv
 MODEL_CASE := tests/cases/model_words_$(GROUPS).txt
 MODEL_BAD_CASE := tests/cases/model_words_$(GROUPS)_bad.txt
 
 RTL_ALL := $(patsubst $(ROOT)/%,%,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
-RTL := rtl/pcc_pkg.sv $(filter-out rtl/pcc_pkg.sv,$(RTL_ALL))
+RTL := $(PACKAGE) $(filter-out rtl/pcc_pkg.sv,$(RTL_ALL))
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TOP_FILES := $(RTL) macros/fakeregfile_128x64.sv $(call sim_library,$(KIT_CELLS))
 PHASE_FILES := $(TOP_FILES) tests/divider_phase_tb.sv
 PHASE_SEEDS := 1 2 3 4 5 6
 LIMITS_FILES := $(TOP_FILES) tests/counter_limits_tb.sv
-XBAR_FILES := rtl/pcc_pkg.sv rtl/pcc_xbar.sv tests/xbar_sweep_tb.sv
+XBAR_FILES := $(PACKAGE) rtl/pcc_xbar.sv tests/xbar_sweep_tb.sv
+
+# the testbench with another package and merger
+MERGER := rtl/pcc_merge.sv
+MERGER_CASE := tests/cases/merger/pcc_merge.sv
+bench_files = $(1) $(filter-out $(PACKAGE) rtl/pcc_merge.sv,$(RTL)) $(2) macros/fakeregfile_128x64.sv \
+  $(call sim_library,$(KIT_CELLS)) model/pcc_model_pkg.sv tb/pcc_check_pkg.sv tb/pcc_tb.sv
+bench_passed = grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+# $(call groups_package,N,DIR): a copy of the package in DIR that differs in GROUPS alone
+groups_package = mkdir -p $(2) && sed "s/^\( *localparam int GROUPS = \)[0-9]*;/\1$(1);/" $(ROOT)/$(PACKAGE) > $(2)/pcc_pkg.sv \
+  && grep -q "localparam int GROUPS = $(1);" $(2)/pcc_pkg.sv
 
 .PHONY: all model-cases model-cases-bad model-selftest model-selftest-bad model-selftest-32 \
   divider-phase divider-phase-bad divider-phase-bad-free counter-limits counter-limits-bad-run counter-limits-bad-step \
-  xbar-sweep xbar-sweep-bad
+  xbar-sweep xbar-sweep-bad merger-order merger-order-bad flush-stall flush-stall-bad
 
 all: model-cases model-cases-bad model-selftest model-selftest-bad model-selftest-32 \
   divider-phase divider-phase-bad divider-phase-bad-free counter-limits counter-limits-bad-run counter-limits-bad-step \
-  xbar-sweep xbar-sweep-bad
+  xbar-sweep xbar-sweep-bad merger-order merger-order-bad flush-stall flush-stall-bad
 
 $(OUT):
 	mkdir -p $@
@@ -120,3 +133,57 @@ xbar-sweep-bad: | $(OUT)
 	  echo "crossbar sweep passed a stuck select"; exit 1; fi
 	grep -q "slot 4 on group [0-9]*: .*, expected" $(OUT)/xbar_sweep_bad.log
 	grep -q "XBAR SWEEP FAIL" $(OUT)/xbar_sweep_bad.log
+
+# The testbench's merger order trials at both ends of the GROUPS range. The
+# bench's stall run has them at the design's GROUPS.
+MERGER_ORDER_GROUPS := 16 34
+MERGER_ORDER_TRIALS := 8
+
+merger-order: | $(OUT)
+	cd $(ROOT) && for groups in $(MERGER_ORDER_GROUPS); do \
+	  log=$(OUT)/merger_order_$$groups.log; \
+	  $(call groups_package,$$groups,$(OUT)/groups_$$groups) || exit 1; \
+	  $(call sim_run,$(call bench_files,$(OUT)/groups_$$groups/pcc_pkg.sv,$(MERGER)),pcc_tb,+test=merger) > $$log 2>&1 || exit 1; \
+	  $(call bench_passed,$$log) || { grep -m 6 'BENCH FAIL' $$log; exit 1; }; \
+	  trials=$$(grep -c '^merger grants with lanes [0-3]* waiting: [0-9]* judged, 0 out of order' $$log); \
+	  [ $$trials -eq $(MERGER_ORDER_TRIALS) ] || { echo "GROUPS $$groups: $$trials merger trials in order"; exit 1; }; \
+	  echo "GROUPS $$groups: $$trials merger trials in order"; \
+	done
+
+# A merger that takes turns within each lane pair and then between the
+# pairs must be reported, since a lane alone in its pair gets every other grant.
+merger-order-bad: | $(OUT)
+	cd $(ROOT) && if $(call sim_run,$(call bench_files,$(PACKAGE),$(MERGER_CASE)),pcc_tb,+test=merger) \
+	  > $(OUT)/merger_order_bad.log 2>&1 && $(call bench_passed,$(OUT)/merger_order_bad.log); then \
+	  echo "merger order check passed a pair merger"; exit 1; fi
+	grep -q "^merger grants with lanes 123 waiting: [0-9]* judged, [1-9][0-9]* out of order" $(OUT)/merger_order_bad.log
+	grep -q "^BENCH FAIL: .* bench errors" $(OUT)/merger_order_bad.log
+
+# Flushes that close a pending run and a held sample at many stream offsets,
+# then light traffic with flushes and applies: the stall must stay low and
+# every word must match the model.
+FLUSH_STALL_GROUPS := 16 31 34
+
+flush-stall: | $(OUT)
+	cd $(ROOT) && for groups in $(FLUSH_STALL_GROUPS); do \
+	  log=$(OUT)/flush_stall_$$groups.log; \
+	  $(call groups_package,$$groups,$(OUT)/groups_$$groups) || exit 1; \
+	  $(call sim_run,$(call bench_files,$(OUT)/groups_$$groups/pcc_pkg.sv,$(MERGER)),pcc_tb,+test=flush_load) > $$log 2>&1 || exit 1; \
+	  $(call bench_passed,$$log) || { grep -m 6 -e 'BENCH FAIL' -e '^flush_load' $$log; exit 1; }; \
+	  grep -q '^flush_load: .*, 0 stall cycles$$' $$log || exit 1; \
+	  echo "GROUPS $$groups: $$(grep '^flush_load' $$log)"; \
+	done
+
+# At 16 groups with the queue stall one word lower, an aligner cycle that
+# completes two words reaches it, so the check must see the stall rise.
+flush-stall-bad: | $(OUT)
+	mkdir -p $(OUT)/groups_16_low
+	sed -e 's/^\( *localparam int GROUPS = \)[0-9]*;/\116;/' -e 's/^\( *localparam int QUEUE_STALL = BURST_GROWTH + \)3;/\12;/' \
+	  $(ROOT)/$(PACKAGE) > $(OUT)/groups_16_low/pcc_pkg.sv
+	grep -q "localparam int GROUPS = 16;" $(OUT)/groups_16_low/pcc_pkg.sv
+	grep -q "localparam int QUEUE_STALL = BURST_GROWTH + 2;" $(OUT)/groups_16_low/pcc_pkg.sv
+	cd $(ROOT) && if $(call sim_run,$(call bench_files,$(OUT)/groups_16_low/pcc_pkg.sv,$(MERGER)),pcc_tb,+test=flush_load) \
+	  > $(OUT)/flush_stall_bad.log 2>&1 && $(call bench_passed,$(OUT)/flush_stall_bad.log); then \
+	  echo "flush stall check passed a stall under light traffic"; exit 1; fi
+	grep -q "^flush_load: the stall rose after flushes at stream offsets [0-9]" $(OUT)/flush_stall_bad.log
+	grep -q "^flush_load: .*, [1-9][0-9]* stall cycles$$" $(OUT)/flush_stall_bad.log

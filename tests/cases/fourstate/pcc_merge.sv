@@ -1,10 +1,11 @@
 // Four-state case: rtl/pcc_merge.sv with the reset of egress_valid removed
-// Egress merger on pclk4. Lanes 0/1 and lanes 2/3 each have a pair register
-// that refills from its two prefetch heads in round-robin order whenever it
-// is empty or being emptied, and the spine takes the two pair registers in
-// round-robin order into the egress register. A skid register catches the
-// word taken in a cycle in which the egress holds. The spine takes nothing
-// while the skid is full, so no grant depends on egress_ready.
+// Egress merger on pclk4. One round-robin order over the four lanes decides
+// every grant: the pair stage takes the next lane in that order whose
+// prefetch head is valid into the register of its pair, and the spine takes
+// the two pair registers in the order in which they were filled. A skid
+// register catches the word taken in a cycle in which the egress holds. The
+// spine takes nothing while the skid is full, so no grant depends on
+// egress_ready.
 module pcc_merge
   import pcc_pkg::*;
 (
@@ -26,12 +27,21 @@ module pcc_merge
 
   localparam int PAIRS = LANES / 2;
 
+  logic [1:0]           last_lane;
+  logic [1:0]           next_lane;
+  logic                 next_valid;
+  logic                 grant;
+  logic [LANES-1:0]     lane_grant;
+
   logic [PAIRS-1:0]     pair_valid;
   logic [PAIRS-1:0]     pair_odd;
+  logic [PAIRS-1:0]     pair_free;
   logic [PAIRS-1:0]     pair_taken;
   logic [WORD_BITS-1:0] pair_data [PAIRS];
 
-  logic                 spine_odd;
+  logic                 older_pair;
+  logic                 take_pair;
+  logic                 spine_take;
   logic                 incoming_valid;
   logic [WORD_BITS-1:0] incoming_data;
   logic [1:0]           incoming_lane;
@@ -44,39 +54,60 @@ module pcc_merge
   logic                 egress_clock;
   logic                 skid_clock;
 
-  // Pair stage. pair_odd is the lane of the word last granted, which is also
-  // the word held in the pair register.
+  // Round-robin pick. The lane after the last one granted comes first, and
+  // the last one granted comes last.
+  always_comb begin
+    next_valid = 1'b0;
+    next_lane = last_lane;
+    for (int step = LANES; step >= 1; step--) begin
+      if (head_valid[2'(last_lane + 2'(step))]) begin
+        next_valid = 1'b1;
+        next_lane = 2'(last_lane + 2'(step));
+      end
+    end
+  end
+
+  // A lane whose pair register is full and not being taken waits, and so do
+  // the lanes after it, to keep the order.
+  assign grant = next_valid && pair_free[next_lane[1]];
+  assign lane_grant = grant ? LANES'(1) << next_lane : '0;
+  assign head_pop = lane_grant;
+
+  always_ff @(posedge clock_read) begin
+    if (!reset_read_n) begin
+      last_lane <= 2'(LANES - 1);
+      older_pair <= 1'b0;
+    end else if (grant) begin
+      last_lane <= next_lane;
+      older_pair <= !next_lane[1];
+    end
+  end
+
+  // pair stage
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    logic even_valid;
-    logic odd_valid;
-    logic pair_free;
-    logic grant_even;
+    logic pair_grant;
     logic grant_odd;
     logic pair_clock;
     logic [WORD_BITS-1:0] pair_word;
 
-    assign even_valid = head_valid[2*pair];
-    assign odd_valid = head_valid[2*pair+1];
-    assign pair_free = !pair_valid[pair] || pair_taken[pair];
-    assign grant_even = pair_free && even_valid && (!odd_valid || pair_odd[pair]);
-    assign grant_odd = pair_free && odd_valid && (!even_valid || !pair_odd[pair]);
-    assign head_pop[2*pair] = grant_even;
-    assign head_pop[2*pair+1] = grant_odd;
+    assign pair_free[pair] = !pair_valid[pair] || pair_taken[pair];
+    assign grant_odd = lane_grant[2*pair+1];
+    assign pair_grant = lane_grant[2*pair] || grant_odd;
 
     always_ff @(posedge clock_read) begin
       if (!reset_read_n) begin
         pair_valid[pair] <= 1'b0;
         pair_odd[pair] <= 1'b0;
       end else begin
-        pair_valid[pair] <= grant_even || grant_odd || !pair_free;
-        if (grant_even || grant_odd)
+        pair_valid[pair] <= pair_grant || !pair_free[pair];
+        if (pair_grant)
           pair_odd[pair] <= grant_odd;
       end
     end
 
     pcc_clock_gate u_pair_gate (
       .clock       (clock_read),
-      .enable      (grant_even || grant_odd),
+      .enable      (pair_grant),
       .test_enable (scan_en),
       .gated_clock (pair_clock)
     );
@@ -88,12 +119,14 @@ module pcc_merge
     assign pair_data[pair] = pair_word;
   end
 
-  // spine grant
-  assign pair_taken[0] = !skid_valid && pair_valid[0] && (!pair_valid[1] || spine_odd);
-  assign pair_taken[1] = !skid_valid && pair_valid[1] && (!pair_valid[0] || !spine_odd);
-  assign incoming_valid = pair_taken[0] || pair_taken[1];
-  assign incoming_data = pair_taken[1] ? pair_data[1] : pair_data[0];
-  assign incoming_lane = pair_taken[1] ? {1'b1, pair_odd[1]} : {1'b0, pair_odd[0]};
+  // spine, older word first
+  assign take_pair = (pair_valid[0] && pair_valid[1]) ? older_pair : pair_valid[1];
+  assign spine_take = !skid_valid && (pair_valid[0] || pair_valid[1]);
+  assign pair_taken[0] = spine_take && !take_pair;
+  assign pair_taken[1] = spine_take && take_pair;
+  assign incoming_valid = spine_take;
+  assign incoming_data = take_pair ? pair_data[1] : pair_data[0];
+  assign incoming_lane = {take_pair, pair_odd[take_pair]};
 
   // egress and skid control
   assign egress_free = !egress_valid || egress_ready;
@@ -102,11 +135,8 @@ module pcc_merge
 
   always_ff @(posedge clock_read) begin
     if (!reset_read_n) begin
-      spine_odd <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (incoming_valid)
-        spine_odd <= pair_taken[1];
       skid_valid <= load_skid || (skid_valid && !egress_free);
       if (egress_free)
         egress_valid <= skid_valid || incoming_valid;
