@@ -200,11 +200,14 @@ reset acts only while its clock runs.
      - 32 pclk cycles
      - ``pclk``
      - ``stall`` falls no earlier than 8 pclk cycles later, once every
-       lane runs (22 with no traffic)
+       lane runs, on the 22nd pclk edge with no traffic
    * - ``rrst_n``
      - 8 rclk cycles
      - ``rclk``
-     - ``ring_in_ready`` rises no earlier than 4 rclk cycles later
+     - ``ring_in_ready`` rises on the 4th rclk edge
+
+Edges are counted from the first edge of the reset's clock that samples the
+reset input high, which is edge 1.
 
 Neither reset needs the other, and either can be applied alone. After
 power-up both are applied, and software writes every lane select before
@@ -285,10 +288,10 @@ Stall
 crosses a lane's threshold. The array is expected to sample it on the next
 pclk edge and to send no valid sample from the second edge on. The block
 still accepts every sample that arrives while ``stall`` is high, and the
-threshold leaves room for them (Holzminden-PCC plan, section Stall
-threshold). The bench measured 1 pclk cycle against the limit of 4
-(``make bench``, ``test=stall``). The rules are in Holzminden-PCC
-interface, section Probe interface and stall.
+threshold leaves room for them and for one flush and one apply of each lane
+(Holzminden-PCC plan, section Stall threshold). The bench measured 1 pclk
+cycle against the limit of 4 (``make bench``, ``test=stall``). The rules are
+in Holzminden-PCC interface, section Probe interface and stall.
 
 Egress and ring
 ---------------

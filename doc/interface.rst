@@ -175,10 +175,12 @@ cycles. The dividers run while the reset is asserted, so the pclk2 and
 pclk4 logic is reset on running clock edges. After ``prst_n`` rises they are
 held at zero for 4 pclk cycles, then start together 11 pclk cycles before the
 logic leaves reset. ``stall`` falls no earlier than 8 pclk
-cycles after ``prst_n`` rises, once every lane's pipeline is running.
-``ring_in_ready`` rises no earlier than 4 rclk cycles after ``rrst_n`` rises,
-once every ring node has left reset, so no frame is taken by a node in
-reset.
+cycles after ``prst_n`` rises, once every lane's pipeline is running, and in
+this design on the 22nd pclk edge. ``ring_in_ready`` rises on the 4th rclk
+edge after ``rrst_n`` rises, once every ring node has left reset, so no frame
+is taken by a node in reset. Edges after a reset input falls or rises are
+counted from the first edge of its clock that samples the new level, which
+is edge 1.
 
 A pclk-family reset alone leaves the ring side, the shadow selects and the
 top registers unchanged. After ``prst_n`` rises, ``stall`` stays high until
@@ -187,7 +189,20 @@ cycle in which ``stall`` is low; those presented before it are ignored. The
 timestamp restarts at 0. An apply in progress when ``prst_n`` falls is
 dropped: its handshake still completes, and the active selects after the
 reset are the defaults. A flush that has not yet been taken when ``prst_n``
-falls is dropped, and its ``FLUSH`` bit clears.
+falls is dropped, and its ``FLUSH`` bit clears. So is a flush written while
+the pclk family is in reset, if its logic is still in reset (below) when the
+request reaches it, about four pclk cycles after the write's response.
+
+The pclk logic is in reset from the 5th pclk edge after ``prst_n`` falls to
+the 21st after it rises. The ring side sees each change through a
+synchronizer on rclk, two rclk edges later, or three if the synchronizer
+resolves late. While it sees the reset, top ``STATUS`` bit 0 and lane
+``STATUS`` bit 1 read 1, and a write to ``APPLY`` is refused. On an otherwise
+idle ring, the node that performs a request of hop h takes it h rclk cycles
+after ``ring_in`` does. An ``APPLY`` for lane i taken at ``ring_in`` up to the
+(20 - 6i)th pclk edge after ``prst_n`` rises is therefore refused, one taken
+from the (27 - 6i)th edge on is performed, and one taken in between may be
+either. For lane 1 these are the 14th and the 21st edge.
 
 A ring reset alone leaves the pclk family running: traffic, the active
 selects and the record streams are unchanged, except that the top registers
@@ -211,7 +226,12 @@ or its output queue holds ``QUEUE_STALL`` words or more. It falls when, for
 every lane, the fill is below the threshold less the hysteresis register and
 the queue holds fewer than ``QUEUE_STALL`` words. A lane's fill is the number
 of words in its output queue plus the words written to its FIFO and not yet
-read out of the SRAMs into the prefetch buffer.
+read out of the SRAMs into the prefetch buffer. Of one lane, the read side
+holds at most five words outside the fill: two in the prefetch, where an
+SRAM read in flight takes one place, one in the merger's pair register of
+its pair, and one each in the merger's skid and egress registers. The words
+that a lane has made and that have not yet left at the egress are therefore
+its fill plus at most five.
 
 The stall is registered at three pclk stages after the FIFO write pointer, so
 ``stall`` is high at the port within 4 pclk cycles of the FIFO write that
@@ -309,12 +329,13 @@ samples A and B, and the stream shows it as follows:
 * If B is the second sample of a window (A, B), the lane sends a marker of kind
   0x02 and the window (A, B) is forced. A is taken with the old selects, B
   with the new ones.
-* If no sample B has come and A is held as the first half of a window, the
-  lane closes A as a single-sample record: a marker of kind 0x03, then a
-  data record whose map has every sample-0 bit set and every sample-1 bit
-  clear, carrying all G groups of A and A's step number. The next sample
-  then starts a window, which is preceded by a marker of kind 0x01 and
-  forced.
+* If A is held as the first half of a window and no sample arrives in the
+  cycle in which the apply acts, the lane closes A as a single-sample
+  record: a marker of kind 0x03, then a data record whose map has every
+  sample-0 bit set and every sample-1 bit clear, carrying all G groups of A
+  and A's step number. The next sample then starts a window, which is
+  preceded by a marker of kind 0x01 and forced. As for a flush, a sample
+  that arrives in that cycle is B, and the case above applies.
 
 Run records go before the marker. The toggle of the sample after a forced
 window is taken against the last sample of that window, with its new
@@ -348,9 +369,11 @@ Lane enables
 ~~~~~~~~~~~~
 
 A disabled lane accepts no samples: its step numbers still count every
-sample that the top accepts, and its held window, run count and stream
-resume where they stopped when it is enabled again. The words it has
-already made still drain to the egress.
+sample that the top accepts. A flush or an apply of a disabled lane acts at
+once, as when no samples arrive, and closes a held sample as a single-sample
+record. Otherwise its held sample, run count and stream resume where they
+stopped when it is enabled again. The words it has already made still drain
+to the egress.
 
 Egress
 ------
@@ -358,17 +381,31 @@ Egress
 The egress is a valid/ready interface on pclk4. A word is transferred in a
 pclk4 cycle in which ``egress_valid`` and ``egress_ready`` are both 1. While
 ``egress_valid`` is 1 and ``egress_ready`` is 0, ``egress_data`` and
-``egress_lane`` hold. The merger takes words from the four lanes in
-round-robin order, one word per grant, skipping lanes with nothing to send.
-Within a lane, words leave in the order in which they were made. Across
-lanes the order depends on timing and is free.
+``egress_lane`` hold.
+
+The merger grants the lanes one word at a time in the round-robin order 0,
+1, 2, 3, 0, ..., which starts at lane 0 after reset, and passes over a lane
+that has nothing to send. A lane has something to send only while its
+prefetch head holds a word. A word that is in the lane's FIFO but not yet in
+its prefetch does not count, so another lane can be granted more than once
+ahead of it. Once its head holds a word, a lane is granted before any other
+lane is granted twice. Words leave at the egress in the order of their
+grants, and so within a lane in the order in which they were made. Beyond
+this rule the order across lanes depends on when words reach each lane's
+prefetch, and is free.
 
 Configuration ring
 ------------------
 
 The ring carries 32-bit frames from ``ring_in`` through the top's node and
 the nodes of lanes 0, 1, 2 and 3, in that order, to ``ring_out``. Each node
-is a valid/ready register stage. Frames never overtake each other.
+is a valid/ready register stage. Frames never overtake each other. A node's
+ready is registered and is low in the cycle after it takes a frame, so a
+node takes at most one frame every two rclk cycles. Both ring ports keep the
+egress's hold rule: a frame, once offered, stays unchanged with its valid
+high until it is taken. The host must keep a frame on ``ring_in`` until the
+block takes it, and the block keeps one on ``ring_out`` until the host takes
+it.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +438,11 @@ the data. A request with a nonzero hop is passed on with hop decreased by
 one. Responses and op 3 frames are passed on unchanged. So each request
 leaves the ring as exactly one frame, in order: a response if a node took it,
 else the request with hop decreased by five. Bits of a register that are not
-defined read as zero, and writes to them are ignored.
+defined read as zero, and writes to them are ignored. A write to a read-only
+register (``ID``, the top's and a lane's ``STATUS``) is answered done with
+the register's value and changes nothing. ``APPLY`` reads as 0, and a
+response to a write of it carries 0. A response with status 3 carries data
+0.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,6 +490,10 @@ Top registers (hop 0)
      - 0: pclk family in reset; 1: stall
      - 
      - read
+
+``HYSTERESIS`` must be below ``THRESHOLD``. At or above ``THRESHOLD`` the
+release level is 0, and the stall, once high, never falls, not even after a pclk-family
+reset.
 
 ``THRESHOLD``, ``HYSTERESIS`` and ``LANE_ENABLE`` are meant to be written
 while the pclk family is idle or in reset. Written in mid-traffic, the
@@ -513,7 +558,7 @@ Meeting requests
    * - apply and flush at the same boundary
      - the flush acts first, then the apply's marker starts the new word
    * - two lanes at the merger
-     - round-robin; the order across lanes is free
+     - granted in round-robin order, one word each (see Egress)
    * - stall rising and a sample arriving
      - the sample is accepted
    * - stall and release in one cycle (one lane asks, another releases)

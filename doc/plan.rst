@@ -116,6 +116,23 @@ through two pclk registers, the read side adds the two-word prefetch and two
 merger levels, and a word written to an idle FIFO is offered at the egress
 14 to 16 pclk cycles (four pclk4 edges) after its SRAM write.
 
+One round-robin order over the four lanes decides every grant of the
+merger. A pointer holds the lane granted last, and it stands at lane 3
+after reset, so lane 0 comes first. In each pclk4 cycle the first level takes
+the next lane after the pointer, in the order 0, 1, 2, 3, 0, ..., whose
+prefetch head holds a word, and loads that word into the pair register of
+the lane's pair (lanes 0 and 1, or lanes 2 and 3) if the register is empty
+or is being emptied in the same cycle. If it is full and is not being
+emptied, that lane waits and no lane is granted in the cycle, which keeps
+the order. The
+spine, the second level, takes the two pair registers in the order in which
+they were filled, older word first, so words leave at the egress in the
+order of their grants. A skid register catches the word that the spine takes
+in a cycle in which the egress holds, and the spine takes nothing while the
+skid is full. No grant therefore depends on ``egress_ready``, and with words
+waiting and ``egress_ready`` high the merger still moves one word per pclk4
+cycle.
+
 Records and sizes
 -----------------
 
@@ -197,13 +214,22 @@ Output queue
 The queue's depth and its own stall level are derived in the package from
 ``GROUPS``:
 
-* ``BURST_GROWTH``: the queue growth of a 128-word burst of the densest
-  windows, ``ceil(ceil(8192/R) (R - 64) / 64)`` words (18 at 31);
-* ``QUEUE_STALL = BURST_GROWTH + 2``, two words above it because the
-  aligner can complete two words in one cycle (20 at 31);
-* ``QUEUE_WORDS = QUEUE_STALL + ceil(16 (R - 64) / 64) + 3``, which adds the
-  growth of 16 dense windows still in flight after the queue stall rises
-  and a word of slack (26 at 31).
+* ``BURST_GROWTH``, the queue growth of a 128-word burst of the densest
+  windows, is ``ceil(ceil(8192/R) (R - 64) / 64)`` words (18 at 31).
+* ``QUEUE_STALL = BURST_GROWTH + 3`` (21 at 31). In a burst the queue holds
+  up to ``BURST_GROWTH + 2`` words after a pclk2 cycle in which the aligner
+  completes two words, and the queue stall must not rise there. Below 27
+  groups, for example, a flush or an apply with two markers can complete
+  two words into an empty queue.
+* ``QUEUE_WORDS = QUEUE_STALL + INFLIGHT_GROWTH + 3`` (27 at 31), where
+  ``INFLIGHT_GROWTH = ceil(16 (R - 64) / 64)`` is the growth of 16 dense
+  windows still in flight after the queue stall rises, and 3 words are
+  slack.
+
+Up to 26 groups R is at most 64 bytes. ``R - 64`` then counts as 0, as
+``EXCESS_BYTES`` does in the package, so both growth terms are 0,
+``QUEUE_STALL`` is 3 and ``QUEUE_WORDS`` is 6. The table in the next section
+gives the figures for every ``GROUPS``.
 
 The queue stall answers a case that the FIFO threshold alone misses. With
 only lane 0 active, every group toggling and the egress draining, the lane
@@ -211,7 +237,7 @@ makes 1.16 words per pclk2 at 31 groups and writes one, so the queue grows
 by 0.16 word per pclk2. The merger gives the lone lane every pclk4 slot, so
 the FIFO grows by only 0.5 word per pclk2. The FIFO threshold would be
 reached after some 180 pclk2 cycles, with 29 words in the queue, which is
-more than it holds. The queue stall rises after about 125 pclk2 cycles
+more than it holds. The queue stall rises after about 135 pclk2 cycles
 instead.
 
 Stall threshold
@@ -226,32 +252,86 @@ The first keeps a 128-word burst from stalling. A burst from one lane, with
 the other three lanes busy, is written at one word per pclk2 while the merger
 serves the lane once every four pclk4 cycles, that is once every 8 pclk2.
 The prefetch takes the first two words at once. The lane may already hold
-two words when the burst starts. At ``GROUPS`` = 31 the burst takes 111
-windows, so the fill peaks at
+two words when the burst starts. The burst takes ``ceil(8192/R)`` windows, 111
+at ``GROUPS`` = 31, so the fill peaks at
 
     128 + 2 - 2 - floor(111 / 8) = 115 words,
 
-and ``THRESHOLD`` must be at least 116.
+and ``THRESHOLD`` must be at least 116, in general
+``129 - floor(ceil(8192/R) / 8)``.
 
 The second keeps every word once the stall has risen, with the egress
 blocked. After the crossing the lane still takes the samples in its
 pipeline, those that arrive while the stall reaches its port (4 pclk), and
 those of the array's reaction (2 pclk). With ``L`` pclk cycles from the
 probe pins to queue entry, that is ``N = L + 6`` pclk cycles, or ``N/2``
-windows of at most R bytes:
+windows of at most R bytes after the window that crossed.
 
-    I = ceil(N R / 128) + 1 words.
+The ring does not wait for the stall, so a flush and an apply of the lane
+can act after it too. Each can close a held sample as a single-sample
+record behind a 0x03 marker. That record is ``M + 4 + GROUPS`` bytes, which
+is ``(M + 4)/2`` more than the half window at which the sample is already
+counted. The apply also puts a 0x01 marker ahead of the next window, and the
+flush ends with a pad marker, so the two add at most four markers and two
+such records:
 
-Because the FIFO holds the lane's queue back with ``fifo_ready``, the lane
-can store 128 + ``QUEUE_WORDS`` words, so
+    E = 4 (M + 5) + (M + 4) = 5 M + 24 bytes.
+
+A run record that a flush sends stands for idle windows, which are counted
+at R bytes and make none, so it needs no room of its own. The pad then fills
+the word in progress with zeros. That word held at most 63 bytes when the
+window that crossed came, so counting that window, the ``N/2`` windows after
+it and ``E``, the lane completes at most
+
+    I = ceil((63 + (N + 2) R / 2 + E) / 64) words
+
+from the point at which its fill was last below ``THRESHOLD``. Because the
+FIFO holds the lane's queue back with ``fifo_ready``, the lane can store
+128 + ``QUEUE_WORDS`` words, so
 
     THRESHOLD - 1 + I <= 128 + QUEUE_WORDS.
 
-At ``GROUPS`` = 31 (R = 74 bytes, ``QUEUE_WORDS`` = 26) and L = 14, N is 20
-pclk cycles, so I = 13 words and ``THRESHOLD`` may be at most 142. A burst
-at 31 takes 111 windows, so the fill peaks at 115 and ``THRESHOLD`` must be
-at least 116. The reset value of ``THRESHOLD`` is 120, which leaves 4 words
-against the burst and 22 against loss, and the hysteresis is 8.
+The bound covers one flush and one apply of each lane after the stall
+rises. Once the samples in flight have arrived, further flushes and applies
+add nothing, because no sample is held and the stream already ends on a
+word boundary. A second flush or apply of a lane that acts while samples in
+flight are still arriving can add as much again, and the bound does not
+cover it.
+
+At ``GROUPS`` = 31 (M = 8, R = 74 bytes, ``QUEUE_WORDS`` = 27) and L = 14,
+N is 20 pclk cycles and E is 64 bytes, so I = 15 words and ``THRESHOLD`` may
+be at most 141. The reset value of ``THRESHOLD`` is 120, which leaves 4
+words against the burst and 21 against loss, and the hysteresis is 8. The
+table gives the sizes and the range of ``THRESHOLD`` for every ``GROUPS``
+from 16 to 34, with L = 14 throughout. The reset value lies inside every
+range. It has least room at 25 and 26 groups, where ``THRESHOLD`` may be at
+most 122, and at 34, where it must be at least 117.
+
+.. table::
+
+   ======  ===  ===  ============  ===========  ===========  ===  ==========
+   GROUPS  M    R    BURST_GROWTH  QUEUE_STALL  QUEUE_WORDS  I    THRESHOLD
+   ======  ===  ===  ============  ===========  ===========  ===  ==========
+   16      4    40   0             3            6            9    104 to 126
+   17      5    43   0             3            6            10   106 to 125
+   18      5    45   0             3            6            10   107 to 125
+   19      5    47   0             3            6            10   108 to 125
+   20      5    49   0             3            6            11   108 to 124
+   21      6    52   0             3            6            11   110 to 124
+   22      6    54   0             3            6            12   110 to 123
+   23      6    56   0             3            6            12   111 to 123
+   24      6    58   0             3            6            12   112 to 123
+   25      7    61   0             3            6            13   113 to 122
+   26      7    63   0             3            6            13   113 to 122
+   27      7    65   2             5            9            14   114 to 124
+   28      7    67   6             9            13           14   114 to 128
+   29      8    70   12            15           20           15   115 to 134
+   30      8    72   15            18           23           15   115 to 137
+   31      8    74   18            21           27           15   116 to 141
+   32      8    76   21            24           30           16   116 to 143
+   33      9    79   25            28           35           16   116 to 148
+   34      9    81   28            31           39           16   117 to 152
+   ======  ===  ===  ============  ===========  ===========  ===  ==========
 
 The stall register follows the fill in three pclk stages. The fill is
 registered on the top's pclk2 from the lane's queue count, the FIFO write
@@ -396,6 +476,10 @@ ring reset needs its synchronizer (2 rclk), the lane's own reset register
      - 22 pclk
    * - ``ring_in_ready`` high after ``rrst_n`` rises
      - 4 rclk
+
+After a reset rises, the edges of its clock are counted from the first edge
+that samples the reset input high, which is edge 1. ``stall`` thus falls on
+the 22nd pclk edge and ``ring_in_ready`` rises on the 4th rclk edge.
 
 Each reset alone leaves the other domain running. The apply and flush
 handshakes cross between rclk and pclk, and each side returns to idle on
@@ -556,6 +640,17 @@ Changes since the freeze:
        register stood 109 ps from the mean of the port registers against
        a limit of 33 ps, because it read registers clocked at the root of
        the tree
+   * - 35100ea
+     - The merger order and queue stall change. One round-robin order over
+       the four lanes decides every grant of the merger, and the spine takes
+       the older pair word first (``pcc_merge``). ``QUEUE_STALL`` is
+       ``BURST_GROWTH + 3``, one word higher, and ``QUEUE_WORDS`` follows
+       (``pcc_pkg``)
+     - The merger's tree of 2:1 arbiters gave a lane alone in its pair every
+       second word, not the round robin over four lanes that
+       Holzminden-PCC interface, section Egress, gives. Below 27 groups a flush, or an apply with two markers, that
+       completed two words into an empty queue reached ``QUEUE_STALL`` (then
+       2) and raised the stall with the block nearly empty
 
 Power and IR drop
 -----------------
