@@ -364,9 +364,16 @@ lane through its Liberty view. What it doesn't measure we check with our own
 scripts. ``make own-checks`` runs them on the final views of both levels
 (``final.v``, ``final.spef`` and ``final.def`` of each), and ``make signoff``
 runs them after the command. Each script prints one row per item and fails
-on a miss unless ``signoff/pending`` lists it under the key given below, in
-which case the item is open. A pending row under which nothing fails is
-stale and fails too. A script that can't read its input fails. ``make
+on a miss unless the row of ``signoff/pending`` under the key given below
+covers it, in which case the item is open. The row's reason starts with the
+figure that it allows and a semicolon: ``worst -2.4 ps at 5 endpoints:
+NAME, ...`` for slack, naming the failing endpoints as the script prints
+them (or giving their count where its input names only the worst),
+``worst 32.9%`` for utilization, ``worst 700.0 ps`` for a clock tree figure
+and ``worst N`` for a count of faults. The row covers a miss no worse than
+that figure and, for slack, on no endpoint that it doesn't name. A pending
+row under which nothing fails is stale and fails too, and a row that can't
+be read fails the script, as does input that it can't read. ``make
 signoff-cases`` runs every script on the cases in ``tests/cases/signoff``
 and expects each bad case to fail with its named row.
 

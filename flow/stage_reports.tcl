@@ -31,23 +31,41 @@ proc spread {values} {
     return [list $low $high $mean [expr {$high - $low}]]
 }
 
-# Worst slack and total negative slack of each capturing clock, setup (max)
-# or hold (min).
+# Worst slack, total negative slack and the endpoints with negative slack
+# (name -> slack) of each capturing clock, setup (max) or hold (min).
 proc clock_slacks {delay} {
     set result [dict create]
     foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
         set clock [get_name [get_property $path endpoint_clock]]
         set slack [get_property $path slack]
         if {![dict exists $result $clock] || $slack < [lindex [dict get $result $clock] 0]} {
-            dict set result $clock [list $slack 0.0]
+            dict set result $clock [list $slack 0.0 [dict create]]
         }
     }
     foreach path [find_timing_paths -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 -slack_max 0] {
         set clock [get_name [get_property $path endpoint_clock]]
-        lassign [dict get $result $clock] worst total
-        dict set result $clock [list $worst [expr {$total + [get_property $path slack]}]]
+        set slack [get_property $path slack]
+        lassign [dict get $result $clock] worst total failing
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {$slack < 0 && (![dict exists $failing $endpoint] || $slack < [dict get $failing $endpoint])} {
+            dict set failing $endpoint $slack
+        }
+        dict set result $clock [list $worst [expr {$total + $slack}] $failing]
     }
     return $result
+}
+
+# The count of a clock's failing endpoints (name -> slack), then the 20 worst
+# by name, which the routed-figures check holds to the pending rows.
+proc write_failing_endpoints {summary kind clock failing} {
+    puts $summary [format "%-28s %d" "${kind}_failing_endpoints.$clock" [dict size $failing]]
+    set entries {}
+    dict for {endpoint slack} $failing {
+        lappend entries [list $slack $endpoint]
+    }
+    foreach entry [lrange [lsort -real -index 0 $entries] 0 19] {
+        puts $summary [format "%-28s %.1f %s" "${kind}_failing_endpoint.$clock" {*}$entry]
+    }
 }
 
 # One line a figure, "name value", for the stage's summary file.
@@ -71,9 +89,10 @@ proc write_clock_summary {file_name clocks} {
     }
     foreach {kind delay} {setup max hold min} {
         dict for {clock figures} [clock_slacks $delay] {
-            lassign $figures worst total
+            lassign $figures worst total failing
             puts $summary [format "%-28s %.1f" "${kind}_wns_ps.$clock" $worst]
             puts $summary [format "%-28s %.1f" "${kind}_tns_ps.$clock" $total]
+            write_failing_endpoints $summary $kind $clock $failing
         }
     }
     close $summary

@@ -15,28 +15,24 @@ tools-present:
 # laid out around the lane's routed views
 ci-flow: abstract-lane final-top
 
-# routed slack, DRC and antenna counts of both levels, misses only where
-# signoff/pending lists them
+# routed slack, DRC and antenna counts of both levels, misses only where a
+# row of signoff/pending covers them
 check-route:
 	@status=0; \
 	for level in pcc_lane pcc; do \
 	  python3 scripts/check_route.py --level $$level --summary build/$$level/8_eco.summary || status=1; \
 	done; exit $$status
 
-# the same check on its own cases
+# the same check on its own cases: a miss fails, a stale row fails, a row
+# with a better figure or that leaves out a failing endpoint fails, a row
+# that covers the miss gives OPEN
 check-route-cases:
-	@if python3 scripts/check_route.py --level pcc_lane --summary tests/cases/route/summary_bad.txt --pending /dev/null; then \
-	  echo "check_route passed a negative slack and a DRC count"; exit 1; fi
-	@if python3 scripts/check_route.py --level pcc_lane --summary tests/cases/route/summary_bad.txt \
-	  --pending tests/cases/route/pending_stale.txt; then echo "check_route passed a stale row"; exit 1; fi
-	@python3 scripts/check_route.py --level pcc_lane --summary tests/cases/route/summary_bad.txt \
-	  --pending tests/cases/route/pending_open.txt > /dev/null || { echo "check_route failed listed misses"; exit 1; }
-	@echo "check_route cases: 3 of 3 as expected"
+	@python3 $(SIGNOFF_CASES)/run_cases.py tests/cases/route/cases.txt
 
 # constraints and layout of each level's final database, one session a mode:
 # names that match nothing, the timer's own checks, ports and endpoints
 # that nothing bounds, macros, supplies and unrouted nets; misses only where
-# signoff/pending lists them
+# a row of signoff/pending covers them
 FINAL_CHECKS_DIR ?= $(BUILD_ROOT)/checks_final
 final_report = $(FINAL_CHECKS_DIR)/$(1).$(2).txt
 
@@ -89,22 +85,19 @@ check-final-cases:
 	  { cat $(FINAL_CASES_DIR)/tiny.out; echo "tiny design: WRONG: loose/D has no bounded path from b"; exit 1; }
 	@echo "tiny design: as expected ($(words $(TINY_FAILS)) items fail, loose/D bounded)"
 
-# placed slack of every clock, misses only where signoff/pending lists them
+# placed slack of every clock, misses only where a row of signoff/pending
+# covers them
 check-place:
 	@status=0; \
 	for level in pcc_lane pcc; do \
 	  python3 scripts/check_place.py --level $$level --summary build/$$level/4_place.summary || status=1; \
 	done; exit $$status
 
-# the same check on its own cases: a miss fails, a stale row fails, a listed miss is open
+# the same check on its own cases: a miss fails, a stale row fails, a row
+# with a better figure or that leaves out a failing endpoint fails, a row
+# that covers the miss gives OPEN
 check-place-cases:
-	@if python3 scripts/check_place.py --level pcc --summary tests/cases/place/summary_bad.txt --pending /dev/null; then \
-	  echo "check_place passed a negative slack"; exit 1; fi
-	@if python3 scripts/check_place.py --level pcc --summary tests/cases/place/summary_bad.txt \
-	  --pending tests/cases/place/pending_stale.txt; then echo "check_place passed a stale row"; exit 1; fi
-	@python3 scripts/check_place.py --level pcc --summary tests/cases/place/summary_bad.txt \
-	  --pending tests/cases/place/pending_open.txt | grep -q "pclk .*OPEN" || { echo "check_place missed a listed miss"; exit 1; }
-	@echo "check_place cases: 3 of 3 as expected"
+	@python3 $(SIGNOFF_CASES)/run_cases.py tests/cases/place/cases.txt
 
 # Steps run in this order so that the longest, mutants, comes last; each
 # stops the run when it fails.

@@ -106,7 +106,7 @@ own-divider-phase:
 	$(MAKE) -C tests divider-phase OUT=$(abspath $(OWN_DIR))/divider_phase
 
 # Every check runs, whatever the others give, and the table at the end has
-# one row each. OPEN is a miss that signoff/pending lists.
+# one row each. OPEN is a miss that a row of signoff/pending covers.
 OWN_CHECKS := own-flat-timing own-clock-tree own-utilization own-slvt own-clock-slew own-divider-clocks own-divider-phase
 
 own-checks:

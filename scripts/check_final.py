@@ -2,17 +2,22 @@
 """Constraint and layout counts of a level's final database, with the misses that signoff/pending lists.
 
 Every count in the reports of flow/signoff/final_checks.tcl must be zero. A
-miss fails unless a pending row 'final-LEVEL-ITEM' lists it; a listed item
-that passes fails as stale, and a row that names no item fails. Items of
-one mode start with its name (func-unbounded-endpoints), layout items
-don't (unrouted-nets). A missing report or section, a report cut short, a
-line that can't be read or endpoint sections that disagree with the timer's
-list stop the check with exit code 2.
+miss fails unless the pending row 'final-LEVEL-ITEM' covers it, its count
+no more than the row's figure ('worst N; cause'); a row whose item passes
+fails as stale, and a row that names no item fails. Items of one mode start
+with its name (func-unbounded-endpoints), layout items don't
+(unrouted-nets). A missing report or section, a report cut short, a line
+that can't be read, endpoint sections that disagree with the timer's list
+or a pending row that can't be read stop the check with exit code 2.
 """
 import argparse
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pending  # noqa: E402
 
 HEADER = ("level", "mode", "database", "constraints", "macros", "supply_pins", "signal_nets")
 SECTIONS = ("sdc_messages", "timer_checks", "unbounded_inputs", "unbounded_outputs",
@@ -153,26 +158,6 @@ def endpoint_offenders(path, listed, unbounded, bounded):
     return offenders, excused
 
 
-def read_pending(path, prefix):
-    rows = {}
-    try:
-        handle = open(path)
-    except FileNotFoundError:
-        return rows
-    with handle:
-        for number, line in enumerate(handle, 1):
-            line = line.strip()
-            if not line or line.startswith("#"):
-                continue
-            key, *rest = line.split(None, 1)
-            if not key.startswith(prefix):
-                continue
-            if not rest or not rest[0].strip():
-                raise ValueError(f"{path}:{number}: {key} has no reason")
-            rows[key] = rest[0].strip()
-    return rows
-
-
 def collect(args):
     """Offenders of every item of the level, and notes on what was read."""
     items = {}
@@ -235,7 +220,7 @@ def main():
     try:
         items, notes = collect(args)
         prefix = f"final-{args.level}-"
-        rows = read_pending(args.pending, prefix)
+        rows = {row.key: row for row in pending.read_rows(args.pending, prefix)}
     except (OSError, ValueError) as error:
         print(f"check_final: {error}")
         return 2
@@ -246,22 +231,27 @@ def main():
         print(f"  {note}")
     for item, (count, offenders) in items.items():
         key = prefix + item
-        if count and key in rows:
-            status = "OPEN"
+        row = rows.get(key)
+        note = None
+        if count and row:
+            why = pending.judge(row, pending.count(count))
+            status = "FAIL" if why else "OPEN"
+            note = f"pending row {key} does not cover it: {why}" if why else None
         elif count:
             status = "FAIL"
-            failed += 1
-        elif key in rows:
+        elif row:
             status = "FAIL"
-            failed += 1
             print(f"  stale pending row {key}")
         else:
             status = "PASS"
+        failed += status == "FAIL"
         print(f"  {item:<30} {count:6d}  {status}")
         for offender in offenders[:SHOWN]:
             print(f"      {offender}")
         if count > SHOWN:
             print(f"      and {count - SHOWN} more")
+        if note:
+            print(f"      {note}")
     for key in rows:
         if key[len(prefix):] not in items:
             print(f"  pending row {key} names no item")

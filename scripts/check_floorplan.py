@@ -3,12 +3,14 @@
 
 Prints one row per item and exits 1 if any item fails, 2 if the check cannot
 run. An item that cannot be judged yet (scan chains before stitching) is
-printed as OPEN. A row of the pending file whose key is
-floorplan-LEVEL-ITEM (the item's name in lower case, words joined by
-hyphens, for example floorplan-pcc-utilization) turns that item's miss into
-OPEN with the row's reason. A row whose item passes is stale and fails, as
-does a row that names no item. Keys with a colon belong to sign-off and are
-left alone.
+printed as OPEN. The pending row floorplan-LEVEL-ITEM (the item's name in
+lower case, words joined by hyphens, for example floorplan-pcc-utilization)
+turns that item's miss into OPEN if the row's figure covers it: a
+utilization no farther outside its band than the row's percent, a channel
+no wider than the row's um, the flow's settings no higher than the row's
+layer number, and for the other items no more faults than the row counts.
+A row whose item passes is stale and fails, as does a row that names no
+item; a row that can't be read stops the check.
 """
 
 import argparse
@@ -18,6 +20,7 @@ import sys
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 import layout_files  # noqa: E402
+import pending  # noqa: E402
 
 # The specification's starting utilization, top signal layer and channel
 # limit. A placed layout carries repair buffers and resized cells on top of
@@ -42,40 +45,43 @@ class Report:
     def __init__(self):
         self.rows = []
 
-    def add(self, item, status, detail):
-        self.rows.append((item, status, detail))
+    def add(self, item, status, detail, measure=None):
+        self.rows.append([item, status, detail, measure])
 
     def apply_pending(self, level, rows):
-        """Turns listed misses into OPEN; stale rows and rows naming no item fail."""
+        """Turns the misses that a row covers into OPEN; a row that doesn't
+        cover its miss says why, and stale rows and rows naming no item fail."""
         self.pending = {}
-        items = {item_key(level, item): index for index, (item, _, _) in enumerate(self.rows)}
+        items = {item_key(level, row[0]): row for row in self.rows}
         unknown = []
-        for key, reason in rows:
-            if not key.startswith(f"floorplan-{level}-"):
+        for row in rows:
+            if row.key not in items:
+                unknown.append(row.key)
                 continue
-            if key not in items:
-                unknown.append(key)
-                continue
-            index = items[key]
-            item, status, detail = self.rows[index]
-            if status == "FAIL":
-                self.rows[index] = (item, "OPEN", detail)
-                self.pending[item] = f"{key}: {reason}"
-            elif status == "PASS":
-                self.rows[index] = (item, "FAIL", f"{detail}; stale pending row {key}")
+            entry = items[row.key]
+            if entry[1] == "FAIL":
+                why = pending.judge(row, entry[3])
+                if why:
+                    entry[2] += f"; pending row {row.key} does not cover it: {why}"
+                else:
+                    entry[1] = "OPEN"
+                    self.pending[entry[0]] = f"{row.key}: {row.reason}"
+            elif entry[1] == "PASS":
+                entry[1] = "FAIL"
+                entry[2] += f"; stale pending row {row.key}"
         if unknown:
             self.add("pending rows", "FAIL", f"{len(unknown)} rows name no item, first {unknown[0]}")
 
     def show(self, title):
         print(title)
         width = max(len(r[0]) for r in self.rows)
-        for item, status, detail in self.rows:
+        for item, status, detail, _ in self.rows:
             print(f"  {item:<{width}}  {status:<5}  {detail}")
         failed = [r for r in self.rows if r[1] == "FAIL"]
         opened = [r for r in self.rows if r[1] == "OPEN"]
         summary = f"{len(self.rows) - len(failed) - len(opened)} pass, {len(failed)} fail, {len(opened)} open"
         print(f"  {summary}")
-        for item, _, detail in opened:
+        for item, _, detail, _ in opened:
             if item in getattr(self, "pending", {}):
                 print(f"  pending: {self.pending[item]}")
             else:
@@ -85,28 +91,6 @@ class Report:
 
 def item_key(level, item):
     return f"floorplan-{level}-" + "-".join(re.findall(r"[a-z0-9]+", item.lower()))
-
-
-def read_pending(path):
-    """Rows of the pending file as (key, reason); a row without a reason cannot be read."""
-    rows = []
-    try:
-        handle = open(path)
-    except FileNotFoundError:
-        return rows
-    with handle:
-        for number, line in enumerate(handle, 1):
-            line = line.strip()
-            if not line or line.startswith("#"):
-                continue
-            key, *rest = line.split(None, 1)
-            reason = rest[0] if rest else ""
-            if ":" in key:
-                continue
-            if not reason.strip():
-                raise ValueError(f"{path}:{number}: {key} has no reason")
-            rows.append((key, reason.strip()))
-    return rows
 
 
 def layer_number(name):
@@ -209,7 +193,8 @@ def check(args):
     target = spec["utilization"]
     low, high = target - BELOW, target + ABOVE
     report.add("utilization", "PASS" if low <= utilization <= high else "FAIL",
-               f"{utilization:.1f}% ({basis}), allowed {low:.0f} to {high:.0f}%")
+               f"{utilization:.1f}% ({basis}), allowed {low:.0f} to {high:.0f}%",
+               pending.Measure(utilization, "%", higher_is_worse=utilization > high))
 
     # keep-outs
     margin = round(KEEPOUT * dbu)
@@ -227,7 +212,7 @@ def check(args):
         detail = f"{len(in_halo)} cells within {KEEPOUT} um of a macro, {len(in_channel)} in plain channels"
         if bad:
             detail += f", first {(in_halo + in_channel)[0]}"
-        report.add("keep-outs", "FAIL" if bad else "PASS", detail)
+        report.add("keep-outs", "FAIL" if bad else "PASS", detail, pending.count(bad))
     else:
         report.add("keep-outs", "PASS", "no macros in this level")
 
@@ -258,7 +243,8 @@ def check(args):
     unknown = sorted(set(planned) - set(design.pins))
     wrong += [f"{name} is no port" for name in unknown]
     report.add("pin sides", "FAIL" if wrong else "PASS",
-               f"{len(design.pins)} ports" + (f", {len(wrong)} wrong, first: {wrong[0]}" if wrong else " on their planned edges and layers"))
+               f"{len(design.pins)} ports" + (f", {len(wrong)} wrong, first: {wrong[0]}" if wrong else " on their planned edges and layers"),
+               pending.count(len(wrong)))
 
     # probe pins straight above the lane pins, in column order
     if spec["lanes"]:
@@ -295,7 +281,8 @@ def check(args):
                 checked += 1
         report.add("probe pins over lanes", "FAIL" if off or not checked else "PASS",
                    f"{checked} pins within {PROBE_OFFSET} um of their lane pin, {buffered} through a buffer"
-                   + (f", {len(off)} wrong, first: {off[0]}" if off else ""))
+                   + (f", {len(off)} wrong, first: {off[0]}" if off else ""),
+                   pending.count(len(off)) if checked else None)
 
     # macro orientation and arrangement
     if spec["lanes"]:
@@ -325,14 +312,15 @@ def check(args):
             faults.append(f"{len(srams) - placed_srams} SRAMs not fixed")
         report.add("macro orientation", "FAIL" if faults else "PASS",
                    f"{len(lanes)} lanes in R0, {len(srams)} SRAMs in facing pairs" if not faults
-                   else f"{len(faults)} faults, first: {faults[0]}")
+                   else f"{len(faults)} faults, first: {faults[0]}", pending.count(len(faults)))
 
         widths = [(label, (hi - lo) / dbu) for label, lo, hi in channels]
         too_wide = [f"{label} {width:.2f} um" for label, width in widths if width > spec["channel_max"]]
         spine = (lanes[2][1][0] - lanes[1][1][2]) / dbu
         report.add("channel widths", "FAIL" if too_wide else "PASS",
                    ", ".join(f"{label} {width:.2f} um" for label, width in widths)
-                   + f" (at most {spec['channel_max']:.0f}); spine {spine:.2f} um")
+                   + f" (at most {spec['channel_max']:.0f}); spine {spine:.2f} um",
+                   pending.Measure(max(width for _, width in widths), "um"))
 
     # routing layers in the flow's settings
     limit = spec["top_layer"]
@@ -349,7 +337,8 @@ def check(args):
         above = [s for s in settings if s[2] > limit]
         report.add("routing layers (flow)", "FAIL" if above else "PASS",
                    f"highest M{max(s[2] for s in settings)} in {len(settings)} settings, at most M{limit}"
-                   + (f", {above[0][0]} sets {above[0][1]} up to M{above[0][2]}" if above else ""))
+                   + (f", {above[0][0]} sets {above[0][1]} up to M{above[0][2]}" if above else ""),
+                   pending.count(max(s[2] for s in settings)))
 
     # routing layers in the layout
     high_pins = [n for n, p in design.pins.items() if (layer_number(p.layer) or 0) > limit]
@@ -359,12 +348,13 @@ def check(args):
     detail = f"{len(high_pins)} pins and {len(high_wires)} of {wired} routed nets above M{limit}"
     if not wired:
         detail += " (not routed yet, pins only)"
-    report.add("routing layers (layout)", "FAIL" if high_pins or high_wires else "PASS", detail)
+    report.add("routing layers (layout)", "FAIL" if high_pins or high_wires else "PASS", detail,
+               pending.count(len(high_pins) + len(high_wires)))
 
     # scan chains
     check_scan(args, design, macros, lanes, report)
 
-    report.apply_pending(args.level, read_pending(args.pending))
+    report.apply_pending(args.level, pending.read_rows(args.pending, f"floorplan-{args.level}-"))
     return report.show(f"{args.level}: {args.def_file}")
 
 
@@ -531,13 +521,16 @@ def check_scan(args, design, macros, lanes, report):
     report.add("scan chains", "FAIL" if faults or own_chains != own else "PASS",
                f"{len(chains)} of {own + through} chains complete, {own_chains} own (expected {own}), "
                f"{len(on_chain)} flops, {len(dividers)} dividers off the chains"
-               + (f"; {faults[0]}" if faults else ""))
+               + (f"; {len(faults)} faults, first: {faults[0]}" if faults else ""),
+               pending.count(len(faults) + abs(own_chains - own)))
 
     pattern = re.compile(args.sync_pattern)
     bad_ends = [f"chain {index} ends on {members[-1]}" for index, members in chains
                 if members and members[-1] not in lane_names and pattern.search(members[-1])]
     report.add("chain ends", "FAIL" if bad_ends else "PASS",
-               bad_ends[0] if bad_ends else f"no chain ends on a synchronizer's first stage ({args.sync_pattern})")
+               f"{len(bad_ends)} chains, first: {bad_ends[0]}" if bad_ends
+               else f"no chain ends on a synchronizer's first stage ({args.sync_pattern})",
+               pending.count(len(bad_ends)))
 
 
 def main():

@@ -1,11 +1,10 @@
 """Rows, pending rows and the verdict of the own sign-off checks."""
 
-import fnmatch
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import read_pending  # noqa: E402
+import pending  # noqa: E402
 
 
 class Report:
@@ -16,37 +15,45 @@ class Report:
         self.notes = []
         self.used = []
 
-    def add(self, item, status, detail, key=None):
-        """A row; a FAIL with a key can be turned OPEN by a pending row."""
-        self.rows.append([item, status, detail, key])
+    def add(self, item, status, detail, key=None, measure=None):
+        """A row; a FAIL with a key can be turned OPEN by the pending row of
+        that key if the row covers its measure (see pending.py)."""
+        self.rows.append([item, status, detail, key, measure])
 
     def note(self, text):
         self.notes.append(text)
 
-    # A miss whose key matches a pending row (* and ? as in file names) is
-    # OPEN. A row of this check that matches no miss is stale and fails, so
+    # The failing items under a row's key are OPEN if the row covers their
+    # measures, and stay FAIL with the reason if not. A row of this check
+    # whose key names no item, or whose items pass, is stale and fails, so
     # the list shrinks as misses are mended.
     def apply_pending(self, path):
-        rows = [(key, reason) for key, reason in read_pending(path) if key.startswith(self.prefix)]
-        for key, reason in rows:
-            matched = False
-            for row in self.rows:
-                if row[3] is not None and fnmatch.fnmatchcase(row[3], key):
-                    matched = True
-                    if row[1] == "FAIL":
-                        row[1] = "OPEN"
-                        self.used.append(f"{row[3]} by {key}: {reason}")
-            if not any(fnmatch.fnmatchcase(r[3] or "", key) and r[1] == "OPEN" for r in self.rows):
-                detail = "matches no item" if not matched else "its items pass"
-                self.add(f"pending row {key}", "FAIL", f"stale: {detail}")
+        for row in pending.read_rows(path, self.prefix):
+            items = [r for r in self.rows if r[3] == row.key]
+            failing = [r for r in items if r[1] == "FAIL"]
+            if not failing:
+                detail = "its items pass" if items else "matches no item"
+                self.add(f"pending row {row.key}", "FAIL", f"stale: {detail}")
+                continue
+            why = pending.judge_all(row, [r[4] for r in failing])
+            for item in failing:
+                if why:
+                    item[2] += f"; pending row {row.key} does not cover it: {why}"
+                else:
+                    item[1] = "OPEN"
+            if not why:
+                self.used.append(f"{row.key}: {row.reason}")
 
     def show(self, title):
         print(f"{self.name}: {title}")
         for text in self.notes:
             print(f"  note: {text}")
         width = max([len(r[0]) for r in self.rows] + [4])
-        for item, status, detail, _ in self.rows:
+        for item, status, detail, _, measure in self.rows:
             print(f"  {item:<{width}}  {status:<5}  {detail}")
+            if status != "PASS" and measure is not None and measure.failing:
+                shown = "" if len(measure.names) >= measure.failing else f" ({len(measure.names)} named)"
+                print(f"      failing endpoints{shown}: {', '.join(measure.names)}")
         counts = {status: sum(1 for r in self.rows if r[1] == status) for status in ("PASS", "FAIL", "OPEN", "INFO")}
         print(f"  {counts['PASS']} pass, {counts['FAIL']} fail, {counts['OPEN']} open, {counts['INFO']} reported only")
         for text in self.used:

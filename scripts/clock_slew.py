@@ -7,6 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pending  # noqa: E402
 from clock_report import Report, cannot_run  # noqa: E402
 
 NAME = "clock-path slew"
@@ -54,7 +55,8 @@ def read_sdc(path, root, read, outside, limits):
 # The specification has us measure the slew at every pin of the clock trees,
 # at each corner and mode on the final layout, wherever our SDC limits slew on
 # clock paths (-clock_path, or a limit on clocks). No SDC does today, so a
-# limit fails until that measurement is written.
+# limit fails until that measurement is written; the pending row
+# slew-clock-path covers no more limits than its count.
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("sdc", nargs="+", help="SDC files of every level and mode")
@@ -74,9 +76,9 @@ def main():
         for path in sorted(set(outside)):
             report.add(path, "INFO", "sourced, outside the project, not scanned")
         if limits:
-            for limit in limits:
-                report.add("clock-path limit", "FAIL", f"{limit}; no measurement of clock-path slew is written",
-                           key="slew-clock-path")
+            report.add("clock-path limit", "FAIL", f"{len(limits)} limits, first {limits[0]}; "
+                       "no measurement of clock-path slew is written", key="slew-clock-path",
+                       measure=pending.count(len(limits)))
         else:
             report.add("clock-path limit", "PASS",
                        f"none of the {len(read)} files limits slew on clock paths, so there is nothing to measure")

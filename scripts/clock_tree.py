@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Insertion delay and skew of the clock trees through both levels."""
+"""Insertion delay and skew of the clock trees through both levels.
+
+A figure over its limit fails unless the pending row tree-ITEM covers it,
+the figure in ps no worse than the row's (for a FIFO write, the ps by which
+the write clock leaves its window).
+"""
 
 import argparse
 import os
@@ -7,6 +12,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pending  # noqa: E402
 from clock_report import Report, cannot_run, view_notes  # noqa: E402
 
 NAME = "clock trees"
@@ -61,9 +67,12 @@ def spread(entries):
     return high[1] - low[1], low, high
 
 
-def judge(report, label, judged, item, value, limit_ok, detail, key):
+def judge(report, label, judged, item, value, limit_ok, detail, key, figure=None):
+    """figure: the ps that a pending row states, the value where not given."""
     if judged:
-        report.add(f"{label} {item}", "PASS" if limit_ok(value) else "FAIL", detail, key=f"tree-{key}")
+        measure = pending.Measure(value if figure is None else figure, "ps")
+        report.add(f"{label} {item}", "PASS" if limit_ok(value) else "FAIL", detail, key=f"tree-{key}",
+                   measure=measure)
     else:
         report.add(f"{label} {item}", "INFO", detail)
 
@@ -137,10 +146,12 @@ def check_session(report, label, path, judged):
         early = min(writes)
         late = max(writes)
         low, high = FIFO_WRITE
+        outside = max(low - early[0], late[0] - high, 0.0)
         detail = (f"write clock {early[0]:.1f} to {late[0]:.1f} ps before the launch over {len(writes)} pairs, "
-                  f"allowed {low:.0f} to {high:.0f}; least at {early[1]} -> {early[2]}")
+                  f"allowed {low:.0f} to {high:.0f}" + (f", {outside:.1f} ps outside" if outside else "")
+                  + f"; least at {early[1]} -> {early[2]}")
         judge(report, label, judged, f"fifo write {lane}", (early[0], late[0]),
-              lambda v: low <= v[0] and v[1] <= high, detail, f"fifo-write-{lane}")
+              lambda v: low <= v[0] and v[1] <= high, detail, f"fifo-write-{lane}", figure=outside)
 
 
 def main():

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Generated clocks of every divider flop that the netlists hold, in every SDC."""
+"""Generated clocks of every divider flop that the netlists hold, in every SDC.
+
+A fault fails unless the pending row divider-... of its item covers it: the
+faults under the key, counted, no more than the row's figure.
+"""
 
 import argparse
 import gzip
@@ -8,6 +12,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pending  # noqa: E402
 from clock_report import Report, cannot_run  # noqa: E402
 
 NAME = "divider clocks"
@@ -336,7 +341,7 @@ def check(args, report):
             matches = [flop for flop in dividers if re.search(pattern, flop)]
             report.add(f"{level} divider {clock}", "PASS" if len(matches) == 1 else "FAIL",
                        f"{len(matches)} divider flops match {pattern}, expected 1",
-                       key=f"divider-{level}-{clock}")
+                       key=f"divider-{level}-{clock}", measure=pending.count(abs(len(matches) - 1)))
 
     for entry in args.sdc:
         level, mode, path = entry.split(":", 2)
@@ -350,7 +355,7 @@ def check(args, report):
         for clock in generated:
             if clock["kind"] != "get_pins":
                 report.add(f"{label} {clock['name']}", "FAIL", f"defined on {clock['kind']}, not on a divider's pin",
-                           key=f"divider-{level}-{mode}-{clock['name']}")
+                           key=f"divider-{level}-{mode}-{clock['name']}", measure=pending.count(1))
                 continue
             for target in clock["targets"]:
                 on_pin.setdefault(target, []).append(clock)
@@ -363,16 +368,18 @@ def check(args, report):
             found = on_pin.get(target, [])
             matched.add(target)
             if planned_clock is None:
-                report.add(item, "FAIL", f"a divider that the plan does not list (output {pin})", key=key)
+                report.add(item, "FAIL", f"a divider that the plan does not list (output {pin})", key=key,
+                           measure=pending.count(1))
                 continue
             if not master_on:
                 status = "PASS" if not found else "FAIL"
                 report.add(item, status, f"{MASTER} is stopped in this mode; "
-                           + ("no generated clock" if not found else f"extra clock {found[0]['name']}"), key=key)
+                           + ("no generated clock" if not found else f"extra clock {found[0]['name']}"), key=key,
+                           measure=pending.count(len(found)))
                 continue
             if len(found) != 1:
                 report.add(item, "FAIL", f"{len(found)} generated clocks on {pin}, expected one ({planned_clock})",
-                           key=key)
+                           key=key, measure=pending.count(abs(len(found) - 1)))
                 continue
             clock = found[0]
             options = clock["options"]
@@ -391,13 +398,13 @@ def check(args, report):
                 faults.append(f"division {found_division or 'not plain'}, expected {division}")
             detail = (f"{clock['name']} on {pin}, source {MASTER}, divided by {found_division}"
                       if not faults else f"{clock['name']}: " + "; ".join(faults))
-            report.add(item, "FAIL" if faults else "PASS", detail, key=key)
+            report.add(item, "FAIL" if faults else "PASS", detail, key=key, measure=pending.count(len(faults)))
 
         for target, found in sorted(on_pin.items()):
             if target not in matched:
                 for clock in found:
                     report.add(f"{label} {clock['name']}", "FAIL", f"on {target}, which is no divider's clock output",
-                               key=f"divider-{level}-{mode}-{clock['name']}")
+                               key=f"divider-{level}-{mode}-{clock['name']}", measure=pending.count(1))
 
 
 def main():

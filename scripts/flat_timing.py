@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
-"""Setup and hold of the flat timing sessions, by mode, corner and clock."""
+"""Setup and hold of the flat timing sessions, by mode, corner and clock.
+
+A class with negative slack fails unless the pending row
+flat-MODE-CORNER-KIND-CLOCK covers it: its worst slack no worse than the
+row's, and every failing endpoint one that the row names. The failing
+endpoints are named from the session's worst paths (20 a path group); where
+those name fewer than the summary counts, the row gives their count instead,
+and no more may fail.
+"""
 
 import argparse
 import os
@@ -7,6 +15,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pending  # noqa: E402
 from clock_report import Report, cannot_run, view_notes  # noqa: E402
 
 NAME = "flat timing"
@@ -113,9 +122,14 @@ def check(args, report):
             for (side, clock), (slack, total, failing) in sorted(session["slack"].items()):
                 if side != kind:
                     continue
+                # endpoints of the worst paths with negative slack, as printed
+                names = [p[4] for p in worst if p[0] == kind and p[1] == clock and p[2] < 0]
+                if len(set(names)) > failing:
+                    raise ValueError(f"{prefix}.worst: more failing {kind} endpoints of {clock} "
+                                     f"than the summary's {failing}")
                 detail = f"WNS {slack:.1f} ps, TNS {total:.1f} ps, {failing} endpoints failing"
                 report.add(f"{label} {kind} {clock}", "PASS" if slack >= 0 else "FAIL", detail,
-                           key=f"flat-{mode}-{corner}-{kind}-{clock}")
+                           key=f"flat-{mode}-{corner}-{kind}-{clock}", measure=pending.slack(slack, failing, names))
         worst_paths += [(label, path) for path in worst]
     return worst_paths
 

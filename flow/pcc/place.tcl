@@ -132,12 +132,22 @@ foreach clock [all_clocks] {
     continue
   }
   set tns 0.0
+  set failing {}
   foreach path [find_timing_paths -path_group $name -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
     set tns [expr {$tns + [get_property $path slack]}]
+    if {[get_property $path slack] < 0} {
+      lappend failing [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
   }
   set slack [get_property $worst slack]
   puts $report [format "%-24s %.1f" worst_slack_ps.$name $slack]
   puts $report [format "%-24s %.1f" tns_ps.$name $tns]
+  # the failing endpoints, for the placement check's pending rows: their
+  # count, then the 20 worst by name
+  puts $report [format "%-24s %d" failing_endpoints.$name [llength $failing]]
+  foreach entry [lrange [lsort -real -index 0 $failing] 0 19] {
+    puts $report [format "%-24s %.1f %s" failing_endpoint.$name {*}$entry]
+  }
   if {$worst_all eq "" || $slack < $worst_all} {
     set worst_all $slack
   }

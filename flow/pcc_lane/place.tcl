@@ -75,6 +75,33 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_sla
 dict for {clock slack} $clock_slack {
     puts $summary [format "%-26s %.1f" "worst_slack_ps.$clock" $slack]
 }
+# Each clock's failing endpoints, for the placement check's pending rows:
+# their count, then the 20 worst by name.
+set failing [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set clock [get_property $path endpoint_clock]
+    set slack [get_property $path slack]
+    if {$clock eq "" || $slack >= 0} {
+        continue
+    }
+    set clock [get_name $clock]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![dict exists $failing $clock $endpoint] || $slack < [dict get $failing $clock $endpoint]} {
+        dict set failing $clock $endpoint $slack
+    }
+}
+dict for {clock slack} $clock_slack {
+    set entries {}
+    if {[dict exists $failing $clock]} {
+        dict for {endpoint value} [dict get $failing $clock] {
+            lappend entries [list $value $endpoint]
+        }
+    }
+    puts $summary [format "%-26s %d" "failing_endpoints.$clock" [llength $entries]]
+    foreach entry [lrange [lsort -real -index 0 $entries] 0 19] {
+        puts $summary [format "%-26s %.1f %s" "failing_endpoint.$clock" {*}$entry]
+    }
+}
 puts $summary [format "%-26s %.1f" worst_slack_ps [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $summary [format "%-26s %.1f" tns_ps [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 puts $summary [format "%-26s %.1f" worst_hold_ps [expr {1e12 * [sta::worst_slack_cmd min]}]]
