@@ -1,9 +1,282 @@
-Surviving mutants of the lane
-=============================
+Surviving mutants
+=================
 
-The lane's whole sign-off run left four mutants alive in the top's bench:
-numbers 12, 18 and 20 of the draw over all modules and number 107 of the
-draw in control logic. Two of them now fail a bench run. The other two
+The latest draw of the top's mutants check, made by ``make mutants``
+(``signoff run signoff/pcc.toml --only mutants``) on the RTL of 156dd75,
+which holds the merger order change of 35100ea, caught 27 of 30 mutants
+over all modules and 19 of 20 in control logic. It left four alive, numbers
+8, 19 and 23 of the draw over all modules and number 108 of the draw in
+control logic. They are settled as follows:
+
+* 8, lane 0's pclk2 divider never held, changes only timing that
+  Holzminden-PCC interface leaves to the block, and is argued in Lane
+  divider hold. The own divider phase check fails it.
+* 19, bit 9 of the step counter's high half stuck at 0, shows only after
+  2^25 samples, far beyond any bench run, and is argued in Step counter
+  bit 9. The own counter limits check fails it.
+* 23, a probe bit stuck at 1 in lane 3's crossbar, now fails the ring run
+  (Crossbar pick of lane 3).
+* 108, the first ``egress_phase`` pulse after a pclk-family reset left out,
+  now fails every run through the bench's egress monitor (First egress
+  phase after a reset).
+
+The survivors of the lane's earlier whole sign-off run, 12, 18, 20 and 107,
+are settled in Lane sign-off draw.
+
+Top draw on 156dd75
+-------------------
+
+Runs: as for the lane's draw, each mutant was written by hand into a copy
+of the one RTL file it touches, under ``build/h27``. The two lane mutants
+are switched on by instance path in the lane that the draw names, lane 0
+for 8 and lane 3 for 23, and 19 and 108 sit in top modules of one
+instance. The bench was built by the simulator with the call that the
+``bench-starts`` target uses, with the copy in place of the RTL file and
+every register of ``pcc`` starting at one, as in the sign-off's mutant
+runs. The bench of 156dd75 is the one the draw ran, and the new bench is
+that of the working tree with the changes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Run
+     - Bench of 156dd75, mutant
+     - New bench, real RTL
+     - New bench, mutant
+   * - 8
+     - ``divider_run`` of lane 0's ``u_clk`` stuck at 1
+       (``pcc_lane_clk.sv``, line 63)
+     - none
+     - BENCH PASS, all 12 runs
+     - BENCH PASS, all 12 runs
+     - BENCH PASS, all 12 runs
+   * - 19
+     - bit 9 of ``step_high`` cleared on every accepted sample
+       (``pcc_stamp.sv``, line 41)
+     - none
+     - BENCH PASS, all 12 runs
+     - BENCH PASS, all 12 runs
+     - BENCH PASS, all 12 runs
+   * - 23
+     - bit 1 of group 5 stuck at 1 where it enters slot 4's low pick in
+       lane 3's ``u_xbar`` (``pcc_xbar.sv``, line 54)
+     - ``+test=ring``
+     - BENCH PASS
+     - BENCH PASS
+     - BENCH FAIL: epoch 2 lane 3: word 0 differs from byte 0
+   * - 108
+     - ``!phase_run`` stuck at 0 in ``egress_phase`` (``pcc_clk.sv``,
+       line 70)
+     - all 12
+     - BENCH PASS
+     - BENCH PASS, all 12 runs
+     - BENCH FAIL: cycle 112: egress_phase is 0 ahead of the first pclk4
+       edge after prst_n rose
+
+The mutant runs on the bench of 156dd75 are the sign-off's own. The same
+copies run by hand on that bench also passed the resets run (108) and the
+ring run (23). No run was added, so the run lists in ``design.json`` and
+``designs/pcc_lane.json`` are unchanged.
+
+Lane divider hold (8)
+~~~~~~~~~~~~~~~~~~~~~
+
+The lane's ``divider_run`` takes ``!divider_hold``, which is 0 for four pclk
+cycles as the lane's ``prst_n`` rises. Counting pclk edges from the first
+that samples ``prst_n`` high at the top's pin (edge 1), the lane's
+``prst_n`` (a tap of the top's reset pipeline) rises after edge 4,
+``divider_run`` is 0 after edges 5 to 8, ``divided_clock_n`` is loaded with
+1 on edges 6 to 9, and lane 0's pclk2 first rises on edge 10, with the top's
+pclk2 and pclk4. The mutant's ``divider_run`` is 1 on every edge, so lane
+0's divider toggles on every pclk edge from power-up and is never held.
+After edge 9 it holds 1, as the RTL's does, or 0, by the parity of the
+number of edges since it started. In the first case the lane runs as in the
+RTL until the next reset. In the second its pclk2 rises on the odd edges,
+one pclk cycle away from every other pclk2 in the block, until a later reset
+happens to bring it back.
+
+Out of phase, lane 0 still makes the same records. The window's hand-off
+merges the last two pclk slots at every pclk2 edge whatever the phase, so
+the stream is the same byte for byte. The crossing to the top holds too.
+``fifo_valid`` is registered on the lane's pclk2 and lasts one pclk2 cycle,
+so the top's pclk2 writes each word exactly once, and ``fifo_ready`` reaches
+the lane one pclk cycle after the top sets it instead of two, well inside
+its room for two words. The stall's fill, taken on the top's pclk2 from the
+queue count, ``fifo_valid`` and the write pointer, still counts every word
+once. What changes is when lane 0's words enter its queue and its FIFO, and
+with that when the stall rises and when the words reach the egress.
+
+In the runs by hand, where every register starts at one as in the
+sign-off's mutant runs, lane 0 left the first reset out of phase in all
+twelve runs. Counting that first one, it was out of phase after 2 of the
+resets run's 4 releases and 13 of the reset_sweep run's 25. Every run
+passed, with each word of lane 0 as the model has it. The stall run shows
+the difference at the ports, in the trials where the completing sample's
+edge 5 is a pclk2 edge of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Edge 5 of the completing sample
+     - Stall high from cycle, RTL
+     - Stall high from cycle, mutant
+   * - 0, 2
+     - off pclk2
+     - 17
+     - 17
+   * - 1, 3
+     - on pclk2
+     - 18
+     - 16
+
+``FIGURE stall_latency_pclk`` therefore reads -1 against the RTL's 1, well
+within the limit of 4. The interface bounds the stall only from above,
+within 4 pclk cycles of the FIFO write that crosses the threshold, and that
+write moves with the lane. It gives no latency from the probe pins to the
+stall or to the egress, and leaves the order across lanes free beyond the
+round-robin rule. The phase itself is stated in Holzminden-PCC interface,
+section Clocks, but it can be seen only inside the block, where the bench
+may not reach. A bench check that failed the mutant would have to hold the
+stall to the simulation's own cycle after a sample, which Holzminden-PCC
+plan, section Lane pipeline, explains as partly an effect of divided clocks
+that rise a delta after pclk. The bench has no such check.
+
+The fault is real in silicon all the same. The top times the lane-to-top
+pclk2 paths with a multicycle of 2, which holds only in phase
+(Holzminden-PCC plan, section Clocks and dividers). The divider phase check
+among the own tests compares every divider with the top's in each cycle
+after each release and fails the mutant. Its case ``divider-phase-bad-free``
+forces this very change. With the copy in place of the RTL file it
+reported, from seeds 1 and 2::
+
+    ERROR: tests/divider_phase_tb.sv:65: lane 0 pclk2 is 1 where the top's is 0, 7 cycles after prst_n rose
+    DIVIDER PHASE FAIL: 735 errors
+    DIVIDER PHASE FAIL: 991 errors
+
+Step counter bit 9 (19)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The step counter is split in halves, and ``step_high`` counts the carries
+out of ``step_low``. The mutant clears bit 9 of ``step_high``, bit 25 of the
+step number, on every accepted sample. After reset that bit is 0 until the
+step number reaches 2^25, so below that the mutant's step numbers equal the
+RTL's. The sample numbered 2^25 is the first that differs. Its carry takes
+``step_high`` from 0x01FF to 0x0200, the mutant clears it, and the sample is
+numbered 0. From then on the mutant's step number is the RTL's modulo 2^25,
+which shows in the tag of every data record.
+
+So the mutant can be seen at the egress within the interface, but only
+after 33,554,432 accepted samples. At one sample per pclk cycle that is
+22.4 ms of traffic, against 55 us for the longest bench run (flush, whose
+idle spell takes the step number just past 2^16). At the sign-off's pace of
+about 10 us of simulated time per second, one such run would take more than
+half an hour, where the sign-off allows 40 s for all twelve. No register
+sets the step number and the bench may not deposit one, so no bench run can
+reach the mutant. The sign-off's bars allow for such survivors of long
+counters.
+
+The counter limits check among the own tests deposits the step counter at
+0xFFFE_FFFC and at 0xFFFF_FFFC ahead of a few dense windows and reads every
+tag at the egress. With the copy in place of ``pcc_stamp.sv`` it failed
+from the second tag after the first deposit on, and with the RTL it
+passed::
+
+    ERROR: tests/counter_limits_tb.sv:68: byte 98: data record tag fdfefffe, expected fffefffe
+    COUNTER LIMITS FAIL: 6 errors
+
+Crossbar pick of lane 3 (23)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for mutant 18, the mutant's name gives a bit of the flattened
+``probe_group`` array, in which group 127 comes first. Bit 977 is bit 1 of
+group 5, which sits in block 0 at low pick 5, and it is stuck at 1 only where
+it enters slot 4's low pick in lane 3. It shows only when slot 4 of lane 3
+selects group 5 while that bit is 0. The ring run put slot 4 of lane 3 on
+group 64, and each random apply of the other runs has one chance in 128.
+
+The ring run now writes slot ``s`` of lane ``i`` with group
+``(15*s + 24*i + 1) mod 128``, so the lanes start three blocks apart and
+lane 3 puts slot 4 on group 5. Lane 0 is unchanged, and mutant 18 still
+fails the run. Each lane still uses every low pick and every block. In the
+forced window after lane 3's apply marker the mutant's stream carries 0x02
+for slot 4 of the window's second sample, where the model has 0x00. The run
+ends one rclk cycle later than before (8,495 ns against 8,491 ns).
+
+First egress phase after a reset (108)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``egress_phase`` takes ``divider_enable && (!phase_run || phase_n == 2)``.
+``phase_run`` is the copy of the divider's run flag, 0 only while the
+dividers are held, so ``divider_enable`` is 1 with ``phase_run`` at 0 only
+in the cycle right after the hold, the one that ends on the 10th pclk edge
+after ``prst_n`` rises. ``phase_n`` still holds 3 there. The RTL raises
+``egress_phase`` in that cycle, before pclk4's first rising edge, and the
+mutant does not, so its first pulse after every pclk-family reset comes four
+cycles late. Every other cycle is the same.
+
+The interface fixes that pulse. It has the dividers start 11 pclk cycles
+before the logic leaves reset after the 21st edge, so pclk4 first rises on
+edge 10, and ``egress_phase`` is high in the cycle before each pclk4 rising
+edge. The bench's egress monitor checked the
+phase pattern only from 24 cycles after ``prst_n`` rose, and so never saw
+the first pulse. It now starts at the cycle that ends on edge 10 and
+requires ``egress_phase`` there, after every release of ``prst_n`` in every
+run. The release inside the resets run's spell in shift mode is left out,
+since pclk is not counted there. The check adds no simulated time. With the
+mutant, every run fails at its first release, the resets run 4 times and
+the reset_sweep run 25 times.
+
+Bench and coverage checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the working tree of 156dd75 with the two bench files changed, the
+sign-off's bench check (``make bench-top``, ``make bench-lane``) passed at
+both levels, and its coverage check (``make coverage``) passed with every
+line and branch covered at both levels (563 lines and 210 branches at the
+top, 389 and 132 in the lane). The runs were limited to four cores on a
+machine shared with layout runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bench of 156dd75
+     - New bench
+   * - bench, top, twelve runs
+     - 19.5 s
+     - 17.4 s
+   * - bench, lane, twelve runs
+     - not run
+     - 20.1 s
+   * - coverage, top and lane
+     - not run
+     - 100% of lines and branches
+
+The changes add one rclk cycle of simulated time, so the spread in the
+times is the machine's load. The ``bench-starts`` runs (gaps and flush from
+all ones and from two random starts) passed as well, and so did the own
+tests' bench runs at other sizes, the merger order at 16 and 34 groups and
+the flush load at 16, 31 and 34.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutants check was not run again, so the kills of 23 and 108
+rest on copies written by hand from the draw's descriptions, and the
+sign-off's own mutated netlist was not run. The new monitor check has not
+run on the netlists (gate simulation). Crossings of one slot and one group
+are still covered only where some apply picks them, 31 of the 3,968 pairs
+of each lane in the ring run.
+
+Lane sign-off draw
+------------------
+
+The lane's whole sign-off run, before the draw above, left four mutants
+alive in the top's bench, numbers 12, 18 and 20 of the draw over all
+modules and number 107 of the draw in control logic. Two of them now fail a bench run. The other two
 change nothing that a test can see at the ports under the reset rules of
 Holzminden-PCC interface, section Resets, for the reasons given below.
 
@@ -50,7 +323,7 @@ allows, so the run lists in ``design.json`` and ``designs/pcc_lane.json``
 are unchanged.
 
 Shift-mode clocking (12)
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench never raised ``scan_mode``, so the lane's clock selects were only
 ever used on their functional inputs. The resets run now ends with a short
@@ -87,7 +360,7 @@ the mutant), close to its old watchdog of 20 us, so the watchdog is now
 30 us.
 
 Crossbar pick (18)
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The mutant's name gives a bit of the flattened ``probe_group`` array, in
 which group 127 comes first. Bit 295 is net 735, that is bit 7 of group 91,
@@ -96,7 +369,8 @@ selects group 91 while that bit is 0. The earlier select patterns (random,
 and a step of 5 in the ring run) never put slot 6 on group 91.
 
 The ring run now writes slot ``s`` of lane ``i`` with group
-``(15*s + i + 1) mod 128``. A step of 15 walks down the low picks and up the
+``(15*s + i + 1) mod 128`` (lanes 1 to 3 have since moved, see Crossbar
+pick of lane 3). A step of 15 walks down the low picks and up the
 blocks, so each lane uses every low pick and every block, and lane 0 puts
 slot 6 on group 91. Right after the applies the run sends two samples, the
 complement of the last data and then the data itself, so every probe net
@@ -112,7 +386,7 @@ estimate, not run), against 8 us for the whole ring run today, so it was
 left out.
 
 Reset of early_forced (20)
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant's ``early_forced`` takes ``slot_forced`` on every pclk edge, in
 reset too. The window's first edge in reset clears ``held`` and
@@ -214,7 +488,7 @@ the resets and reset_sweep runs (a gap of 1 is a sample taken on edge 0):
      - 1
 
 Reset of answering (107)
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 A node sets ``answering`` on an edge on which it takes a request with hop 0
 (``answer_next``), and the register file beside it performs the request in
@@ -310,7 +584,7 @@ done. No run sends one across a ring reset today, but a run that did would
 fail on the real RTL for a write taken on edge 1.
 
 Bench check
------------
+~~~~~~~~~~~
 
 The sign-off's bench check (``--only lock,design,bench``) passed at both
 levels on an export of 18f750f, where the lock step has nothing to compare
@@ -326,7 +600,7 @@ the apply run within 90 s, while one built from 18f750f passed all twelve
 runs.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The new parts of the resets and ring runs have not been run on the
 netlists (gate simulation), nor under the sign-off's coverage and mutants

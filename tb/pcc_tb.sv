@@ -18,7 +18,7 @@ module pcc_tb;
   localparam int RESET_OUTPUT_CYCLES = 4;
   localparam int EGRESS_RESET_CYCLES = 12;
   localparam int STALL_RELEASE_CYCLES = 8;
-  localparam int PHASE_SETTLE_CYCLES = 24;
+  localparam int PCLK4_FIRST_EDGE = 10;
   localparam int STALL_QUIET_CYCLES = 16;
   localparam int READY_RELEASE_RCLK = 4;
 
@@ -341,10 +341,14 @@ module pcc_tb;
     if (!prst_n)
       egress_hold_pending = 0;
 
-    // The dividers stop for a few cycles as the reset ends, so the phase
-    // pattern is checked only once the logic has left reset.
-    if (!prst_n || cycle - prst_rose_cycle < PHASE_SETTLE_CYCLES)
+    // The dividers are held as the reset ends and start 11 cycles before the
+    // logic leaves reset after the 21st edge, so pclk4 first rises on the
+    // 10th edge after prst_n rises. The phase pattern is checked from there.
+    if (!prst_n || cycle - prst_rose_cycle < PCLK4_FIRST_EDGE - 1)
       egress_seen_phase = 0;
+    if (prst_n && prst_rose_cycle > 0 && cycle - prst_rose_cycle == PCLK4_FIRST_EDGE - 1 && egress_phase !== 1'b1)
+      bench_error($sformatf("cycle %0d: egress_phase is %b ahead of the first pclk4 edge after prst_n rose", cycle,
+                            egress_phase));
 
     // the egress changes only at the pclk4 edges that egress_phase marks
     if (prst_n && cycle - prst_rose_cycle > 2 && !egress_last_phase) begin
@@ -355,7 +359,7 @@ module pcc_tb;
     if (egress_phase === 1'b1 && egress_seen_phase
         && cycle - phase_last_cycle != 4)
       bench_error($sformatf("cycle %0d: egress_phase after %0d cycles", cycle, cycle - phase_last_cycle));
-    if (egress_phase === 1'b1 && prst_n && cycle - prst_rose_cycle >= PHASE_SETTLE_CYCLES) begin
+    if (egress_phase === 1'b1 && prst_n && cycle - prst_rose_cycle >= PCLK4_FIRST_EDGE - 1) begin
       egress_seen_phase = 1;
       phase_last_cycle = cycle;
     end

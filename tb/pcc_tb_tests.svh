@@ -1027,10 +1027,11 @@ task automatic test_ring();
 
   // Lane registers, back to back. With a step of 15 the slots walk down the
   // low picks and up the blocks, so every low pick and every block is used.
+  // The lanes start three blocks apart.
   for (int lane = 0; lane < LANES; lane++) begin
     for (int slot = 0; slot < GROUPS; slot++) begin
       int ticket;
-      int group = (slot * 15 + lane + 1) % LANE_GROUPS;
+      int group = (slot * 15 + lane * 24 + 1) % LANE_GROUPS;
       ring_send(ring_frame(3'(lane + 1), OP_WRITE, 7'(slot), 2'b00, 16'(16'hFF80 | group)), 0, ticket);
       projected[lane][slot] = select_t'(group);
       tickets.push_back(ticket);
