@@ -219,6 +219,44 @@ if {$design eq "pcc"} {
         dict set chains $late [lrange $chain 1 end]
         dict set arrivals $late [expr {$late_arrival - $delay}]
     }
+
+    # Each lane then gives back pads while it comes later than 10 ps before
+    # the mean arrival of the top's own scan flops, as long as it stays
+    # within 50 ps of it (a pad takes 22 or 36 ps). The top's port budgets count from a register at
+    # that mean, and a lane's probe pins keep little functional setup for
+    # shift-mode hold buffers, so the lanes' registers must take sclk a
+    # little ahead of it. On release 1.3's flow the routed lanes stood 12 to
+    # 26 ps ahead of that mean and the shift-mode ECO left +3.5 ps; on the
+    # flow of 35100ea they stood from 19 ps ahead to 17 ps behind, 4,097
+    # lane pins missed by up to 47 ps after the ECO, and their functional
+    # setup could not take the rest.
+    set top_arrivals {}
+    foreach pin [all_registers -clock sclk -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend top_arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+    puts [format "shift eco: the top's %d scan flops take sclk at %.1f ps on average" [llength $top_arrivals] $top_mean]
+    dict for {group arrival} $arrivals {
+        if {[[$group getMaster] getName] ne "pcc_lane"} {
+            continue
+        }
+        set chain [dict get $chains $group]
+        while {[llength $chain] && $arrival > $top_mean - 10} {
+            lassign [lindex $chain 0] pad delay
+            if {$arrival - $delay < $top_mean - 50} {
+                break
+            }
+            puts [format "shift eco: %s gives back %s, %.1f ps, ahead of the top's mean" [$group getName] [$pad getName] $delay]
+            remove_pad $pad
+            set chain [lrange $chain 1 end]
+            set arrival [expr {$arrival - $delay}]
+        }
+        dict set chains $group $chain
+        dict set arrivals $group $arrival
+    }
     dict for {group arrival} $arrivals {
         puts [format "shift eco: group %s now %.1f ps, counted" [$group getName] $arrival]
     }

@@ -17,9 +17,11 @@ proc summary_values {file_name pattern} {
 }
 
 # gate on the global route
-# A detailed route takes far longer than the global one and can't mend what
-# the global route left, so it starts only without overflow and with setup
-# missed by 3% of pclk's period (20 ps) at most.
+# A detailed route can't mend what the global route left, so it starts only
+# without overflow and with setup missed by 45 ps at most. The top's setup
+# gains 20 to 45 ps from the global route to the routed database: on the
+# flow of 35100ea with its lane's kept hold buffers, the stamp's wires to
+# lane 3 missed by 40.3 ps after the global route and by 2.3 ps routed.
 set overflow [summary_values $build_dir/6_groute.summary overflow_gcells]
 set setup_slacks [summary_values $build_dir/6_groute.summary setup_wns_ps.*]
 if {[llength $overflow] != 1 || ![llength $setup_slacks]} {
@@ -29,7 +31,7 @@ set worst_setup [tcl::mathfunc::min {*}$setup_slacks]
 if {$overflow != 0} {
     error "route: the global route has overflow in $overflow gcells"
 }
-if {$worst_setup < -20} {
+if {$worst_setup < -45} {
     error "route: setup misses by $worst_setup ps after the global route"
 }
 

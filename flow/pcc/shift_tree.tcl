@@ -10,8 +10,9 @@
 # lane's pin and beside the selects, fed from the trunk buffer west of it.
 # Each lane's registers (the arrival at its pin plus the latest register of
 # the lane's shift-mode view) and each select's registers (their mean) are
-# then padded to the latest of them, and the whole distribution is kept
-# from later repairs, which would buffer it again.
+# then padded to the latest of them, the lanes to 20 ps ahead of it, and
+# the whole distribution is kept from later repairs, which would buffer it
+# again.
 
 source flow/common.tcl
 source flow/stage_reports.tcl
@@ -208,14 +209,34 @@ proc group_location {name} {
     lmap value [$inst getLocation] {expr {double($value) / $::dbu}}
 }
 
+# The lanes are balanced 20 ps ahead of the top's selects. The top's port
+# budgets count from a register of its own, and the lanes' probe pins keep
+# too little functional setup for the shift-mode hold buffers that a lane
+# as late as the top's registers needs: on the flow of 35100ea, with the
+# lanes balanced level with the selects, 4,097 probe pins still missed
+# shift-mode hold after the ECO, by up to 47 ps.
+set lane_lead 20
 set arrivals [group_arrivals]
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set select_latest 0
+set lane_latest 0
 dict for {name arrival} $arrivals {
-    puts [format "shift tree: %s at %.1f ps, target %.1f ps" $name $arrival $target]
+    if {[[[$block findInst $name] getMaster] getName] eq "pcc_lane"} {
+        set lane_latest [expr {max($lane_latest, $arrival)}]
+    } else {
+        set select_latest [expr {max($select_latest, $arrival)}]
+    }
+}
+set select_target [expr {max($select_latest, $lane_latest + $lane_lead)}]
+set targets [dict create]
+dict for {name arrival} $arrivals {
+    set lane [expr {[[[$block findInst $name] getMaster] getName] eq "pcc_lane"}]
+    dict set targets $name [expr {$lane ? $select_target - $lane_lead : $select_target}]
+    puts [format "shift tree: %s at %.1f ps, target %.1f ps" $name $arrival [dict get $targets $name]]
 }
 set added 0
 foreach name [dict keys $arrivals] {
     set inst [$block findInst $name]
+    set target [dict get $targets $name]
     set count 0
     while {$target - [dict get $arrivals $name] > 10 && $count < 60} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [group_pins $name] \

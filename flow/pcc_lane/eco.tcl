@@ -57,6 +57,54 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_
 }
 puts "eco: $padded hold buffers put in by hand"
 
+# kept shift-mode hold misses
+# The shift-mode ECO keeps its buffers off the functional mode's critical
+# paths and lists their endpoints that still miss shift-mode hold in
+# 7_shift.kept. Each takes SLVT buffers at its D pin until its hold at the
+# fast corner has gained the miss and 5 ps, while its functional setup
+# keeps 5 ps. This session times the functional mode only, so the gain is
+# read against pclk: the data path's delay is the same in both modes. On
+# the flow of the merger order change two such endpoints were left, the
+# reset into u_clk.reset_pack_n at -1.4 ps and a probe register at -0.6 ps.
+proc endpoint_slacks {endpoint} {
+    set hold_paths [find_timing_paths -path_delay min -corner fast -to $endpoint]
+    set setup_paths [find_timing_paths -path_delay max -to $endpoint]
+    if {![llength $hold_paths] || ![llength $setup_paths]} {
+        error "eco: no functional paths to [get_full_name $endpoint]"
+    }
+    list [get_property [lindex $hold_paths 0] slack] [get_property [lindex $setup_paths 0] slack]
+}
+set kept_buffers 0
+set kept_file [open $build_dir/7_shift.kept]
+foreach line [split [read $kept_file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line name miss
+    set endpoint [get_pins $name]
+    lassign [endpoint_slacks $endpoint] hold_start setup_start
+    set target [expr {$hold_start - $miss + 5}]
+    set hold $hold_start
+    set setup $setup_start
+    for {set round 0} {$round < 4 && $hold < $target} {incr round} {
+        set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $endpoint \
+          -buffer_name kept_hold_pad_$kept_buffers -net_name kept_hold_pad_net_$kept_buffers]
+        set buffer [$inst getName]
+        lassign [endpoint_slacks $endpoint] next_hold next_setup
+        if {$next_setup < 5} {
+            remove_buffers $buffer
+            break
+        }
+        set hold $next_hold
+        set setup $next_setup
+        incr kept_buffers
+    }
+    puts [format "eco: kept %s, shift-mode miss %.1f ps, functional hold at the fast corner %.1f to %.1f ps (target %.1f), setup %.1f to %.1f ps" \
+        $name $miss $hold_start $hold $target $setup_start $setup]
+}
+close $kept_file
+puts "eco: $kept_buffers SLVT buffers added at kept endpoints"
+
 # Unchanged cells are locked, so legalization moves only the new and
 # resized ones.
 set block [ord::get_db_block]
