@@ -337,7 +337,18 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# At the top the egress outputs' hold buffers (some 1,100 for the outputs'
+# 60 ps shift-mode margin) gather by the egress ports. With the lanes 40 ps
+# ahead of the top's selects, packed into 12 x 10 um there, they left 65
+# violations that three detailed-route calls did not clear, so the top's
+# new cells keep a site free on either side.
+if {$design eq "pcc"} {
+    set_placement_padding -global -left 1 -right 1
+}
 detailed_placement
+if {$design eq "pcc"} {
+    set_placement_padding -global -left 0 -right 0
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
@@ -371,6 +382,26 @@ puts "shift eco: $touched cells added, moved or resized"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -end_incremental
 detailed_route -output_drc $build_dir/7_shift.drc -verbose 1
+
+# A call that leaves violations is continued from its wires, twice at most,
+# as in the top's route stage: at the top of 671c089's flow with the lanes
+# 40 ps ahead, the first call stopped with 65 violations and extraction
+# refused the shorts.
+proc drc_count {file_name} {
+    set count 0
+    set report [open $file_name]
+    foreach line [split [read $report] \n] {
+        if {[string match "*violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $report
+    return $count
+}
+for {set call 2} {$call <= 3 && [drc_count $build_dir/7_shift.drc] > 0} {incr call} {
+    puts "shift eco: [drc_count $build_dir/7_shift.drc] violations left, detailed route call $call"
+    detailed_route -output_drc $build_dir/7_shift.drc -verbose 1
+}
 
 set antenna_nets [check_antennas -report_file $build_dir/7_shift.antenna]
 if {$antenna_nets > 0} {

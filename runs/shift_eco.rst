@@ -87,3 +87,82 @@ shift balance, which is made at the slow one. The top's flow has no such
 stage: in a trial build of the top at 906faaf the same pass took the top's
 functional setup from +0.2 ps to -277.6 ps on pclk before the functional
 ECO, and it is left out until that is understood.
+
+Lanes ahead of the top's sclk (release 1.4)
+-------------------------------------------
+
+Run: ``make final-top`` in trial builds of 671c089's flow and its
+variants, all over the same lane (the lane of 671c089, whose final views
+are the same files in every build), four router threads. Figures are the
+router's own timer on its own extraction, both corners together.
+
+With the merger order change (35100ea) the lane grew by a queue word and
+every layout moved. The top's shift-mode ECO then met 4,635 endpoints
+short of shift-mode hold, by up to 118.6 ps, almost all of them the
+lanes' probe pins, against 1,570 and 88.2 ps on release 1.3's layouts.
+Every probe pin is on a functional path with under 100 ps of setup, so the
+shift-mode ECO keeps its buffers off them and the functional ECO pads each
+one while its setup keeps 5 ps. That left shift-mode hold short at
+hundreds of pins and functional setup at -6.5 ps. The probe pins' hold
+check counts from a register near the mean sclk arrival of the top's scan
+flops, and on OCV over some 900 ps of tree the lane's probe registers must
+take sclk well ahead of it. After routing the lanes stood from 19 ps ahead
+of that mean to 17 ps behind it, where release 1.3's stood 12 to 26 ps
+ahead.
+
+Two changes follow from that. The top's tree stage balances the lanes
+40 ps ahead of its selects, and the shift-mode ECO lets each lane give back
+pads while it stands later than 10 ps before the top's mean, down to 50 ps
+before it. Lane 3 is the latest lane at the tree stage and has no pads to
+give back, so the lead at the tree stage is what moves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Lead at the tree stage
+     - Lanes after give-back, against the top's mean
+     - Shift-mode ECO, before
+     - After (kept endpoints)
+     - Routed pclk setup after both ECOs
+   * - 35100ea's flow
+     - 0
+     - -19 to +17 ps (no rule)
+     - -118.6 ps, 4,635
+     - -47.0 ps, 4,097
+     - -6.5 ps (probe pins)
+   * - lead 20, give-back to -50
+     - 20 ps
+     - -36 to -12 ps
+     - -109.8 ps, 4,444
+     - -17.7 ps, 1,519
+     - -13.8 ps (stamp to lane 3)
+   * - lead 40, give-back to -50, new cells padded (the flow)
+     - 40 ps
+     - -52 to -21 ps
+     - -112.0 ps, 1,898
+     - -11.9 ps, 340
+     - -3.4 ps (stamp to lane 3), 7 endpoints
+
+The lane's own shift-mode ECO also left two endpoints on kept paths short,
+the reset into ``u_clk.reset_pack_n`` at -1.4 ps and a probe register at
+-0.6 ps, and its functional ECO had no step for them. It now pads each
+kept endpoint at its D pin with SLVT buffers while functional setup keeps
+5 ps, which gave +9.4 and +6.1 ps of hold at 46.6 and 44.5 ps of setup.
+
+With the lanes 40 ps ahead, the shift-mode ECO's detailed route stopped
+with 65 violations, and two further calls from its wires left them, all
+in 12 x 10 um by the egress ports, where the egress outputs' hold buffers
+for their 60 ps shift-mode margin gather (some 1,100 of them, as in the
+build with a lead of 20 ps). Extraction then refused the shorts. The stage
+now continues a route that leaves violations, twice at most, as the route
+stage does, and at the top the new cells keep a site free on either side
+while they are legalized; the next build routed clean in the first call.
+
+The sign-off command's slack check on that build (``--only slack``) passed
+with setup +0.3 ps and hold +11.7 ps over every mode and corner; on the
+build with a lead of 20 ps it had failed setup at -8.9 ps on 151
+endpoints, with hold at +4.3 ps. The flow's own shift-mode timing, which
+loads both corners and one reference register, asks for more hold than
+the sign-off does, so the functional ECO's pads at the kept probe pins
+cost setup that the sign-off did not need.

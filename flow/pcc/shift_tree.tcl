@@ -10,7 +10,7 @@
 # lane's pin and beside the selects, fed from the trunk buffer west of it.
 # Each lane's registers (the arrival at its pin plus the latest register of
 # the lane's shift-mode view) and each select's registers (their mean) are
-# then padded to the latest of them, the lanes to 20 ps ahead of it, and
+# then padded to the latest of them, the lanes to 40 ps ahead of it, and
 # the whole distribution is kept from later repairs, which would buffer it
 # again.
 
@@ -209,13 +209,15 @@ proc group_location {name} {
     lmap value [$inst getLocation] {expr {double($value) / $::dbu}}
 }
 
-# The lanes are balanced 20 ps ahead of the top's selects. The top's port
+# The lanes are balanced 40 ps ahead of the top's selects. The top's port
 # budgets count from a register of its own, and the lanes' probe pins keep
 # too little functional setup for the shift-mode hold buffers that a lane
-# as late as the top's registers needs: on the flow of 35100ea, with the
-# lanes balanced level with the selects, 4,097 probe pins still missed
-# shift-mode hold after the ECO, by up to 47 ps.
-set lane_lead 20
+# as late as the top's registers needs. On the flow of 35100ea, with the
+# lanes level with the selects, 4,097 probe pins still missed shift-mode
+# hold after the ECO, by up to 47 ps. With a lead of 20 ps, 4,444
+# endpoints missed before the ECO and 1,519 after it (-17.7 ps), and with
+# 40 ps, 1,898 before it.
+set lane_lead 40
 set arrivals [group_arrivals]
 set select_latest 0
 set lane_latest 0
