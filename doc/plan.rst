@@ -533,19 +533,21 @@ area over the die's core less the lane footprints and the plain channels.
 Sizes
 ~~~~~
 
-The lane's floorplan holds 14,172 um2 of cells at ``GROUPS`` = 31, scan
-flops included, so at 60% its core is 23,620 um2. Its outline is chosen so
+The lane's floorplan holds 14,546 um2 of cells at ``GROUPS`` = 31, scan
+flops included, so at 60% its core is 24,247 um2. Its outline is chosen so
 that the die comes out at 2.5:1: four lanes of width ``w`` with the spine,
 the plain channels and the margins give a die ``4w + 57`` um wide, and the
 lane's height plus the band, the north strip and the margins (66.4 um)
-give its height, as the run record Outline for a 2.5:1 die derives. That
-put the lane at 137.59 x 176.58 um and the die at 606.96 x 243.00 um with
-the band of 58.8 um. The band is now 54.2 um (below), and the lane keeps
-that shape: the die is 606.96 x 238.41 um (144,705 um2, 2.55:1). A lane
-reshaped by the same equation for the lower band gives 2.50:1 but no
-smaller die (144,795 um2), and its routed cells packed 70.4%, over the
-utilization check's band (the run record Top outline: attempts at a lower
-band, attempts 6 and 7).
+give its height, as the run record Outline for a 2.5:1 die derives. The
+equation is solved for the band of 58.8 um that the top first had, which
+puts the lane at 139.27 x 179.01 um (24,930 um2). The band is now 54.2 um
+(below), and the lane keeps that shape, so the die is 613.82 x 240.84 um
+(147,832 um2, 2.55:1). A lane reshaped by the same equation for the lower
+band gave 2.50:1 but no smaller die, and its routed cells packed 70.4%,
+over the utilization check's band (the run record Top outline: attempts
+at a lower band, attempts 6 and 7). Before the output queue took its 27th
+word (35100ea) the lane held 14,172 um2 of cells and was 137.59 x
+176.58 um, with a die of 606.96 x 238.41 um.
 
 The requirements' 320,000 cells are placed cells. After placement at
 ``GROUPS`` = 31 a lane holds 83,192 cells and the top 32,380 cells and 36
@@ -577,7 +579,9 @@ continued detailed routing (the run record Top outline: attempts at a
 lower band, attempt 7).
 
 The outline that the starting utilizations give is smaller than the one the
-band allows. A lane at 60% is 24,296 um2 (137.59 x 176.58 um). The top's
+band allows. A lane at 60% is 24,930 um2 (139.27 x 179.01 um), over the
+lane's die-area goal of 24,400 um2, which a lane of 14,172 um2 of cells
+met; the figures below are those of that lane. The top's
 cells and SRAMs take 13,690 um2 after placement (4,701 and 8,989 um2), which
 need 22,080 um2 at 62%. With the four lanes, the four plain channels of
 5.8 um and the margins, that makes a die of about 124,600 um2, which is the

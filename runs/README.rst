@@ -356,15 +356,42 @@ estimate.
      - 0
      - n/a
      - 32.9% placed, 42.8% routed
+   * - `Lane with the 27-word queue, kept shift-mode misses padded <shift_eco.rst>`_ (release 1.4)
+     - 4b6d1a0, final-lane (flow's timing over both corners)
+     - lane, routed
+     - +26.9 / 0
+     - +36.5 / 0
+     - n/a
+     - +1,122.2 / 0
+     - +8.8
+     - 0
+     - 0
+     - n/a
+     - 64.1% placed, 69.2% routed
+   * - `Top, lanes 40 ps ahead of its sclk <shift_eco.rst>`_ (release 1.4)
+     - 4b6d1a0, final-top (flow's timing over both corners)
+     - top, routed
+     - -3.4 / -7.1
+     - +204.6 / 0
+     - +240.3 / 0
+     - +186.0 / 0
+     - +11.7
+     - 0
+     - 0
+     - n/a
+     - 32.8% placed, 42.7% routed
 
 The 55cb98a routed rows come from one ``make final-top`` at 55cb98a (the
 lane first), and the 5f25b7b rows from one at 5f25b7b, timed by the flow on
 its own extraction at the slow and fast corners together, with clocks
 propagated; hold there is the worst over both corners. The pictures are
-`pcc_lane_route.png <pcc_lane_route.png>`_ (the lane of release 1.2, 7f44c6b,
-which release 1.3 builds the same) and `pcc_route.png <pcc_route.png>`_ (the
-top of release 1.3, 8d0ce44, whose sign-off run is in `top_signoff.rst
-<top_signoff.rst>`_, ninth run). The lane's area is the sign-off's
+`pcc_lane_route.png <pcc_lane_route.png>`_ and `pcc_route.png
+<pcc_route.png>`_, the lane and the top of release 1.4 (e12d181), whose
+sign-off runs are in `lane_signoff.rst <lane_signoff.rst>`_, eleventh run,
+and `top_signoff.rst <top_signoff.rst>`_, tenth run. The release 1.4 rows
+come from the final stages of the build that those runs judged, made in
+trial builds of 671c089 and 5084ada whose stage inputs are the release's
+(``runs/shift_eco.rst``). The lane's area is the sign-off's
 cell area of its third whole run, and the utilizations are the own check's
 on the final DEFs. Whole sign-off runs, IR drop, the equivalence proofs,
 the scan flush, the own checks and the mutants have records of their own:
@@ -378,9 +405,10 @@ The placements up to 0289423 are at ``GROUPS`` = 32, and those from
 8928635 on at 31. The final rows were made by ``make place-lane
 abstract-lane place-top band-route-top`` at e50cdd1, and the lane's
 overflow by ``make trial-route-lane``. Their pictures are
-`pcc_lane_place.png <pcc_lane_place.png>`_ and, for the top,
-`pcc_place.png <pcc_place.png>`_, which now shows the placed top of release
-1.3 (8d0ce44). The scripts and tools that run each step
+`pcc_lane_place.png <pcc_lane_place.png>`_ (the lane of release 1.3) and,
+for the top, `pcc_place.png <pcc_place.png>`_, which now shows the placed
+top of release 1.4 (e12d181), with `pcc_lane_congestion.png
+<pcc_lane_congestion.png>`_ for the global route of release 1.4's lane. The scripts and tools that run each step
 are listed in tools/README.rst.
 
 The choice of ``GROUPS`` from the first synthesis is recorded in

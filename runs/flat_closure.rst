@@ -366,26 +366,31 @@ Results
      - 200e0ef (release 1.1)
      - 7f44c6b (release 1.2)
      - 8d0ce44 (release 1.3)
+     - e12d181 (release 1.4)
    * - func, slow, setup
      - -26.1 (``egress_phase``), -2.9 (``stall``)
      - +0.7 (``stall``)
      - +6.6 (a probe input of lane 2)
      - +6.3 (a probe input of lane 1)
+     - -3.4 (the stamp into lane 3), 14 endpoints, listed
    * - func, fast, hold
      - +10.5
      - +9.1
      - +9.7
      - +9.7
+     - +8.4
    * - shift, slow, hold
      - -5,187.2 (gating checks); -43.6 otherwise
      - +5.8
      - +23.3
      - +16.0
+     - +21.7
    * - shift, fast, hold
      - -5,108.4 (gating checks); -48.0 otherwise
      - -32.9 at the lanes' probe inputs, 3,003 endpoints
      - +5.4
      - -2.4 at five probe inputs of lane 1, listed
+     - -1.7 at the output ``egress_phase``, listed
 
 The figures of c4f9f66 are from ``make own-flat-timing`` on its layouts;
 those of the three releases from the own checks of their clean ``make
@@ -413,3 +418,19 @@ the flat reference, or pads the probe inputs whose flat hold at the fast
 corner lies within that reference's spread of some 6 ps, and needs a new
 whole run; the miss stays listed in
 ``signoff/pending``.
+
+Release 1.4 has the merger order and queue stall change (35100ea), a lane
+grown by a queue word, and a top whose tree balances the lanes 40 ps ahead
+of its own selects, so that the lanes' probe pins meet shift-mode hold in
+the top's own timing within their functional setup
+(``runs/shift_eco.rst``, section Lanes ahead of the top's sclk). Flat
+timing now misses in two places, both listed. Functional setup at the slow
+corner misses by 3.4 ps from ``u_stamp.stamp_value[21]`` to lane 3, over
+20 cells of buffered wire from the west of the north strip, and by 2.1 ps
+or less at 13 probe inputs, which carry the functional ECO's pads for
+shift-mode hold; the top's sign-off, which times the lanes by their views,
+passes setup on the same layouts. Shift-mode hold at the fast corner misses
+by 1.7 ps at the output ``egress_phase``: the flat budget counts from a
+register at the mean sclk arrival, which the lanes set, and the top's
+registers now take sclk some 40 ps after the lanes. The probe inputs,
+which missed in release 1.3, keep +6.7 ps or more there.

@@ -249,3 +249,36 @@ checks passed, 49 minutes. Setup +18.0 ps (functional, slow corner), hold
 942,496 um of wire, IR drop 0.32% (VDD) and 0.24% (VSS). The two surviving
 mutants are those of ``runs/mutants.rst``. This is the lane of release 1.3
 (``runs/release.rst``).
+
+Eleventh run, on the lane of release 1.4
+----------------------------------------
+
+Run: the lane's step of ``make signoff`` (``signoff run
+signoff/pcc_lane.toml -j 8 --record``, under the machine's sign-off lock)
+in a clean checkout of 671c089, on a build folder whose lane stages were
+built from that checkout's files. The lane has the merger order and queue
+stall change (35100ea): each output queue holds 27 words, the outline at
+60% is 139.266 x 179.010 um, and the lane's ECO pads its two kept
+shift-mode misses (``runs/shift_eco.rst``). Release 1.4 (e12d181) builds
+the same lane: in its checkout the lane's ECO stage ran again, since the
+top's part of the shift-mode script had changed, and the lane's final DEF,
+netlist, SPEF, GDS, LEF and Liberty came out the same files (same sha256).
+
+Verdict: **SIGNOFF OPEN**, 26 checks passed, 69 minutes (4,152 s, the
+design rules taking most of the last half hour). Open: goals, the die
+area of 24,930 um2 against 24,400, which stands in ``signoff/pending``
+with its cause. Setup +30.5 ps (functional, slow corner), hold +7.3 ps
+(shift mode, slow corner; +8.4 ps at the fast corner), 28.44 mW, cell
+area 16,778 um2, 958,036 um of wire, IR drop 0.25%. The bench measured
+0.972 words per pclk4 at the egress with 0.977 offered, no stall cycle, and
+a stall latency of 1 pclk (18 from the pins). The mutants left 20 and 107,
+argued in ``runs/mutants.rst``.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 968 s
+   PASS  drc          3 of 3 items passed, 1939 s
+   PASS  ir           2 of 2 items passed, 2269 s
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 24930 (at most 24400) [open: ...]
+   SIGNOFF OPEN pcc_lane (not signed off): 26 passed; open: goals

@@ -341,6 +341,33 @@ The equivalence proofs (``make equiv``) and the scan flush (``make
 scan-flush``: 8 of 8 chains in the lane, 40 of 40 at the top with its
 lanes) passed on the same views.
 
+Final views of release 1.4, after its sign-off
+----------------------------------------------
+
+Run: the own checks of ``make signoff`` (``make own-checks FINAL_ROOT=build
+OWN_DIR=build/own_checks``) in the build folder of release 1.4
+(``runs/release.rst``), on the final views that the lane's eleventh and the
+top's eleventh whole runs judged, after the top's run at e12d181
+(64 s; the same checks after the top's tenth run at 4b6d1a0 gave
+the same figures). The pending rows are those of the release, in their
+form with figures. Verdicts: flat timing OPEN, clock trees PASS,
+utilization OPEN, SLVT PASS, clock-path slew PASS, divider clocks PASS,
+divider phase PASS; each OPEN item is covered by a row of
+``signoff/pending`` that names its figure.
+
+- Flat timing: functional setup -3.4 ps at the slow corner on 14
+  endpoints (``u_stamp.stamp_value[21]`` into lane 3, and 13 probe inputs
+  at -2.1 ps or better), functional hold +8.4 ps at the fast corner,
+  shift-mode hold +21.7 ps at the slow corner and -1.7 ps at the fast one
+  at the output ``egress_phase`` (``runs/flat_closure.rst``).
+- Clock trees: pclk insertion at most 608.0 ps (limit 650), pclk2
+  620.2 ps and pclk4 625.4 ps (limit 765); skew in a lane at most 19.7 ps
+  (limit 60); top to lane at crossings at most 31.4 ps (limit 120); FIFO
+  write clock 67.1 to 83.6 ps before the launch (allowed 0 to 120); all
+  judged at the slow corner, as the check does.
+- Utilization: lane 69.2% (58 to 70), top 42.7% (listed).
+- SLVT: lane 5.9% (of 101,991 cells), top 6.4% (of 84,347).
+
 Final views of 8d0ce44, from ``make signoff``
 ---------------------------------------------
 

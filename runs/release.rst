@@ -1,6 +1,77 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit e12d181. It is **not signed off**: the lane's run
+says SIGNOFF OPEN on its die-area goal and the top's says SIGNOFF FAIL on its IR check (VSS 14.9% in the north strip, listed since with its cause),
+and every miss stands in ``signoff/pending`` with its figure and cause.
+
+It brings the merger's single round-robin order over the four lanes and the
+queue stall one word higher (35100ea), the bench's checks of both, pending
+rows that cover only their figure and named endpoints (156dd75), and both
+levels laid out again. The lane's queue took a 27th word, so the lane at
+60% is 139.266 x 179.010 um and the die 613.818 x 240.840 um. The top's
+tree balances the lanes 40 ps ahead of its selects and its shift-mode ECO
+routes its pads clean (``runs/shift_eco.rst``, section Lanes ahead of the
+top's sclk).
+
+Run: the steps of ``make signoff SIGNOFF_FLAGS="-j 8 --record"``, one at a
+time in one build folder. The lane's sign-off ran in a clean checkout of
+671c089 (69 min); the checkout then moved to 4b6d1a0, whose changes since
+touch only the top's flow and the pending list, and ``make final-top``
+there rebuilt the lane's ECO stage into the same final files (same sha256
+of the lane's DEF, netlist, SPEF, GDS, LEF and Liberty) and found every
+top stage up to date. The layout stages had been built from the same
+inputs in trial builds of that day (``runs/shift_eco.rst``). The top's
+sign-off at 4b6d1a0 (46 min) failed its IR check with an error, since the
+configuration's bump source points were still those of the narrower die
+and lay on no M9 strap; every other check passed or was open on a listed
+item. e12d181 regenerates the points with ``scripts/bumps.py``, and the
+top's sign-off ran again there in the same build folder (47 min),
+followed by the own checks (1 min) and ``make handoff`` (231 s,
+run at 4b6d1a0, whose views are the same).
+
+.. code-block:: text
+
+   pcc_lane sign-off      OPEN   goals (die area 24,930 um2, listed)
+   pcc sign-off           FAIL   ir (VSS 14.9% in the north strip, listed since); open: levels, goals (die area 147,832 um2, listed)
+   own-flat-timing        OPEN   func slow setup -3.4 ps on 14 endpoints; shift fast hold -1.7 ps at egress_phase
+   own-clock-tree         PASS
+   own-utilization        OPEN   top 42.7% routed against 62%
+   own-slvt               PASS
+   own-clock-slew         PASS
+   own-divider-clocks     PASS
+   own-divider-phase      PASS
+
+Sign-off figures: lane setup +30.5 ps and hold +7.3 ps, 28.44 mW, IR
+0.25%; top setup +0.3 ps and hold +11.7 ps, 353.8 mW, IR
+1.52% on VDD and 14.9% on VSS, the latter in the north strip and listed. The bench in the lane's run measured 0.972 words per pclk4 at
+the egress with 0.977 offered, no stall cycle and a stall latency of 1
+pclk.
+
+``make handoff`` wrote 88 views, 850.4 MB, and its own check passed
+(``handoff views: PASS``). Port slacks from its timing of the top
+(functional mode, slow corner): ``probe_data`` -2.0 ps, ``probe_valid``
++11.1 ps, ``stall`` +82.0 ps, ``egress_phase`` +95.2 ps, ``egress_data``
++1,055.1 ps, ``ring_out_data`` +186.0 ps. The miss at ``probe_data`` lies
+at probe pins of lane 1 that carry shift-mode hold pads; the top's
+sign-off passes setup on the same layout. The CI steps that read the
+layouts (the placed, routed and final checks, the floorplan check, the
+equivalence proofs and the scan flush) passed on the trial build whose
+layouts are the release's, with the release's pending list, and so did
+the early sign-off of both placed levels.
+
+Not checked, or weak: the bench's twelve runs are sized for 31 groups, and
+at 16 groups its ``queue`` and ``workload`` runs fail (a dense record is
+shorter than a word there, so the queue never grows, and the offered rate
+is 0.943); the tests at 16 groups are the merger order and flush-load runs
+of ``make tests``, which the sign-off's bench does not run, so a mutant of
+``QUEUE_STALL`` that only shows at 16 groups would survive the sign-off's
+draw. The hand-off's timing of the top, which is not the sign-off, reads
+-2.0 ps at ``probe_data``.
+
 Release 1.3
 -----------
 

@@ -314,3 +314,71 @@ This is the top of release 1.3 (``runs/release.rst``). The own checks of
 the same run are in ``runs/own_checks.rst``: flat shift-mode hold at the
 fast corner misses by 2.4 ps at five probe inputs of lane 1, which
 ``signoff/pending`` lists.
+
+Tenth run, at 4b6d1a0
+---------------------
+
+Run: the top's step of ``make signoff`` (``signoff run signoff/pcc.toml
+-j 8 --record``, under the machine's sign-off lock) in a checkout of
+4b6d1a0, after the lane's eleventh run in the same build folder
+(``runs/lane_signoff.rst``). The top is that of release 1.4: the merger
+order and queue stall change (35100ea), lanes of 139.266 x 179.010 um, a
+die of 613.818 x 240.840 um, and a tree that balances the lanes 40 ps
+ahead of the top's selects (``runs/shift_eco.rst``). 46 minutes. Verdict:
+**FAIL**, 26 checks passed:
+
+.. code-block:: text
+
+   ERROR ir           0 of 2 items passed, 716 s
+           error drop/VDD: power.sources: ['M9', 30.98, 12.591] lies on no wire of VDD
+           error drop/VSS: power.sources: ['M9', 65.98, 9.523] lies on no wire of VSS
+   PASS  slack        36 of 36 items passed, 288 s
+   PASS  electrical   13 of 13 items passed, 287 s
+   PASS  drc          3 of 3 items passed, 2742 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF FAIL pcc (not signed off): 26 passed; failed: ir; open: levels, goals
+
+The configuration's bump source points are generated from the grid by
+``scripts/bumps.py`` and had not been generated again for the wider die,
+so they lay off the M9 straps. Setup +0.3 ps (functional, slow corner),
+hold +11.7 ps, 353.8 mW, cell area 9,000.7 um2, 765,187 um of wire. The
+levels check is open because the lane's run says OPEN on its listed die
+area. The mutants left 8 and 19, argued in ``runs/mutants.rst``.
+
+Eleventh run, at e12d181 (release 1.4)
+--------------------------------------
+
+Run: the same, in the same build folder, at e12d181, which regenerates the
+bump source points for the new die with ``scripts/bumps.py``. ``make
+final-top`` found every stage up to date. 47 minutes. Verdict: **SIGNOFF
+FAIL**, 26 checks passed:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 896 s
+           fail drop/VSS: 14.906 % (at most 2), 104 mV at clkbuf_leaf_15__11194_ (216.837, 236.52)
+   PASS  slack        36 of 36 items passed, 283 s
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed, 2070 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF FAIL pcc (not signed off): 26 passed; failed: ir; open: levels, goals
+
+VDD reads 1.52%. All 27,429 VSS pins over 2% lie in the north strip above
+the lanes (y 234.9 to 239.8 um), across the whole width. The grid's M8
+pairs repeat every 8 um from the core's south edge. With lanes 2.43 um
+taller since 35100ea, the strip's M5 straps (235.4 to 239.8 um) cross the
+VDD strap at 238.08 um, but the VSS strap lies at 234.08 um, over lane 1's
+north edge and under the lanes' halo, so the strip's cells reach VSS only
+along their M1 and M2 rails from the channels and the spine. In release
+1.3 the VSS strap crossed the strip and the worst drop was 1.65% at the
+SRAMs. The mend, a grid whose M8 gives each net a strap over the strip,
+needs a new layout of the top and a new whole run, and is not made yet;
+the miss stands in ``signoff/pending`` since this run.
+
+Figures (``runs/signoff.csv``): setup +0.3 ps, functional at the slow
+corner; hold +11.7 ps, shift mode at the fast corner (+34.6 ps at the
+slow one); power 353.8 mW; cell area 9,000.7 um2; 765,187 um of wire. The
+mutants left 8 and 19 (``runs/mutants.rst``). The own checks of the same
+build are in ``runs/own_checks.rst``.
