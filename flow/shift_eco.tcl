@@ -220,16 +220,20 @@ if {$design eq "pcc"} {
         dict set arrivals $late [expr {$late_arrival - $delay}]
     }
 
-    # Each lane then gives back pads while it comes later than 10 ps before
+    # Each lane then gives back pads while it comes later than 24 ps before
     # the mean arrival of the top's own scan flops, as long as it stays
-    # within 50 ps of it (a pad takes 22 or 36 ps). The top's port budgets count from a register at
-    # that mean, and a lane's probe pins keep little functional setup for
-    # shift-mode hold buffers, so the lanes' registers must take sclk a
-    # little ahead of it. On release 1.3's flow the routed lanes stood 12 to
-    # 26 ps ahead of that mean and the shift-mode ECO left +3.5 ps; on the
-    # flow of 35100ea they stood from 19 ps ahead to 17 ps behind, 4,097
-    # lane pins missed by up to 47 ps after the ECO, and their functional
-    # setup could not take the rest.
+    # within 46 ps of it (a pad takes 22 or 36 ps), about the lead that the
+    # tree stage gave it (flow/pcc/shift_tree.tcl). The top's port budgets
+    # count from a register at that mean, and a lane's probe pins keep
+    # little functional setup for shift-mode hold buffers, so the lanes'
+    # registers must take sclk a little ahead of it; the top's registers'
+    # lead over the lanes costs the hold of each top register that an input
+    # feeds at the chip, whose budgets count from the lanes' mean. On the
+    # flow of 35100ea the lanes stood from 19 ps ahead to 17 ps behind that
+    # mean, 4,097 lane pins missed by up to 47 ps after the ECO, and their
+    # functional setup could not take the rest; with a window of 10 to 50
+    # ps the lanes stood 58 to 67 ps ahead of it after the routed trim, and
+    # flat timing missed accepted's shift-mode hold by 18.7 ps.
     set top_arrivals {}
     foreach pin [all_registers -clock sclk -edge_triggered -clock_pins] {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -244,9 +248,9 @@ if {$design eq "pcc"} {
             continue
         }
         set chain [dict get $chains $group]
-        while {[llength $chain] && $arrival > $top_mean - 10} {
+        while {[llength $chain] && $arrival > $top_mean - 24} {
             lassign [lindex $chain 0] pad delay
-            if {$arrival - $delay < $top_mean - 50} {
+            if {$arrival - $delay < $top_mean - 46} {
                 break
             }
             puts [format "shift eco: %s gives back %s, %.1f ps, ahead of the top's mean" [$group getName] [$pad getName] $delay]

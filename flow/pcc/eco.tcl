@@ -285,6 +285,16 @@ foreach line [split [read $kept_file] \n] {
         puts "eco: kept endpoint $name misses shift-mode hold by $miss ps with no hold buffers on its path"
         continue
     }
+    # A load kept from edits, such as a port's buffer, takes no buffer in
+    # front of it, and the pads go at the endpoint: on a trial of the flow
+    # with the lanes 18 ps ahead of the top's selects, the last hold buffer
+    # on probe_valid's path stood before its port buffer, and the insertion
+    # stopped the stage (RSZ-3017).
+    set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+    if {$load_inst ne "NULL" && [$load_inst isDoNotTouch]} {
+        puts "eco: kept $name, [get_full_name $load] is kept from edits, pads go at the endpoint"
+        set load $endpoint
+    }
     set through [get_pins [lindex $chain end]/Y]
     lassign [kept_path_slacks $through $endpoint] hold_start setup_start
     set target [expr {$hold_start - $miss + 5}]

@@ -10,7 +10,7 @@
 # lane's pin and beside each select, fed from the trunk buffer west of it.
 # Each lane's registers (the arrival at its pin plus the latest register of
 # the lane's shift-mode view) and each select's registers (their mean) are
-# then padded to the latest of them, the lanes to 40 ps ahead of it, and
+# then padded to the latest of them, the lanes to 34 ps ahead of it, and
 # the whole distribution is kept from later repairs, which would buffer it
 # again.
 
@@ -227,15 +227,25 @@ proc group_location {name} {
     lmap value [$inst getLocation] {expr {double($value) / $::dbu}}
 }
 
-# The lanes are balanced 40 ps ahead of the top's selects. The top's port
+# The lanes are balanced 34 ps ahead of the top's selects. The top's port
 # budgets count from a register of its own, and the lanes' probe pins keep
 # too little functional setup for the shift-mode hold buffers that a lane
 # as late as the top's registers needs. On the flow of 35100ea, with the
 # lanes level with the selects, 4,097 probe pins still missed shift-mode
-# hold after the ECO, by up to 47 ps. With a lead of 20 ps, 4,444
-# endpoints missed before the ECO and 1,519 after it (-17.7 ps), and with
-# 40 ps, 1,898 before it.
-set lane_lead 40
+# hold after the ECO, by up to 47 ps. At the chip the budgets count from
+# the mean over both levels, which the lanes' registers set, so the top's
+# registers' lag behind the lanes comes off the hold of each top register
+# that an input feeds, and adds to the hold of the top's outputs. With a
+# lead of 40 ps the top's registers took sclk 31 ps after the lanes' mean
+# at the fast corner, and flat timing missed shift-mode hold at
+# u_stamp.accepted, from probe_valid, by 18.7 ps; with 34 ps (and the
+# shift-mode ECO's window to match) they took it 22 ps after, and accepted
+# missed by 0.2 ps. With 31 ps they took it 15 ps after, and the egress_phase
+# output, whose hold buffers the functional ECO takes off by the functional
+# mode alone, missed flat shift-mode hold by 16.5 ps (run record
+# Shift-mode hold ECO on the routed lane, section The lanes' lead at the
+# top, release 1.6).
+set lane_lead 34
 set arrivals [group_arrivals]
 set select_latest 0
 set lane_latest 0
