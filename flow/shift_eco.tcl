@@ -171,7 +171,25 @@ if {$design eq "pcc"} {
     }
     # Pads are taken off a chain from the pin back, so each delay is read
     # before any edit.
+    # The lanes' registers at the fast corner, where shift-mode hold binds:
+    # the arrival at a lane's pin plus the latest register of the lane's
+    # fast shift-mode view at that pin's slew. Each pad's delay at that
+    # corner is read with its delay at the slow one, before any edit.
+    set lane_shift_fast_view ""
+    foreach lib $::env(FAST_LIB_FILES) {
+        if {[string match *pcc_lane_shift_fast*.lib $lib]} {
+            set lane_shift_fast_view $lib
+        }
+    }
+    if {$lane_shift_fast_view eq ""} {
+        error "shift eco: no fast shift-mode view of the lane among the fast libraries"
+    }
+    proc fast_insertion {slew} {
+        lindex [lane_view_insertion sclk $slew $::lane_shift_fast_view] 1
+    }
     set chains [dict create]
+    set fast_arrivals [dict create]
+    set fast_slews [dict create]
     foreach group [dict keys $arrivals] {
         if {[[$group getMaster] getName] ne "pcc_lane"} {
             continue
@@ -189,10 +207,14 @@ if {$design eq "pcc"} {
                 break
             }
             set delay [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-            lappend chain [list $driver $delay]
+            set fast_delay [expr {[get_property $pin arrival_min_rise] - [get_property [get_pins [$driver getName]/A] arrival_min_rise]}]
+            lappend chain [list $driver $delay $fast_delay]
             set pin [get_pins [$driver getName]/A]
         }
         dict set chains $group $chain
+        set lane_pin [lindex [group_pins $group] 0]
+        dict set fast_arrivals $group [get_property $lane_pin arrival_min_rise]
+        dict set fast_slews $group [get_property $lane_pin slew_min_rise]
     }
     set selects_latest 0
     dict for {group arrival} $arrivals {
@@ -213,11 +235,12 @@ if {$design eq "pcc"} {
         if {$late_arrival - $selects_latest <= 8 && $late_arrival - $next_arrival <= 8} {
             break
         }
-        lassign [lindex $chain 0] pad delay
+        lassign [lindex $chain 0] pad delay fast_delay
         puts [format "shift eco: %s gives back %s, %.1f ps" [$late getName] [$pad getName] $delay]
         remove_pad $pad
         dict set chains $late [lrange $chain 1 end]
         dict set arrivals $late [expr {$late_arrival - $delay}]
+        dict set fast_arrivals $late [expr {[dict get $fast_arrivals $late] - $fast_delay}]
     }
 
     # Each lane then gives back pads while it comes later than 24 ps before
@@ -249,7 +272,7 @@ if {$design eq "pcc"} {
         }
         set chain [dict get $chains $group]
         while {[llength $chain] && $arrival > $top_mean - 24} {
-            lassign [lindex $chain 0] pad delay
+            lassign [lindex $chain 0] pad delay fast_delay
             if {$arrival - $delay < $top_mean - 46} {
                 break
             }
@@ -257,12 +280,55 @@ if {$design eq "pcc"} {
             remove_pad $pad
             set chain [lrange $chain 1 end]
             set arrival [expr {$arrival - $delay}]
+            dict set fast_arrivals $group [expr {[dict get $fast_arrivals $group] - $fast_delay}]
         }
         dict set chains $group $chain
         dict set arrivals $group $arrival
     }
     dict for {group arrival} $arrivals {
         puts [format "shift eco: group %s now %.1f ps, counted" [$group getName] $arrival]
+    }
+
+    # The lanes are balanced at the slow corner, and the pads, cells with
+    # little wire, take a smaller share of a lane's tree at the fast corner
+    # than the trunk's wire does, so the lanes drift apart there. The latest
+    # lane at the fast corner, if more than 4 ps after the lanes' mean
+    # there, trades its pad at the pin (some 13 ps at the fast corner) for
+    # a BUFx2 (some 9 ps). At the chip the shift-mode budgets count from the
+    # mean over both levels, and the lanes' probe pins keep little room for
+    # hold buffers: on the flow of 1e24131 lane 2's registers took sclk 4.3
+    # ps after that mean at the fast corner, and flat timing missed
+    # shift-mode hold at 73 of its probe inputs, by up to 2.4 ps.
+    set fast_totals [dict create]
+    dict for {group fast} $fast_arrivals {
+        dict set fast_totals $group [expr {$fast + [fast_insertion [dict get $fast_slews $group]]}]
+        puts [format "shift eco: %s at %.1f ps at the fast corner (pin %.1f, slew %.1f)" [$group getName] [dict get $fast_totals $group] $fast [dict get $fast_slews $group]]
+    }
+    set fast_mean [expr {[tcl::mathop::+ {*}[dict values $fast_totals]] / [dict size $fast_totals]}]
+    set late [lindex [lsort -real -decreasing -stride 2 -index 1 $fast_totals] 0]
+    set late_total [dict get $fast_totals $late]
+    set chain [dict get $chains $late]
+    if {$late_total - $fast_mean > 4 && [llength $chain]} {
+        lassign [lindex $chain 0] pad delay fast_delay
+        set pin [lindex [group_pins $late] 0]
+        set pad_name [$pad getName]
+        remove_pad $pad
+        dict set chains $late [lrange $chain 1 end]
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        $net setDoNotTouch 0
+        set dbu [$block getDbUnitsPerMicron]
+        set box [[$late findITerm sclk] getBBox]
+        set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
+          -location [list [expr {double([$box xCenter]) / $dbu - 2}] [expr {double([$box yCenter]) / $dbu}]] \
+          -buffer_name sclk_trim -net_name sclk_trim_net]
+        $net setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+        $inst setDoNotTouch 1
+        set cell_delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_min_rise] - [get_property [get_pins [$inst getName]/A] arrival_min_rise]}]
+        set slew [get_property [get_pins [$inst getName]/Y] slew_min_rise]
+        set next [expr {[dict get $fast_arrivals $late] - $fast_delay + $cell_delay + [fast_insertion $slew]}]
+        puts [format "shift eco: %s at the fast corner %.1f ps against the lanes' mean %.1f: %s (%.1f ps) out, %s (%.1f ps) in, now %.1f ps" \
+          [$late getName] $late_total $fast_mean $pad_name $fast_delay [$inst getName] $cell_delay $next]
     }
 }
 
