@@ -288,8 +288,8 @@ foreach line [split [read $kept_file] \n] {
     # A load kept from edits, such as a port's buffer, takes no buffer in
     # front of it, and the pads go at the endpoint: on a trial of the flow
     # with the lanes 18 ps ahead of the top's selects, the last hold buffer
-    # on probe_valid's path stood before its port buffer, and the insertion
-    # stopped the stage (RSZ-3017).
+    # on probe_valid's path stood before its port buffer, and the router
+    # refused the insertion, which stopped the stage.
     set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
     if {$load_inst ne "NULL" && [$load_inst isDoNotTouch]} {
         puts "eco: kept $name, [get_full_name $load] is kept from edits, pads go at the endpoint"
