@@ -14,9 +14,12 @@ runs/release.rst) unless another run is named. Release 1.1 (200e0ef)
 changed the top's last ECO on one path, from ``probe_valid`` to
 ``u_stamp.accepted``. Release 1.3 (8d0ce44) lowered the band along the
 south edge and with it the die. Release 1.5 has the lanes of 26 queue
-words (137.592 x 176.580 um) and the die of 606.96 x 238.41 um again; the
-outline, the pin table's heading, the grid and the port slacks below are
-from the hand-off run of release 1.5, recorded in the same file. Sizes and pin
+words (137.592 x 176.580 um) and the die of 606.96 x 238.41 um again;
+the outline, the pin table's heading and the grid below are from the
+hand-off run of release 1.5, recorded in the same file. Release 1.6 keeps
+that lane, outline and grid and lays the top out again from its clock
+tree on; the port slacks below are from its hand-off run, recorded in the
+same file. Sizes and pin
 positions should be taken from ``pins/pcc_outline.txt`` and
 ``pins/pcc_pins.txt`` of the latest hand-off, which the target writes from
 the final DEF, and not from this document.
@@ -229,12 +232,14 @@ registers, so it is the time outside the block, and every minimum delay is
 port budgets. The slack is the worst of each bus in the hand-off run, in
 the functional mode at the slow corner, at the top (the lanes by their
 timing views) and across both levels flat, from the hand-off run of
-release 1.5. Every budget is met at the top and flat. In shift mode, flat
-timing misses hold at the fast corner on ``probe_valid`` into
-``u_stamp.accepted`` (-18.7 ps) and at 107 probe inputs of lane 3 (-4.4 ps
-or better), against the mean sclk arrival over both levels; the top's
-sign-off, which counts the shift-mode budgets from the top's own
-registers, passes them. The miss stands in the pending list.
+release 1.6. Every budget is met at the top and flat. In shift mode, flat
+timing meets hold at the fast corner with no margin on ``probe_valid``
+into ``u_stamp.accepted`` (0.0 ps), against the mean sclk arrival over
+both levels; the top's sign-off, which counts the shift-mode budgets from
+the top's own registers, gives that path more. The top's registers take
+sclk 22 ps after the lanes' mean in shift mode at the fast corner, so a
+chip that times shift mode flat should keep ``probe_valid``'s hold as
+these views give it.
 
 .. list-table::
    :header-rows: 1
@@ -247,32 +252,32 @@ registers, passes them. The miss stands in the pending list.
    * - ``probe_data``, ``probe_valid`` in
      - pclk
      - 300
-     - +4.6, +13.8
-     - +6.1, met
+     - +9.6, +8.6
+     - +10.1, +9.0
    * - ``stall``, ``egress_phase`` out
      - pclk
      - 365
-     - +102.6, +114.5
+     - +93.5, +107.1
      - met
    * - ``egress_ready`` in
      - pclk4
      - 1,070
-     - +993.6
+     - +995.0
      - met
    * - ``egress_valid``, ``egress_data``, ``egress_lane`` out
      - pclk4
      - 1,070
-     - +1,174.7, +1,087.4, +1,171.6
+     - +1,168.2, +1,092.6, +1,144.0
      - met
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready`` in
      - rclk
      - 2,000
-     - +910.9, +1,303.5, +376.3
+     - +747.4, +1,163.8, +413.2
      - met
    * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data`` out
      - rclk
      - 2,000
-     - +1,412.5, +753.7, +172.4
+     - +1,472.0, +752.9, +291.1
      - met
 
 Flat, the output budgets count from the mean pclk arrival over both levels'
@@ -341,13 +346,14 @@ pads.
      - 0.312 um, a pair every 1.92 um over the SRAMs, and 0.12 um, a pair
        every 5.4 um elsewhere, down to the SRAMs and the cell rails
 
-The whole sign-off of the top measured 352.8 mW at the workload (thirteenth
-whole run, release 1.5), about 0.50 A at 0.7 V. The grid is sized for about 0.7 A
+The whole sign-off of the top measured 352.7 mW at the workload (fourteenth
+whole run, release 1.6), about 0.50 A at 0.7 V. The grid is sized for about 0.7 A
 (Holzminden-PCC plan, section Power and IR drop). The static drop limit
 is 3% per rail from the pads to the cells, judged at the typical corner:
-1.0% inside a lane and 2.0% at the top. In release 1.5 the lane's
+1.0% inside a lane and 2.0% at the top. In release 1.6 the lane's
 thirteenth whole run read 0.32% (VDD) and 0.24% (VSS), and the top's
-thirteenth 1.68% (VDD) and 1.82% (VSS), both at SRAMs in the band; one M8
+fourteenth 1.68% (VDD) and 1.82% (VSS), both at SRAMs in the band, as in
+release 1.5; one M8
 pair of the grid lies inside the north strip above the lanes, so the
 strip's cells reach both rails through it. The drop in the
 package and in the chip's distribution up to the pads is not in these
@@ -426,11 +432,11 @@ What is not covered
   exceptions given with ``-through`` or ``-to`` (the multicycles through
   the lanes' pclk2 pins and the scan outputs' bound), so it can be tighter
   than the block on those paths.
-- Flat timing in release 1.5 passes the functional mode at both corners
-  and misses shift-mode hold at the fast corner by 18.7 ps at
-  ``u_stamp.accepted`` and by up to 4.4 ps at 107 probe inputs of lane 3
-  (runs/own_checks.rst). It passes in both modes at both corners in
-  release 1.2; in release 1.3 it misses shift-mode hold at the
+- Flat timing in release 1.6 passes in both modes at both corners, with
+  0.0 ps of shift-mode hold at the fast corner at ``u_stamp.accepted``
+  (runs/own_checks.rst). In release 1.5 it missed shift-mode hold at the
+  fast corner by 18.7 ps there and by up to 4.4 ps at 107 probe inputs of
+  lane 3. It passes in both modes at both corners in release 1.2; in release 1.3 it misses shift-mode hold at the
   fast corner by 2.4 ps at five probe inputs of lane 1, against a
   reference register that a small change of the top moved
   (runs/flat_closure.rst); in release 1.1 it missed shift-mode hold at the
@@ -444,4 +450,5 @@ What is not covered
   mode should read the lanes flat, as the hand-off's flat sessions do, or by
   their shift-mode views.
 - The hand-off target runs no DRC or LVS. The sign-off runs of releases
-  1.0, 1.1, 1.2, 1.3 and 1.5 passed both at both levels.
+  1.0, 1.1, 1.2, 1.3, 1.5 and 1.6 passed both at both levels (release
+  1.6's lane by its thirteenth run, on the same files as release 1.5's).

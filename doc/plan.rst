@@ -806,4 +806,5 @@ recorded in IR drop of both levels. The whole runs of release 1.5, with
 the M8 straps at 1.6 um and a pair inside the north strip, read 0.32%
 (VDD) and 0.24% (VSS) in the lane and 1.68% and 1.82% at the top, both at
 SRAMs in the band (run records Lane, whole sign-off, thirteenth run, and
-Top, whole sign-off, thirteenth run).
+Top, whole sign-off, thirteenth run); the top's fourteenth run, of release
+1.6, read the same.

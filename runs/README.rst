@@ -405,16 +405,30 @@ estimate.
      - 0
      - n/a
      - 33.1% placed, 42.4% routed
+   * - `Top, lanes 34 ps ahead of its sclk, the latest lane at the fast
+       corner trimmed <shift_eco.rst>`_ (release 1.6)
+     - 637d3ca, final-top (flow's timing over both corners)
+     - top, routed
+     - +8.6 / 0
+     - +198.3 / 0
+     - +171.5 / 0
+     - +291.3 / 0
+     - +8.6
+     - 0
+     - 0
+     - n/a
+     - 33.1% placed, 42.5% routed
 
 The 55cb98a routed rows come from one ``make final-top`` at 55cb98a (the
 lane first), and the 5f25b7b rows from one at 5f25b7b, timed by the flow on
 its own extraction at the slow and fast corners together, with clocks
 propagated; hold there is the worst over both corners. The pictures are
 `pcc_lane_route.png <pcc_lane_route.png>`_ and `pcc_route.png
-<pcc_route.png>`_, the lane and the top of release 1.5, whose sign-off
-runs are in `lane_signoff.rst <lane_signoff.rst>`_, thirteenth run, and
-`top_signoff.rst <top_signoff.rst>`_, twelfth run. The release 1.5 rows
-come from the final stages of the build that those runs judged. The
+<pcc_route.png>`_, the lane of releases 1.5 and 1.6 and the top of
+release 1.6, whose sign-off runs are in `lane_signoff.rst
+<lane_signoff.rst>`_, thirteenth run, and `top_signoff.rst
+<top_signoff.rst>`_, fourteenth run. The release 1.5 and 1.6 rows come
+from the final stages of the builds that those runs judged. The
 release 1.4 rows come from trial builds of 671c089 and 5084ada whose stage
 inputs were that release's (``runs/shift_eco.rst``). The lane's area is the sign-off's
 cell area of its third whole run, and the utilizations are the own check's
@@ -431,8 +445,8 @@ The placements up to 0289423 are at ``GROUPS`` = 32, and those from
 abstract-lane place-top band-route-top`` at e50cdd1, and the lane's
 overflow by ``make trial-route-lane``. Their pictures are
 `pcc_lane_place.png <pcc_lane_place.png>`_ (the lane of release 1.3) and,
-for the top, `pcc_place.png <pcc_place.png>`_, which now shows the placed
-top of release 1.5, with `pcc_lane_congestion.png
+for the top, `pcc_place.png <pcc_place.png>`_, which shows the placed
+top of releases 1.5 and 1.6 (the same placement), with `pcc_lane_congestion.png
 <pcc_lane_congestion.png>`_ for the global route of release 1.5's lane. The scripts and tools that run each step
 are listed in tools/README.rst.
 

@@ -341,6 +341,36 @@ The equivalence proofs (``make equiv``) and the scan flush (``make
 scan-flush``: 8 of 8 chains in the lane, 40 of 40 at the top with its
 lanes) passed on the same views.
 
+Final views of release 1.6, after its sign-off
+----------------------------------------------
+
+Run: ``make own-checks FINAL_ROOT=<build> OWN_DIR=<build>/own_checks``
+from a checkout of e08f5c2 (the flow of 637d3ca and the release's pending
+rows), on
+the final views of the build in which the top's fourteenth whole run ran
+(``make final-lane abstract-lane final-top`` in a clean checkout of
+637d3ca over release 1.5's build folder; the lane's final files kept their
+sha256, and the top's final DEF and netlist are those of the trial build
+of the same flow in ``runs/shift_eco.rst``). The checks ran during the
+top's whole run and again after it, with the same verdicts. Verdicts: flat timing PASS, clock trees PASS,
+utilization OPEN, SLVT PASS, clock-path slew PASS, divider clocks PASS,
+divider phase PASS; the OPEN item is covered by its row of
+``signoff/pending``.
+
+- Flat timing: functional setup +9.0 ps at the slow corner
+  (``u_stamp.accepted`` from ``probe_valid``), functional hold +4.3 ps at
+  the fast corner (``egress_phase``), shift-mode hold +23.3 ps at the slow
+  corner and 0.0 ps at the fast one (``u_stamp.accepted``; then probe
+  inputs of lane 2 from +1.7 ps), 44 items passed and none failed
+  (``runs/shift_eco.rst``, section The lanes' lead at the top).
+- Clock trees: pclk insertion at most 603.7 ps (limit 650), pclk2
+  609.9 ps and pclk4 618.5 ps (limit 765); skew in a lane at most 24.8 ps
+  (limit 60); top to lane at crossings at most 36.6 ps (limit 120); FIFO
+  write clock 60.1 to 77.6 ps before the launch (allowed 0 to 120); all
+  judged at the slow corner, as the check does.
+- Utilization: lane 68.9% (58 to 70), top 42.5% (listed).
+- SLVT: lane 6.8% (of 98,179 cells), top 3.5% (of 80,315).
+
 Final views of release 1.5, after its sign-off
 ----------------------------------------------
 

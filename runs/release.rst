@@ -1,6 +1,77 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 637d3ca. It is **not signed off**: the lane's run
+says SIGNOFF PASS, and the top's says SIGNOFF OPEN on its die-area goal alone (144,705 against 124,600 um2), which stands in
+``signoff/pending`` with its cause, as in releases 1.3 and 1.5.
+
+It lays the top out again from its clock tree on, over release 1.5's lane,
+whose final files kept their sha256. The top's sclk tree balances the
+lanes 34 ps ahead of its clock selects, not 40, and the routed trim keeps
+each lane between 24 and 46 ps ahead of the top's scan flops' mean
+(1e24131); the latest lane at the fast corner trades its pad at the pin
+for a BUFx2 (637d3ca); and a kept path's pads go at the endpoint where its
+last hold buffer stands before a load kept from edits (1e24131). The top's
+registers take sclk 22 ps after the lanes' mean at the fast corner, not
+31, and flat timing across both levels passes in both modes at both
+corners (``runs/shift_eco.rst``, section The lanes' lead at the top).
+
+Run: in a clean checkout of 637d3ca whose build folder was a copy of
+release 1.5's, ``make final-lane abstract-lane final-top`` ran the lane's
+ECO stage again (its shift-mode script had changed) into the same files,
+whose sha256 it kept, and the top's stages from the clock tree on; the
+top's final DEF and netlist have the sha256 of the trial build of the same
+flow. Then the steps of ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` for
+the top: ``make check-bumps`` (PASS) and the top's fourteenth whole run
+(49 minutes), with the lane's thirteenth run (bb4f56b, the same lane
+files) in the build folder for the levels check. The own checks (``make
+own-checks``, with the pending rows of e08f5c2) and ``make handoff``
+(113 s) ran on the same views while the top's run did, and the own checks
+again after it, with the same verdicts. A whole run of
+the top at 1e24131 was stopped when 637d3ca replaced that layout, after 21
+of its checks had passed and none had failed, before drc and mutants
+ended; it is not counted.
+
+.. code-block:: text
+
+   pcc_lane sign-off      PASS   27 passed (thirteenth run, the same files)
+   pcc sign-off           OPEN   goals (die area 144,705 um2, listed)
+   own-flat-timing        PASS   shift fast hold 0.0 ps at u_stamp.accepted
+   own-clock-tree         PASS
+   own-utilization        OPEN   top 42.5% routed against 62% (listed)
+   own-slvt               PASS
+   own-clock-slew         PASS
+   own-divider-clocks     PASS
+   own-divider-phase      PASS
+
+Sign-off figures: lane setup +18.0 ps and hold +4.7 ps, 28.28 mW, IR
+0.32% (thirteenth run); top setup +14.8 ps and hold +8.8 ps (``u_stamp.accepted`` in shift
+mode at the fast corner), 352.7 mW, IR 1.68% on VDD and 1.82% on VSS
+(fourteenth run). The bench in the lane's run
+measured 0.972 words per pclk4 at the egress with 0.977 offered, no stall
+cycle and a stall latency of 1 pclk; the top's run measured the same figures.
+
+``make handoff`` wrote 88 views, 819.9 MB, and its own check passed
+(``handoff views: PASS``). Port slacks from its timing of the top
+(functional mode, slow corner): ``probe_data`` +9.6 ps, ``probe_valid``
++8.6 ps, ``stall`` +93.5 ps, ``egress_phase`` +107.1 ps, ``egress_data``
++1,092.6 ps, ``ring_out_data`` +291.1 ps.
+
+Not met, or weak: the top's die area (listed) and utilization (listed);
+flat shift-mode hold at the fast corner has no margin at
+``u_stamp.accepted`` (0.0 ps); the outputs' flat hold rests on which hold
+buffers the functional ECO takes off by the functional mode alone, and
+trial builds with the top's lag at 8 to 17 ps left ``egress_phase`` short
+by 12 to 21 ps; the flow's own two-corner shift-mode timing reads the
+outputs 35 to 44 ps further from hold than the sign-off does, so it can't
+steer that step; the lanes are balanced at the slow corner with one pad
+traded at the fast one, by a lane view whose insertion follows the slew
+at the pin less than flat timing does; the bench's queue and workload
+runs are sized for 31 groups, as in release 1.5.
+
 Release 1.5
 -----------
 

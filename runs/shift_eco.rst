@@ -239,3 +239,115 @@ The kept loop of the top's functional ECO now makes a setup-bound path's
 SLVT hold buffers LVT one at a time where a whole SLVT buffer would take
 its setup under 5 ps. No kept endpoint was short on the last build, so
 that step did not act there.
+
+The lanes' lead at the top (release 1.6)
+----------------------------------------
+
+Release 1.5's flat timing missed shift-mode hold at the fast corner at
+``u_stamp.accepted`` (-18.7 ps) and at 105 probe inputs of lane 3. At the
+chip the port budgets count from the mean sclk arrival over both levels,
+which the lanes' registers set; the top's own budgets count from its own
+registers, which took sclk 31 ps after that mean at the fast corner (the
+lead of 40 ps of the tree stage, with the routed trim's window of 10 to
+50 ps), and lane 3's registers took it 5 ps after it. So every top
+register that an input feeds, ``accepted`` first, lost the top's lag from
+its flat hold, while the top's outputs gained it.
+
+Run: ``make final-top`` in trial builds over release 1.5's lane (its final
+views are the same files in every build), the top's stages from the clock
+tree on, four router threads; then the four sessions of flat timing
+(``make own-flat-sessions``) on each build's final views, a query of the
+same sessions by endpoint class (a scratch script, not kept), and for some
+builds the sign-off command's slack check (``signoff run
+signoff/pcc.toml --only slack``). "Lag" is the mean sclk arrival of the
+top's registers after the mean over both levels at the fast corner, from
+the flat session's clock arrivals. One change was made after each build,
+from what failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build (lead at the tree stage, the routed trim's window)
+     - Lag
+     - Flat shift-mode hold, fast corner
+     - What else the build showed
+   * - release 1.5 (40 ps, 10 to 50 ps)
+     - 30.9 ps
+     - -18.7 ps on 108 endpoints: ``accepted``, 105 probe inputs of
+       lane 3 (-4.4 ps), two top registers (-3.6 ps)
+     - lane 3's registers 5.3 ps after the mean
+   * - 34 ps, 24 to 46 ps (1e24131)
+     - 21.7 ps
+     - -2.4 ps on 74: 73 probe inputs of lane 2, ``accepted`` -0.2 ps;
+       ``egress_phase`` +15.3 ps
+     - flat functional setup +9.0 ps, hold +5.1 ps (egress_phase); the
+       slack check PASS, setup +13.7 ps, hold +8.6 ps; lane 2's
+       registers 4.3 ps after the mean
+   * - 31 ps, 21 to 43 ps
+     - 15.2 ps
+     - -16.5 ps at ``egress_phase``; lane 2 -0.1 ps on 3; ``accepted``
+       +14.9 ps
+     - flat functional hold -4.9 ps at ``egress_phase``, which had no
+       hold buffer left after the functional ECO
+   * - 25 ps, 15 to 37 ps
+     - 7.8 ps
+     - -20.7 ps at ``egress_phase``; the probe inputs +1.6 ps or better
+     - the slack check FAIL, output_hold/shift/FF -8.4 ps at
+       ``egress_phase``; flat functional setup -19.7 ps at ``stall``
+   * - 18 ps, 8 to 30 ps
+     - not reached
+     - not reached
+     - the functional ECO stopped: the last hold buffer on
+       ``probe_valid``'s path stood before its port buffer, which is kept
+       from edits; kept-path pads now go at the endpoint there
+   * - 34 and 31 ps, with the earlier lanes padded (BUFx2) to the latest
+       one at the fast corner
+     - not reached
+     - not reached
+     - 2,475 and 2,350 kept probe pins short in the flow's own shift-mode
+       timing; the functional ECO's pads overflowed its global route, or
+       left 934 faults that extraction refused
+   * - 31 ps, 21 to 43 ps, the outputs' hold buffers kept while the
+       shift-mode ECO's timing of the outputs allowed
+     - 15.3 ps
+     - +13.9 ps at ``accepted``, -0.6 ps on 14 probe inputs of lane 2
+     - the shift-mode ECO's own timing, both corners in one session, put
+       the outputs 35 to 44 ps short of shift-mode hold before the output
+       step took a buffer off, where builds that took them off pass the
+       sign-off's check; every hold buffer stayed, and flat functional
+       setup missed by 44.9 ps (``egress_phase``) and 56.9 ps
+       (``stall``); not kept
+   * - 34 ps, 24 to 46 ps, the latest lane at the fast corner trades its
+       pad at the pin for a BUFx2 (637d3ca)
+     - 22.5 ps
+     - **0.0 ps** at ``accepted``, none short; lane 2 +1.7 ps,
+       ``egress_phase`` +16.7 ps
+     - flat functional setup +9.0 ps, hold +4.3 ps, shift-mode hold at
+       the slow corner +23.3 ps; the slack check PASS, setup +14.8 ps,
+       hold +8.8 ps; lane 2's registers 1.2 ps after the mean
+   * - 33 ps, 23 to 45 ps, the same trade
+     - 16.7 ps
+     - -12.3 ps at ``egress_phase``
+     - flat functional hold -5.9 ps at ``egress_phase``
+
+Three findings shape the flow. First, the top's lag sets two margins
+against each other: ``accepted``'s flat hold, whose path from
+``probe_valid`` keeps only 9 ps of functional setup for hold buffers,
+needs the lag small, and the outputs, whose flat hold counts from the
+lanes' registers, need it large. Lags of 7.8 to 16.7 ps left
+``egress_phase`` short, since the functional ECO takes the outputs' hold
+buffers off by the functional mode alone; at 21.7 and 30.9 ps
+``accepted`` missed, and 22.5 ps met both, ``accepted`` with no margin. Second, the lanes drift apart at the fast corner,
+where the pads of a pad-heavy lane take a smaller share than the trunk's
+wire: balanced at the slow corner, lane 2 stood 4.3 ps after the mean, and
+the trade of one pad (12.9 ps) for a BUFx2 (9.3 ps) brought it to 1.2 ps.
+Raising the earlier lanes instead made the flow's own timing ask for pads
+at thousands of probe pins, which did not route. Third, the flow's
+two-corner shift-mode timing reads the outputs too far from the
+sign-off to steer the functional ECO, and the lane view's insertion follows the slew at a
+lane's pin less than flat timing does (lane 2 at +8.7 ps in the flow's
+reading, +5.9 ps flat).
+
+The release's layout has no margin at ``accepted`` (0.0 ps flat), and its
+``egress_phase`` flat hold rests on which hold buffers the functional ECO
+keeps; both are listed as weaknesses in the release record.

@@ -9,20 +9,20 @@ pcc,bench_stall_cycles,0
 pcc,bench_stall_latency_pclk,1
 pcc,bench_stall_pin_latency_pclk,18
 pcc,bench_words_after_crossing,60
-pcc,cell_area_um2,8667.56
+pcc,cell_area_um2,8696.55
 pcc,core_area_um2,142884
 pcc,die_area_um2,144705
 pcc,excepted_endpoints,4588
 pcc,exceptions,20
-pcc,hold_slack_ns,0.002626
+pcc,hold_slack_ns,0.008823
 pcc,max_delays_ns,6.3666
 pcc,multicycles,3
 pcc,period_ns,0.6666
-pcc,power_mw,352.755
-pcc,setup_slack_ns,0.005689
+pcc,power_mw,352.735
+pcc,setup_slack_ns,0.014773
 pcc,synth_cells,15152
 pcc,timed_endpoints,34989
-pcc,wire_length_um,745671
+pcc,wire_length_um,746400
 pcc_lane,bench_downstream_words,5
 pcc_lane,bench_egress_words_per_pclk4,0.972
 pcc_lane,bench_lost_words,596

@@ -454,3 +454,40 @@ slow corner (a probe input of lane 0); hold +2.6 ps, the output
 ``u_stamp.accepted``); power 352.8 mW; cell area 8,667.6 um2; 745,671 um
 of wire. The mutants left 8 and 19 (``runs/mutants.rst``). The own checks
 of the same views are in ``runs/own_checks.rst``.
+
+Fourteenth run, at 637d3ca (release 1.6)
+-----------------------------------------
+
+Run: the top's step of ``make signoff`` (``signoff run signoff/pcc.toml -j 8
+--record``, under the machine's sign-off lock, after ``make
+check-bumps``) in a clean checkout of 637d3ca, whose build folder was a
+copy of release 1.5's. ``make final-lane abstract-lane final-top`` there
+ran the lane's ECO stage again into the same files (their sha256 kept) and
+the top's stages from the clock tree on, with the lanes 34 ps ahead of
+the top's selects and the latest lane at the fast corner trimmed
+(``runs/shift_eco.rst``, section The lanes' lead at the top). The lane's
+thirteenth run, on the same lane files, was in the build folder for the
+levels check. 49 minutes. Verdict: **SIGNOFF OPEN**, 28 checks passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 194 s
+   PASS  ir           2 of 2 items passed, 995 s
+   PASS  mutants      2 of 2 items passed, 2061 s
+   PASS  drc          3 of 3 items passed, 2957 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 1.4471e+05 (at most 1.246e+05) [open: ...]
+   SIGNOFF OPEN pcc (not signed off): 28 passed; open: goals
+
+Every check passed but the goals, whose die area (144,705 um2) is listed.
+Figures (``runs/signoff.csv``): setup +14.8 ps, functional at the slow
+corner (``probe_data[562]`` into lane 0); hold +8.8 ps at
+``u_stamp.accepted`` from ``probe_valid``, in shift mode at the fast corner,
+and +16.5 ps at the output ``egress_phase`` there (release 1.5: setup
++5.7 ps, hold +2.6 ps at ``egress_phase``); power 352.7 mW; IR drop 1.684%
+(VDD) and 1.822% (VSS), at the same SRAMs as in release 1.5; cell area
+8,696.5 um2; 746,400 um of wire. The mutants left 8 and 19
+(``runs/mutants.rst``). The own checks of the same views are in
+``runs/own_checks.rst``, and flat timing passes there in both modes at both
+corners.
