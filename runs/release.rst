@@ -60,6 +60,12 @@ cycle and a stall latency of 1 pclk; the top's run measured the same figures.
 +8.6 ps, ``stall`` +93.5 ps, ``egress_phase`` +107.1 ps, ``egress_data``
 +1,092.6 ps, ``ring_out_data`` +291.1 ps.
 
+``.ci/run`` on a clean checkout of e08f5c2 (the release's flow and pending
+rows), with an empty build folder and an empty HOME, printed CI PASS in
+2,732 s, and on one of 7d6c7f6 (this record's commit before this
+paragraph, with the top ECO's comment of 082ccb6) in 2,889 s; in both the
+top's and the lane's final DEFs have the sha256 of the release build's.
+
 Not met, or weak: the top's die area (listed) and utilization (listed);
 flat shift-mode hold at the fast corner has no margin at
 ``u_stamp.accepted`` (0.0 ps); the outputs' flat hold rests on which hold
